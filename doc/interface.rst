@@ -200,7 +200,8 @@ For a load on the miss path, the first rule that applies gives the outcome:
    c. otherwise the load merges into the entry: MISS.
 
 2. No entry exists for the line. The line equals the line of a drain that is presented on the drain port in cycle 3 or
-   has been read for draining and will be presented next (see Drain against an outstanding miss): REPLAY.
+   has been read for draining and will be presented next, or the line of a store that a miss entry has held back from
+   draining and that has not yet been presented (see Drain against an outstanding miss): REPLAY.
 3. The allocation rule refuses an entry: REPLAY.
 4. Otherwise the load allocates a new entry: MISS, and a miss request for the line follows.
 
@@ -270,8 +271,9 @@ corrected by SEC-DED), and `drain_poison` high when either 32-bit half of the st
 half with the uncorrectable error then carries its stored data bits uncorrected. Each thread's stores drain in commit order.
 Across threads the order is free, with these guarantees:
 
-- Every thread with stores drains: a thread that has had a store ready to drain and has not been picked for eight cycles
-  is picked next.
+- Every thread with stores drains: a thread that has had a store ready to drain for eight cycles without being picked
+  goes ahead of every other thread, and ahead of a load of its own thread in cycle 1 (rule 2b). Several such threads are
+  picked in turn, so a thread with a store ready to drain is picked within 15 cycles while `drain_ready` is high.
 - Threads whose store count is at or above the drain watermark (register 1) are picked ahead of the others.
 - With `drain_ready` held high and stores available in more than one thread, one store drains in every cycle, so the
   buffer sustains one commit per cycle.
@@ -282,7 +284,8 @@ Drain against an outstanding miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A drain is never presented while a miss entry exists for its line; that thread's drain waits until the entry is freed,
-and other threads go ahead. A load that would allocate an entry for the line of a drain that is presented in its cycle 3,
+and other threads go ahead. Until the held-back store has been presented, a load that would allocate an entry for its
+line replays, so a thread that keeps missing on that line cannot hold the store off for good. A load that would allocate an entry for the line of a drain that is presented in its cycle 3,
 or has been read for draining and will be presented in the next cycle, replays. So a miss and a drain to one line are never
 in flight together, and an older load never receives a younger store's bytes through a fill.
 
@@ -290,9 +293,9 @@ Forward against drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 A load reads its youngest older store in cycle 1, and the drain reads its stores through the same port of the thread's
-store-data memory. The drain never reads the thread of a load in cycle 1, except when that thread is the only one with a
-store ready to drain and it has not been picked for eight cycles. Then the drain reads, and the load, if it has an
-overlapping older store, replays (rule 2b).
+store-data memory. The drain never reads the thread of a load in cycle 1, except when that thread has had a store ready to
+drain for eight cycles without being picked (which happens when it is the only thread with stores, or when it presents a
+load in every cycle). Then the drain reads, and the load, if it has an overlapping older store, replays (rule 2b).
 
 L1 and L2 contracts
 -------------------
