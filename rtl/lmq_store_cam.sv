@@ -1,0 +1,227 @@
+// Store addresses and byte enables of every thread, matched against each load in its cycle 1.
+module lmq_store_cam #(
+  parameter  int STORE_ENTRIES = 16,
+  localparam int INDEX_WIDTH = $clog2(STORE_ENTRIES),
+  localparam int COUNT_WIDTH = $clog2(STORE_ENTRIES + 1)
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+
+  // store admission
+  input  logic                        config_ready,
+  input  logic [7:0]                  thread_enable,
+  input  logic                        st_valid,
+  input  logic [2:0]                  st_thread,
+  output logic [7:0]                  st_ready,
+  output logic                        store_accept,
+
+  // commit write, cycle 1 of a store
+  input  logic                        write_valid,
+  input  logic [2:0]                  write_thread,
+  input  logic [39:3]                 write_address,
+  input  logic [7:0]                  write_byte_enable,
+  output logic [INDEX_WIDTH-1:0]      write_index,
+
+  // drain acceptance
+  input  logic                        release_valid,
+  input  logic [2:0]                  release_thread,
+
+  // load match, cycle 1 of a load
+  input  logic                        lookup_valid,
+  input  logic [2:0]                  lookup_thread,
+  input  logic [39:3]                 lookup_address,
+  input  logic [7:0]                  lookup_mask,
+  output logic                        forward_hit,
+  output logic [INDEX_WIDTH-1:0]      forward_index,
+  output logic [7:0]                  youngest_byte_enable,
+  output logic [7:0]                  union_byte_enable,
+
+  // drain address read
+  input  logic [2:0]                  drain_thread,
+  input  logic [INDEX_WIDTH-1:0]      drain_index,
+  output logic [39:3]                 drain_address,
+  output logic [7:0]                  drain_byte_enable,
+
+  output logic [7:0][COUNT_WIDTH-1:0] store_count
+);
+
+  localparam int THREADS = 8;
+
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    return index == INDEX_WIDTH'(STORE_ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [STORE_ENTRIES-1:0] highest(input logic [STORE_ENTRIES-1:0] bits);
+    logic [STORE_ENTRIES-1:0] result;
+    logic                     found;
+    result = '0;
+    found = 1'b0;
+    for (int entry = STORE_ENTRIES - 1; entry >= 0; entry--) begin
+      if (bits[entry] && !found) begin
+        result[entry] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // ENTRY STATE
+  logic [STORE_ENTRIES-1:0] entry_valid [THREADS];
+  logic [39:3]              entry_address [THREADS][STORE_ENTRIES];
+  logic [7:0]               entry_byte_enable [THREADS][STORE_ENTRIES];
+  logic [INDEX_WIDTH-1:0]   head [THREADS];
+  logic [INDEX_WIDTH-1:0]   tail [THREADS];
+  logic [COUNT_WIDTH-1:0]   booked [THREADS];          // accepted and not yet drained
+
+  logic [STORE_ENTRIES-1:0] entry_write [THREADS];
+  logic [STORE_ENTRIES-1:0] entry_release [THREADS];
+  logic [STORE_ENTRIES-1:0] entry_match [THREADS];
+
+  // ADMISSION
+  assign store_accept = st_valid && st_ready[st_thread];
+
+  for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
+    logic accepted;
+    logic released;
+    logic room_now;
+    logic room_after_accept;
+    logic room_next;
+
+    assign accepted = store_accept && st_thread == thread;
+    assign released = release_valid && release_thread == thread;
+    assign room_now = booked[thread] < COUNT_WIDTH'(STORE_ENTRIES);
+    assign room_after_accept = booked[thread] < COUNT_WIDTH'(STORE_ENTRIES - 1);
+
+    // The late port signals only select among conditions formed from registers.
+    always_comb begin
+      if (released)
+        room_next = accepted ? room_now : 1'b1;
+      else
+        room_next = accepted ? room_after_accept : room_now;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        st_ready[thread] <= 1'b0;
+        booked[thread] <= '0;
+        head[thread] <= '0;
+        tail[thread] <= '0;
+      end else begin
+        st_ready[thread] <= config_ready && thread_enable[thread] && room_next;
+        booked[thread] <= booked[thread] + COUNT_WIDTH'(accepted) - COUNT_WIDTH'(released);
+        if (released)
+          head[thread] <= next_index(head[thread]);
+        if (write_valid && write_thread == thread)
+          tail[thread] <= next_index(tail[thread]);
+      end
+    end
+
+    assign store_count[thread] = booked[thread];
+
+    // ENTRIES
+    for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_entry
+      logic        entry_clock;
+      logic [39:3] address;
+      logic [7:0]  byte_enable;
+
+      assign entry_write[thread][entry] = write_valid && write_thread == thread && tail[thread] == entry;
+      assign entry_release[thread][entry] = released && head[thread] == entry;
+
+      lmq_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_write[thread][entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        address <= write_address;
+        byte_enable <= write_byte_enable;
+      end
+
+      assign entry_address[thread][entry] = address;
+      assign entry_byte_enable[thread][entry] = byte_enable;
+
+      // Entry comparator
+      assign entry_match[thread][entry] = entry_valid[thread][entry] && address == lookup_address &&
+                                          (byte_enable & lookup_mask) != 8'd0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        entry_valid[thread] <= '0;
+      else
+        entry_valid[thread] <= (entry_valid[thread] | entry_write[thread]) & ~entry_release[thread];
+    end
+  end
+
+  assign write_index = tail[write_thread];
+
+  // LOAD MATCH
+  // Every entry of every thread has its own comparator, and the load's thread is picked from the results, so the
+  // thread select stays off the address compare. Entries below the tail are younger than the wrapped ones above it.
+  logic [STORE_ENTRIES-1:0] match_any;
+  logic [STORE_ENTRIES-1:0] match_below_tail;
+  logic [STORE_ENTRIES-1:0] youngest;
+  logic [7:0]               thread_byte_enable [STORE_ENTRIES];
+
+  always_comb begin
+    match_any = '0;
+    match_below_tail = '0;
+    union_byte_enable = '0;
+    for (int entry = 0; entry < STORE_ENTRIES; entry++)
+      thread_byte_enable[entry] = '0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (lookup_thread == 3'(thread)) begin
+        for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+          thread_byte_enable[entry] = entry_byte_enable[thread][entry];
+          match_any[entry] = entry_match[thread][entry];
+          match_below_tail[entry] = entry_match[thread][entry] && entry < tail[thread];
+          if (entry_match[thread][entry])
+            union_byte_enable = union_byte_enable | entry_byte_enable[thread][entry];
+        end
+      end
+    end
+  end
+
+  // YOUNGEST OLDER STORE
+  always_comb begin
+    youngest = match_below_tail != '0 ? highest(match_below_tail) : highest(match_any);
+    forward_index = '0;
+    youngest_byte_enable = '0;
+    for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+      if (youngest[entry]) begin
+        forward_index = forward_index | INDEX_WIDTH'(entry);
+        youngest_byte_enable = youngest_byte_enable | thread_byte_enable[entry];
+      end
+    end
+  end
+
+  assign forward_hit = lookup_valid && match_any != '0;
+
+  // DRAIN READ
+  // One-hot AND-OR, which maps far smaller than an indexed multiplexer of 128 entries
+  always_comb begin
+    drain_address = '0;
+    drain_byte_enable = '0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+        if (drain_thread == 3'(thread) && drain_index == INDEX_WIDTH'(entry)) begin
+          drain_address = drain_address | entry_address[thread][entry];
+          drain_byte_enable = drain_byte_enable | entry_byte_enable[thread][entry];
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(write_valid && entry_valid[write_thread][tail[write_thread]]));
+      assert (!(release_valid && !entry_valid[release_thread][head[release_thread]]));
+      assert (!(store_accept && booked[st_thread] >= COUNT_WIDTH'(STORE_ENTRIES)));
+    end
+  end
+
+endmodule
