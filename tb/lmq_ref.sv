@@ -1,0 +1,1376 @@
+package lmq_ref_pkg;
+
+  // SIZES AND CODES
+  localparam int THREADS = 8;
+  localparam int STORE_ENTRIES = 16;
+  localparam int MISS_ENTRIES = 32;
+  localparam int SLOTS = 4;
+  localparam int MAX_ERRORS = 10;
+  localparam int COUNT_MAX = 4095;
+
+  localparam logic [1:0] DATA = 2'd0;
+  localparam logic [1:0] MISS = 2'd1;
+  localparam logic [1:0] REPLAY = 2'd2;
+  localparam logic [1:0] ERROR = 2'd3;
+
+  // A register write reaches the core at an unknown cycle between its request and its acknowledge. The window is
+  // widened by this many cycles on the acknowledge side, because st_ready is registered one cycle after the value.
+  localparam int WINDOW_MARGIN = 2;
+
+  localparam int CORE_RESET = 0;
+  localparam int CORE_RECOVERING = 1;
+  localparam int CORE_ACTIVE = 2;
+
+  // PORT VALUES OF ONE CORE CYCLE
+  typedef struct {
+    longint cycle;
+    bit rst_n;
+    bit ld_valid;
+    logic [2:0] ld_thread;
+    logic [39:0] ld_addr;
+    logic [1:0] ld_size;
+    logic [11:0] ld_tag;
+    bit st_valid;
+    logic [2:0] st_thread;
+    logic [36:0] st_addr;           // bits 39:3
+    logic [7:0] st_be;
+    logic [63:0] st_data;
+    bit l1_hit;
+    logic [63:0] l1_data;
+    bit miss_ready;
+    bit fill_valid;
+    logic [4:0] fill_id;
+    logic [1:0] fill_beat;
+    logic [127:0] fill_data;
+    bit drain_ready;
+    bit ld_ready;
+    logic [7:0] st_ready;
+    bit fwd_valid;
+    logic [2:0] fwd_thread;
+    logic [11:0] fwd_tag;
+    logic [1:0] fwd_status;
+    logic [63:0] fwd_data;
+    bit miss_valid;
+    logic [4:0] miss_id;
+    logic [33:0] miss_addr;         // bits 39:6
+    bit drain_valid;
+    logic [36:0] drain_addr;        // bits 39:3
+    logic [7:0] drain_be;
+    logic [63:0] drain_data;
+    bit drain_poison;
+    logic [7:0] wake_vector;
+    bit wb_valid;
+    logic [2:0] wb_thread;
+    logic [11:0] wb_tag;
+    logic [63:0] wb_data;
+  } cycle_obs;
+
+  // BYTE HELPERS
+  function automatic string status_name(logic [1:0] status);
+    case (status)
+      DATA: return "DATA";
+      MISS: return "MISS";
+      REPLAY: return "REPLAY";
+      default: return "ERROR";
+    endcase
+  endfunction
+
+  function automatic logic [7:0] load_mask(logic [39:0] addr, int size);
+    logic [15:0] bytes;
+    bytes = (16'd1 << (1 << size)) - 16'd1;
+    return 8'(bytes << addr[2:0]);
+  endfunction
+
+  function automatic logic [63:0] size_mask(int size);
+    if (size == 3) return '1;
+    return (64'd1 << (8 << size)) - 64'd1;
+  endfunction
+
+  function automatic logic [63:0] align_load(logic [63:0] doubleword, logic [39:0] addr, int size);
+    return (doubleword >> (8 * addr[2:0])) & size_mask(size);
+  endfunction
+
+  function automatic logic [63:0] merge_bytes(logic [63:0] upper, logic [7:0] enables, logic [63:0] lower);
+    for (int i = 0; i < 8; i++)
+      if (enables[i]) lower[8*i +: 8] = upper[8*i +: 8];
+    return lower;
+  endfunction
+
+  function automatic logic [7:0] half_bytes(int half);
+    return half == 0 ? 8'h0F : 8'hF0;
+  endfunction
+
+  // Memory that no drain has written reads as a hash of its address, so every doubleword is distinct.
+  function automatic logic [63:0] initial_doubleword(logic [36:0] doubleword);
+    logic [63:0] x;
+    x = {27'd0, doubleword} ^ 64'h9e37_79b9_7f4a_7c15;
+    x = x ^ (x >> 31);
+    x = x * 64'hbf58_476d_1ce4_e5b9;
+    x = x ^ (x >> 27);
+    x = x * 64'h94d0_49bb_1331_11eb;
+    return x ^ (x >> 31);
+  endfunction
+
+  typedef class miss_entry;
+
+  // ONE BUFFERED STORE
+  class store_rec;
+    int serial;
+    int thread;
+    logic [36:0] doubleword;
+    logic [7:0] enables;
+    logic [63:0] data;              // as committed, and as forwarded after correction
+    logic [63:0] drain_data;        // an uncorrectable half leaves with its flipped data bits
+    int error [2];                  // per 32-bit half: 0 clean, 1 corrected, 2 uncorrectable
+    bit poison;
+    longint accepted;
+    longint drained;
+    longint first_presented;
+    int ready_cycles;
+
+    function new();
+      serial = 0;
+      thread = 0;
+      doubleword = '0;
+      enables = '0;
+      data = '0;
+      drain_data = '0;
+      error[0] = 0;
+      error[1] = 0;
+      poison = 0;
+      accepted = 0;
+      drained = -1;
+      first_presented = -1;
+      ready_cycles = 0;
+    endfunction
+
+    function logic [33:0] line();
+      return doubleword[36:3];
+    endfunction
+
+    function int read_class();
+      if (error[0] == 2 || error[1] == 2) return 2;
+      if (error[0] == 1 || error[1] == 1) return 1;
+      return 0;
+    endfunction
+
+    function string describe();
+      return $sformatf("store #%0d thread %0d addr %010h be %02h data %016h", serial, thread, {doubleword, 3'b000}, enables, data);
+    endfunction
+  endclass
+
+  // ONE ACCEPTED LOAD
+  class load_rec;
+    int serial;
+    int thread;
+    logic [39:0] addr;
+    int size;
+    logic [11:0] tag;
+    longint accepted;
+    logic [7:0] mask;
+    store_rec older [$];            // overlapping older stores of the thread in its cycle 1, oldest first
+    store_rec own_first;
+    store_rec own_second;
+    longint head_since;
+    bit l1_hit;
+    logic [63:0] l1_data;
+    bit resolved;
+    bit dropped;
+    logic [1:0] status;
+    logic [63:0] data;
+    longint responded;
+    miss_entry entry;
+    bit written_back;
+    logic [63:0] wb_data;
+    longint wb_cycle;
+
+    function new();
+      serial = 0;
+      thread = 0;
+      addr = '0;
+      size = 0;
+      tag = '0;
+      accepted = 0;
+      mask = '0;
+      own_first = null;
+      own_second = null;
+      head_since = 0;
+      l1_hit = 0;
+      l1_data = '0;
+      resolved = 0;
+      dropped = 0;
+      status = DATA;
+      data = '0;
+      responded = -1;
+      entry = null;
+      written_back = 0;
+      wb_data = '0;
+      wb_cycle = -1;
+    endfunction
+
+    function logic [33:0] line();
+      return addr[39:6];
+    endfunction
+
+    function string describe();
+      return $sformatf("load #%0d thread %0d tag %03h addr %010h size %0d accepted in cycle %0d", serial, thread, tag, addr,
+                       1 << size, accepted);
+    endfunction
+  endclass
+
+  // ONE MISS ENTRY, FROM ITS ALLOCATING LOAD'S CYCLE 3 TO ITS FOURTH BEAT
+  class miss_entry;
+    int serial;
+    int id;
+    logic [33:0] line;
+    int thread;
+    longint allocated;              // the allocating load's cycle 3
+    longint presented;
+    longint requested;
+    longint first_beat;
+    longint last_beat;
+    int beats;
+    load_rec slots [$];
+    int wb_left [THREADS];
+    bit wb_counted;
+    int wb_pending;
+
+    function new();
+      serial = 0;
+      id = -1;
+      line = '0;
+      thread = 0;
+      allocated = 0;
+      presented = -1;
+      requested = -1;
+      first_beat = -1;
+      last_beat = -1;
+      beats = 0;
+      wb_counted = 0;
+      wb_pending = 0;
+      for (int t = 0; t < THREADS; t++) wb_left[t] = 0;
+    endfunction
+
+    function bit exists_at(longint c);
+      return allocated < c && (last_beat < 0 || c <= last_beat);
+    endfunction
+
+    function bit closed_at(longint c);
+      return first_beat >= 0 && c >= first_beat + 1;
+    endfunction
+  endclass
+
+  class beat_rec;
+    miss_entry entry;
+    int beat;
+    logic [127:0] data;
+    longint cycle;
+  endclass
+
+  class wb_expect;
+    load_rec load;
+    miss_entry entry;
+    logic [63:0] data;
+    longint earliest;
+  endclass
+
+  class store_buffer;
+    store_rec queue [$];
+    longint head_since;             // the cycle the present head became the head
+
+    function new();
+      head_since = 0;
+    endfunction
+  endclass
+
+  // A CORE-SIDE COPY OF ONE REGISTER
+  class core_value;
+    int current;
+    int next_value;
+    int candidates [$];
+    bit pending;
+    longint start;
+    longint stop;
+
+    function new(int value);
+      current = value;
+      next_value = value;
+      pending = 0;
+      start = 0;
+      stop = -1;
+    endfunction
+
+    function void change(int value, longint at);
+      if (!pending) begin
+        pending = 1;
+        start = at;
+        candidates = {current};
+      end
+      candidates.push_back(value);
+      next_value = value;
+      stop = -1;
+    endfunction
+
+    function void close(longint at);
+      if (pending && stop < 0) stop = at;
+    endfunction
+
+    function void settle(longint now);
+      if (pending && stop >= 0 && now > stop + 16) begin
+        current = next_value;
+        pending = 0;
+        candidates.delete();
+      end
+    endfunction
+
+    function void force_value(int value);
+      current = value;
+      next_value = value;
+      pending = 0;
+      candidates.delete();
+    endfunction
+
+    function void possible(longint low, longint high, ref int values [$]);
+      values.delete();
+      if (!pending || high < start) values.push_back(current);
+      else if (stop >= 0 && low > stop + WINDOW_MARGIN) values.push_back(next_value);
+      else values = candidates;
+    endfunction
+  endclass
+
+  // THE REFERENCE MODEL
+  class lmq_ref;
+
+    // BOOKKEEPING
+    int errors;
+    longint now;
+    int serial;
+    bit stop_on_errors;
+
+    // MEMORY IMAGE AS L1 AND L2 HOLD IT
+    logic [63:0] memory [logic [36:0]];
+
+    // STORE BUFFER
+    store_buffer buffers [THREADS];
+    store_rec presented [longint];
+    bit drain_held;
+    store_rec held_store;
+
+    // MISS ENTRIES
+    miss_entry entries [$];
+    miss_entry unrequested [$];
+    miss_entry by_id [MISS_ENTRIES];
+    beat_rec beats [$];
+    bit miss_held;
+    logic [4:0] held_miss_id;
+    logic [33:0] held_miss_addr;
+
+    // LOADS AND WRITEBACKS
+    load_rec inflight [$];
+    load_rec waiting_l1 [$];
+    wb_expect expected_wb [$];
+    logic [7:0] wake_due [longint];
+    longint longest_latency;
+
+    // CORE RESET
+    int core_state;
+    longint reset_fall;
+    longint reset_rise;
+    longint active_since;
+    bit recover_reported;
+
+    // REGISTERS AS THE PORT HOLDS THEM
+    logic [7:0] port_enables;
+    logic [4:0] port_watermark;
+    logic [1:0] port_reservation;
+    logic [15:0] port_injection;
+    int arm_view;                   // 0 or 1 when known, 2 while the core may not have reported it
+    longint arm_since;
+
+    // REGISTERS AS THE CORE USES THEM
+    core_value enables;
+    int r_current;
+    bit r_pending;
+    int r_next;
+    longint r_start;
+    longint r_stop;
+    longint r_possible;
+    bit reg_reset_window;
+    longint reg_reset_start;
+    longint reg_reset_stop;
+
+    // ECC STATUS AND INJECTION
+    int corrected_low;
+    int corrected_high;
+    int uncorrectable_low;
+    int uncorrectable_high;
+    longint last_ecc_event;
+    longint ecc_copy_cleared;
+    bit clear_window;
+    bit inj_armed;
+    bit inj_window;
+    logic [6:0] inj_position_a;
+    logic [6:0] inj_position_b;
+    bit inj_flip_a;
+    bit inj_flip_b;
+    longint quiet_cycles;
+
+    // RESULTS FOR THE BENCH
+    load_rec last_load;
+    store_rec last_store;
+    load_rec last_resolved;
+    int allocations;
+    int merges;
+
+    function new();
+      errors = 0;
+      now = 0;
+      serial = 0;
+      stop_on_errors = 1;
+      for (int t = 0; t < THREADS; t++) buffers[t] = new();
+      for (int i = 0; i < MISS_ENTRIES; i++) by_id[i] = null;
+      drain_held = 0;
+      held_store = null;
+      miss_held = 0;
+      held_miss_id = '0;
+      held_miss_addr = '0;
+      longest_latency = 0;
+      core_state = CORE_RESET;
+      reset_fall = 0;
+      reset_rise = 0;
+      active_since = -1;
+      recover_reported = 0;
+      port_enables = 8'hFF;
+      port_watermark = 5'd8;
+      port_reservation = 2'd1;
+      port_injection = '0;
+      arm_view = 0;
+      arm_since = 0;
+      enables = new(8'hFF);
+      r_current = 1;
+      r_pending = 0;
+      r_next = 1;
+      r_start = 0;
+      r_stop = -1;
+      r_possible = -1;
+      reg_reset_window = 0;
+      reg_reset_start = 0;
+      reg_reset_stop = -1;
+      corrected_low = 0;
+      corrected_high = 0;
+      uncorrectable_low = 0;
+      uncorrectable_high = 0;
+      last_ecc_event = 0;
+      ecc_copy_cleared = 0;
+      clear_window = 0;
+      inj_armed = 0;
+      inj_window = 0;
+      inj_position_a = '0;
+      inj_position_b = '0;
+      inj_flip_a = 0;
+      inj_flip_b = 0;
+      quiet_cycles = 200;
+      last_load = null;
+      last_store = null;
+      last_resolved = null;
+      allocations = 0;
+      merges = 0;
+    endfunction
+
+    // REPORTING
+    function void fail(string message);
+      errors++;
+      $display("error: cycle %0d: %s", now, message);
+      if (stop_on_errors && errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+      end
+    endfunction
+
+    // MEMORY
+    function logic [63:0] read_doubleword(logic [36:0] doubleword);
+      if (memory.exists(doubleword)) return memory[doubleword];
+      return initial_doubleword(doubleword);
+    endfunction
+
+    function logic [127:0] read_beat(logic [33:0] line, int beat);
+      return {read_doubleword({line, 3'(2 * beat + 1)}), read_doubleword({line, 3'(2 * beat)})};
+    endfunction
+
+    function void write_doubleword(logic [36:0] doubleword, logic [7:0] enables_in, logic [63:0] data);
+      memory[doubleword] = merge_bytes(data, enables_in, read_doubleword(doubleword));
+    endfunction
+
+    // MISS ENTRY QUERIES
+    function miss_entry entry_for(logic [33:0] line, longint c);
+      foreach (entries[i])
+        if (entries[i].line == line && entries[i].exists_at(c)) return entries[i];
+      return null;
+    endfunction
+
+    function bit line_has_entry(logic [33:0] line, longint c);
+      return entry_for(line, c) != null;
+    endfunction
+
+    function int free_at(longint c);
+      int used;
+      used = 0;
+      foreach (entries[i])
+        if (entries[i].exists_at(c)) used++;
+      return MISS_ENTRIES - used;
+    endfunction
+
+    function int used_at(int thread, longint c);
+      int used;
+      used = 0;
+      foreach (entries[i])
+        if (entries[i].thread == thread && entries[i].exists_at(c)) used++;
+      return used;
+    endfunction
+
+    function int unused_reservations(longint c, int r);
+      int total;
+      total = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        int used;
+        used = used_at(t, c);
+        if (used < r) total += r - used;
+      end
+      return total;
+    endfunction
+
+    function bit may_allocate(int thread, longint c, int r);
+      int free;
+      free = free_at(c);
+      return (free > 0 && used_at(thread, c) < r) || free > unused_reservations(c, r);
+    endfunction
+
+    function bit empty();
+      foreach (buffers[t])
+        if (buffers[t].queue.size() != 0) return 0;
+      foreach (entries[i])
+        if (entries[i].last_beat < 0 || entries[i].wb_pending != 0) return 0;
+      return inflight.size() == 0 && expected_wb.size() == 0 && unrequested.size() == 0 && wake_due.size() == 0;
+    endfunction
+
+    function int stores_held();
+      int total;
+      total = 0;
+      foreach (buffers[t]) total += buffers[t].queue.size();
+      return total;
+    endfunction
+
+    function int entries_live();
+      return MISS_ENTRIES - free_at(now + 1);
+    endfunction
+
+    // RESERVATION COUNT IN THE CORE
+    function int r_latest();
+      return r_pending ? r_next : r_current;
+    endfunction
+
+    function void r_change(int value, longint at);
+      if (value < 1 || value > 3) return;
+      if (value == r_latest() && !r_pending) return;
+      r_pending = 1;
+      r_next = value;
+      r_start = at;
+      r_stop = -1;
+      r_possible = -1;
+    endfunction
+
+    // A raise waits for free >= U at the new value. The write itself lands somewhere in its window, so the new value
+    // is possible from the first cycle in the window that meets the condition, and certain once one after the window does.
+    function void r_advance(longint c);
+      bit condition;
+      if (!r_pending || c < r_start) return;
+      if (r_next < r_current) begin
+        if (r_stop >= 0 && c > r_stop + WINDOW_MARGIN) begin
+          r_current = r_next;
+          r_pending = 0;
+        end
+        return;
+      end
+      condition = free_at(c) >= unused_reservations(c, r_next);
+      if (condition && r_possible < 0) r_possible = c;
+      if (condition && r_stop >= 0 && c > r_stop + WINDOW_MARGIN) begin
+        r_current = r_next;
+        r_pending = 0;
+      end
+    endfunction
+
+    function void r_candidates(longint c, ref int values [$]);
+      values.delete();
+      values.push_back(r_current);
+      if (!r_pending || c < r_start) return;
+      if (r_next < r_current) begin
+        if (r_stop >= 0 && c > r_stop + WINDOW_MARGIN) values[0] = r_next;
+        else values.push_back(r_next);
+      end else if (r_possible >= 0 && c >= r_possible) begin
+        values.push_back(r_next);
+      end
+    endfunction
+
+    function void enable_view(int thread, longint low, longint high, output bit can_enable, output bit can_disable);
+      int values [$];
+      enables.possible(low, high, values);
+      can_enable = 0;
+      can_disable = 0;
+      foreach (values[i]) begin
+        if (values[i][thread]) can_enable = 1;
+        else can_disable = 1;
+      end
+    endfunction
+
+    // REGISTER PORT EVENTS, IN CORE CYCLES
+    function void reg_write_begin(int addr, logic [31:0] value, longint at);
+      case (addr)
+        0: enables.change(int'(value[7:0]), at);
+        2: r_change(int'(value[1:0]), at);
+        3: clear_window = 1;
+        4: inj_window = 1;
+        default: ;
+      endcase
+    endfunction
+
+    function void reg_write_end(int addr, logic [31:0] value, longint at);
+      case (addr)
+        0: port_enables = value[7:0];
+        1: port_watermark = value[4:0];
+        2: if (value[1:0] != 0) port_reservation = value[1:0];
+        3: begin
+          clear_window = 0;
+          if (value[24]) begin
+            corrected_low = 0;
+            corrected_high = 0;
+          end
+          if (value[25]) begin
+            uncorrectable_low = 0;
+            uncorrectable_high = 0;
+          end
+          last_ecc_event = at;
+        end
+        4: begin
+          port_injection = value[15:0];
+          inj_window = 0;
+          inj_armed = value[16];
+          inj_position_a = value[6:0];
+          inj_flip_a = value[7];
+          inj_position_b = value[14:8];
+          inj_flip_b = value[15];
+          arm_view = 2;
+          arm_since = at;
+        end
+        default: ;
+      endcase
+      enables.close(at);
+      if (r_pending && r_stop < 0) r_stop = at;
+      if (reg_reset_window) begin
+        reg_reset_window = 0;
+        reg_reset_stop = at;
+      end
+    endfunction
+
+    function void reg_reset_begin(longint at);
+      port_enables = 8'hFF;
+      port_watermark = 5'd8;
+      port_reservation = 2'd1;
+      port_injection = '0;
+      arm_view = 0;
+      enables.change(8'hFF, at);
+      r_change(1, at);
+      reg_reset_window = 1;
+      reg_reset_start = at;
+      reg_reset_stop = -1;
+      ecc_copy_cleared = at;
+      if (inj_armed) fail("bench: register reset with an injection armed leaves the injection undefined");
+    endfunction
+
+    function bit reg_reset_allows(longint c);
+      if (reg_reset_window) return c >= reg_reset_start;
+      return reg_reset_stop >= 0 && c >= reg_reset_start && c <= reg_reset_stop + WINDOW_MARGIN;
+    endfunction
+
+    function bit ecc_quiet(longint at);
+      return !clear_window && at > last_ecc_event + quiet_cycles && at > ecc_copy_cleared + quiet_cycles;
+    endfunction
+
+    function void reg_read_check(int addr, logic [31:0] value, longint at);
+      logic [31:0] expected;
+      case (addr)
+        0: expected = {24'd0, port_enables};
+        1: expected = {27'd0, port_watermark};
+        2: expected = {30'd0, port_reservation};
+        3: begin
+          check_ecc_status(value, at);
+          return;
+        end
+        4: begin
+          if (arm_view == 2 && at > arm_since + quiet_cycles && !inj_armed) arm_view = 0;
+          if (arm_view == 2 && at > arm_since + quiet_cycles && inj_armed) arm_view = 1;
+          expected = {15'd0, arm_view == 1, port_injection};
+          if (arm_view == 2) expected[16] = value[16];
+        end
+        default: expected = '0;
+      endcase
+      if (value !== expected)
+        fail($sformatf("register %0d reads %08h, expected %08h", addr, value, expected));
+    endfunction
+
+    function void check_ecc_status(logic [31:0] value, longint at);
+      int corrected;
+      int uncorrectable;
+      if (value[31:26] != 0) fail($sformatf("register 3 reads %08h with bits 31:26 set", value));
+      if (!ecc_quiet(at)) return;
+      corrected = int'(value[11:0]);
+      uncorrectable = int'(value[23:12]);
+      if (corrected < corrected_low || corrected > corrected_high)
+        fail($sformatf("register 3 counts %0d corrected reads, expected %0d to %0d", corrected, corrected_low, corrected_high));
+      if (uncorrectable < uncorrectable_low || uncorrectable > uncorrectable_high)
+        fail($sformatf("register 3 counts %0d uncorrectable reads, expected %0d to %0d", uncorrectable, uncorrectable_low,
+                       uncorrectable_high));
+      if (value[24] != (corrected != 0)) fail($sformatf("register 3 corrected flag %0d with count %0d", value[24], corrected));
+      if (value[25] != (uncorrectable != 0))
+        fail($sformatf("register 3 uncorrectable flag %0d with count %0d", value[25], uncorrectable));
+    endfunction
+
+    function void count_read(int read_class, bit certain);
+      if (read_class == 0) return;
+      last_ecc_event = now;
+      if (read_class == 1) begin
+        if (corrected_high < COUNT_MAX) corrected_high++;
+        if (certain && corrected_low < COUNT_MAX) corrected_low++;
+      end else begin
+        if (uncorrectable_high < COUNT_MAX) uncorrectable_high++;
+        if (certain && uncorrectable_low < COUNT_MAX) uncorrectable_low++;
+      end
+    endfunction
+
+    // CORE RESET
+    function void clear_core();
+      foreach (buffers[t]) buffers[t].queue.delete();
+      presented.delete();
+      drain_held = 0;
+      held_store = null;
+      entries.delete();
+      unrequested.delete();
+      for (int i = 0; i < MISS_ENTRIES; i++) by_id[i] = null;
+      beats.delete();
+      miss_held = 0;
+      foreach (inflight[i]) inflight[i].dropped = 1;
+      inflight.delete();
+      waiting_l1.delete();
+      expected_wb.delete();
+      wake_due.delete();
+      corrected_low = 0;
+      corrected_high = 0;
+      uncorrectable_low = 0;
+      uncorrectable_high = 0;
+      last_ecc_event = now;
+      inj_armed = 0;
+      if (arm_view != 0) arm_view = 2;
+      arm_since = now;
+    endfunction
+
+    // READY OUTPUTS
+    function void check_ready(cycle_obs o);
+      bit any_store;
+      any_store = o.st_ready != 0;
+      if (core_state == CORE_RESET) begin
+        if (o.cycle >= reset_fall + 3 && (o.ld_ready || any_store))
+          fail($sformatf("ld_ready %0d st_ready %02h while the core domain is in reset", o.ld_ready, o.st_ready));
+        return;
+      end
+      if (core_state == CORE_RECOVERING) begin
+        if (!o.ld_ready) begin
+          if (any_store) fail($sformatf("st_ready %02h before ld_ready after reset", o.st_ready));
+          if (o.cycle > reset_rise + 400 && !recover_reported) begin
+            fail("ld_ready still low 400 cycles after rst_n rose");
+            recover_reported = 1;
+          end
+          return;
+        end
+        core_state = CORE_ACTIVE;
+        active_since = o.cycle;
+      end
+      if (!o.ld_ready) begin
+        if (!reg_reset_allows(o.cycle)) fail("ld_ready low while the core domain is out of reset");
+        if (any_store) fail($sformatf("st_ready %02h while ld_ready is low", o.st_ready));
+        return;
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        bit room;
+        bit can_enable;
+        bit can_disable;
+        room = buffers[t].queue.size() < STORE_ENTRIES;
+        enable_view(t, o.cycle - WINDOW_MARGIN, o.cycle, can_enable, can_disable);
+        if (o.st_ready[t] && !room) fail($sformatf("st_ready[%0d] high with %0d stores buffered", t, buffers[t].queue.size()));
+        if (o.st_ready[t] && !can_enable) fail($sformatf("st_ready[%0d] high while thread %0d is disabled", t, t));
+        if (!o.st_ready[t] && room && !can_disable)
+          fail($sformatf("st_ready[%0d] low with %0d stores buffered and the thread enabled", t, buffers[t].queue.size()));
+      end
+    endfunction
+
+    // RULE 2B: THE DRAIN TAKES THE READ OF A THREAD WHOSE STORE HAS WAITED EIGHT CYCLES
+    // The bench cannot see the drain's reads. It accepts the replay when the thread's next store to be read, the head
+    // or the one behind a head already on the drain port, has waited at least six cycles by the load's cycle 0. A
+    // store is readable two cycles after its commit at the earliest, so this leaves four cycles for the drain's own
+    // read pipeline.
+    function bit rule_2b_possible(load_rec load);
+      longint l;
+      longint since;
+      store_rec waiting;
+      l = load.accepted;
+      if (load.older.size() == 0 || load.own_first == null) return 0;
+      waiting = load.own_first;
+      since = load.head_since > waiting.accepted ? load.head_since : waiting.accepted;
+      if (waiting.first_presented >= 0 && waiting.first_presented <= l + 1) begin
+        waiting = load.own_second;
+        if (waiting == null) return 0;
+        since = waiting.accepted > load.own_first.first_presented ? waiting.accepted : load.own_first.first_presented;
+      end
+      return since <= l - 6;
+    endfunction
+
+    // Rule 2 of the miss path also counts a drain that has been read and will be presented next, and a store that a
+    // miss entry has held back. Neither is visible at the ports. The bench accepts the replay for the first two
+    // stores of every thread, and the drain check catches an allocation that should have replayed.
+    function bit next_drain_line(logic [33:0] line);
+      foreach (buffers[t])
+        for (int i = 0; i < buffers[t].queue.size() && i < 2; i++)
+          if (buffers[t].queue[i].line() == line) return 1;
+      return 0;
+    endfunction
+
+    // EVERY OUTCOME THE INTERFACE ALLOWS FOR ONE LOAD
+    function void outcomes(load_rec load, ref logic [1:0] status [$], ref logic [63:0] data [$], ref string reason [$]);
+      longint c3;
+      bit can_enable;
+      bit can_disable;
+      c3 = load.accepted + 3;
+      status.delete();
+      data.delete();
+      reason.delete();
+      enable_view(load.thread, load.accepted, load.accepted + 4, can_enable, can_disable);
+      if (can_disable) begin
+        status.push_back(REPLAY);
+        data.push_back('0);
+        reason.push_back("thread disabled");
+      end
+      if (!can_enable) return;
+
+      // forwarding
+      if (load.older.size() > 0) begin
+        store_rec youngest;
+        youngest = load.older[load.older.size() - 1];
+        if (rule_2b_possible(load)) begin
+          status.push_back(REPLAY);
+          data.push_back('0);
+          reason.push_back("drain took the read (2b)");
+        end
+        for (int i = 0; i + 1 < load.older.size(); i++)
+          if ((load.older[i].enables & load.mask & ~youngest.enables) != 0) begin
+            status.push_back(REPLAY);
+            data.push_back('0);
+            reason.push_back($sformatf("older store #%0d enables a byte that #%0d leaves out (2a)", load.older[i].serial,
+                                       youngest.serial));
+            return;
+          end
+        if ((load.mask & ~youngest.enables) != 0 && !load.l1_hit) begin
+          status.push_back(REPLAY);
+          data.push_back('0);
+          reason.push_back($sformatf("store #%0d covers part of the load and L1 misses (2c)", youngest.serial));
+          return;
+        end
+        for (int half = 0; half < 2; half++)
+          if (youngest.error[half] == 2 && (youngest.enables & load.mask & half_bytes(half)) != 0) begin
+            status.push_back(ERROR);
+            data.push_back('0);
+            reason.push_back($sformatf("store #%0d half %0d uncorrectable (2d)", youngest.serial, half));
+            return;
+          end
+        status.push_back(DATA);
+        data.push_back(align_load(merge_bytes(youngest.data, youngest.enables, load.l1_data), load.addr, load.size));
+        reason.push_back($sformatf("forward from store #%0d (2e)", youngest.serial));
+        return;
+      end
+      if (load.l1_hit) begin
+        status.push_back(DATA);
+        data.push_back(align_load(load.l1_data, load.addr, load.size));
+        reason.push_back("L1 hit");
+        return;
+      end
+
+      // miss path
+      begin
+        miss_entry entry;
+        int values [$];
+        entry = entry_for(load.line(), c3);
+        if (entry != null) begin
+          status.push_back(entry.closed_at(c3) || entry.slots.size() >= SLOTS ? REPLAY : MISS);
+          data.push_back('0);
+          reason.push_back(entry.closed_at(c3) ? "entry closed" : entry.slots.size() >= SLOTS ? "four loads in the entry" : "merge");
+          return;
+        end
+        if (presented.exists(c3) && presented[c3].line() == load.line()) begin
+          status.push_back(REPLAY);
+          data.push_back('0);
+          reason.push_back($sformatf("drain of store #%0d on the port in cycle 3", presented[c3].serial));
+          return;
+        end
+        if (next_drain_line(load.line())) begin
+          status.push_back(REPLAY);
+          data.push_back('0);
+          reason.push_back("a drain of the line may be read for the next cycle");
+        end
+        r_candidates(c3, values);
+        foreach (values[i]) begin
+          bit allowed;
+          allowed = may_allocate(load.thread, c3, values[i]);
+          status.push_back(allowed ? MISS : REPLAY);
+          data.push_back('0);
+          reason.push_back($sformatf("%s with R = %0d (free %0d, used %0d, unused reservations %0d)",
+                                     allowed ? "allocation" : "refusal", values[i], free_at(c3), used_at(load.thread, c3),
+                                     unused_reservations(c3, values[i])));
+        end
+      end
+    endfunction
+
+    // FORWARD RESPONSE
+    function void check_forward(cycle_obs o);
+      load_rec load;
+      logic [1:0] status [$];
+      logic [63:0] data [$];
+      string reason [$];
+      int match;
+      load = null;
+      while (inflight.size() > 0 && inflight[0].accepted < o.cycle - 4) void'(inflight.pop_front());
+      if (inflight.size() > 0 && inflight[0].accepted == o.cycle - 4) load = inflight.pop_front();
+      if (load == null) begin
+        if (o.fwd_valid)
+          fail($sformatf("fwd_valid with no load accepted four cycles earlier (thread %0d tag %03h status %s)", o.fwd_thread,
+                         o.fwd_tag, status_name(o.fwd_status)));
+        else if (o.fwd_thread != 0 || o.fwd_tag != 0 || o.fwd_status != 0 || o.fwd_data != 0)
+          fail("fwd payload is not zero while fwd_valid is low");
+        return;
+      end
+      if (!o.fwd_valid) begin
+        fail($sformatf("no response in cycle 4 of %s", load.describe()));
+        load.dropped = 1;
+        return;
+      end
+      if (o.cycle - load.accepted > longest_latency) longest_latency = o.cycle - load.accepted;
+      if (o.fwd_thread != load.thread || o.fwd_tag != load.tag)
+        fail($sformatf("response carries thread %0d tag %03h for %s", o.fwd_thread, o.fwd_tag, load.describe()));
+      if (o.fwd_status != DATA && o.fwd_data != 0)
+        fail($sformatf("fwd_data %016h with status %s for %s", o.fwd_data, status_name(o.fwd_status), load.describe()));
+      outcomes(load, status, data, reason);
+      match = -1;
+      foreach (status[i])
+        if (status[i] == o.fwd_status && (status[i] != DATA || data[i] == o.fwd_data)) match = i;
+      if (match < 0) begin
+        string allowed;
+        allowed = "";
+        foreach (status[i])
+          allowed = {allowed, $sformatf(" %s%s (%s);", status_name(status[i]),
+                                        status[i] == DATA ? $sformatf(" %016h", data[i]) : "", reason[i])};
+        fail($sformatf("%s got %s %016h, allowed:%s", load.describe(), status_name(o.fwd_status), o.fwd_data, allowed));
+      end
+
+      load.resolved = 1;
+      load.status = o.fwd_status;
+      load.data = o.fwd_data;
+      load.responded = o.cycle;
+      last_resolved = load;
+      if (load.older.size() > 0) begin
+        bit certain;
+        certain = !(o.fwd_status == REPLAY && rule_2b_possible(load));
+        count_read(load.older[load.older.size() - 1].read_class(), certain);
+      end
+      if (o.fwd_status == MISS) join_or_allocate(load, o.cycle - 1);
+    endfunction
+
+    function void join_or_allocate(load_rec load, longint c3);
+      miss_entry entry;
+      entry = entry_for(load.line(), c3);
+      if (entry != null && !entry.closed_at(c3) && entry.slots.size() < SLOTS) begin
+        entry.slots.push_back(load);
+        load.entry = entry;
+        merges++;
+        return;
+      end
+      entry = new();
+      serial++;
+      entry.serial = serial;
+      entry.line = load.line();
+      entry.thread = load.thread;
+      entry.allocated = c3;
+      entry.slots.push_back(load);
+      load.entry = entry;
+      entries.push_back(entry);
+      unrequested.push_back(entry);
+      allocations++;
+    endfunction
+
+    // MISS REQUESTS
+    function void check_miss(cycle_obs o);
+      miss_entry entry;
+      if (!o.miss_valid) begin
+        if (miss_held) fail("miss_valid fell before L2 took the request");
+        miss_held = 0;
+        if (o.miss_id != 0 || o.miss_addr != 0) fail("miss payload is not zero while miss_valid is low");
+        return;
+      end
+      if (miss_held && (o.miss_id != held_miss_id || o.miss_addr != held_miss_addr))
+        fail($sformatf("miss request changed from id %0d line %09h to id %0d line %09h before it was taken", held_miss_id,
+                       held_miss_addr, o.miss_id, o.miss_addr));
+      if (unrequested.size() == 0) begin
+        if (!miss_held) fail($sformatf("miss request id %0d line %09h with no allocated entry waiting", o.miss_id, o.miss_addr));
+        miss_held = !o.miss_ready;
+        held_miss_id = o.miss_id;
+        held_miss_addr = o.miss_addr;
+        return;
+      end
+      entry = unrequested[0];
+      if (entry.presented < 0) begin
+        if (entry.allocated >= o.cycle)
+          fail($sformatf("miss request for line %09h before cycle 4 of its allocating load", entry.line));
+        if (by_id[o.miss_id] != null && by_id[o.miss_id] != entry && by_id[o.miss_id].exists_at(o.cycle))
+          fail($sformatf("miss request reuses id %0d of the live entry for line %09h", o.miss_id, by_id[o.miss_id].line));
+        entry.id = int'(o.miss_id);
+        entry.presented = o.cycle;
+        by_id[o.miss_id] = entry;
+      end
+      if (o.miss_addr != entry.line || o.miss_id != entry.id)
+        fail($sformatf("miss request id %0d line %09h, expected id %0d line %09h (allocated in cycle %0d)", o.miss_id,
+                       o.miss_addr, entry.id, entry.line, entry.allocated));
+      held_miss_id = o.miss_id;
+      held_miss_addr = o.miss_addr;
+      if (o.miss_ready) begin
+        void'(unrequested.pop_front());
+        entry.requested = o.cycle;
+        miss_held = 0;
+      end else begin
+        miss_held = 1;
+      end
+    endfunction
+
+    // FILL BEATS, TAKEN AS THE BENCH'S L2 DROVE THEM
+    function void record_fill(cycle_obs o);
+      miss_entry entry;
+      beat_rec beat;
+      if (!o.fill_valid) return;
+      entry = by_id[o.fill_id];
+      if (entry == null || entry.requested < 0 || entry.requested >= o.cycle) begin
+        fail($sformatf("bench: fill beat for id %0d without an accepted request", o.fill_id));
+        return;
+      end
+      if (entry.beats == 0) entry.first_beat = o.cycle;
+      entry.beats++;
+      if (entry.beats == 4) entry.last_beat = o.cycle;
+      beat = new();
+      beat.entry = entry;
+      beat.beat = int'(o.fill_beat);
+      beat.data = o.fill_data;
+      beat.cycle = o.cycle;
+      beats.push_back(beat);
+    endfunction
+
+    // A beat is turned into writebacks one cycle late, so that a load merging in the beat's own cycle has its slot.
+    function void expand_beats(longint c);
+      while (beats.size() > 0 && beats[0].cycle < c) begin
+        beat_rec beat;
+        miss_entry entry;
+        beat = beats.pop_front();
+        entry = beat.entry;
+        if (!entry.wb_counted) begin
+          entry.wb_counted = 1;
+          foreach (entry.slots[i]) entry.wb_left[entry.slots[i].thread]++;
+          entry.wb_pending = entry.slots.size();
+        end
+        foreach (entry.slots[i])
+          if (entry.slots[i].addr[5:4] == 2'(beat.beat)) begin
+            wb_expect w;
+            w = new();
+            w.load = entry.slots[i];
+            w.entry = entry;
+            w.data = 64'(beat.data >> (8 * entry.slots[i].addr[3:0])) & size_mask(entry.slots[i].size);
+            w.earliest = beat.cycle + 4;
+            expected_wb.push_back(w);
+          end
+      end
+    endfunction
+
+    // WRITEBACK AND WAKEUP
+    function void check_writeback(cycle_obs o);
+      wb_expect w;
+      if (!o.wb_valid) begin
+        if (o.wb_thread != 0 || o.wb_tag != 0 || o.wb_data != 0) fail("wb payload is not zero while wb_valid is low");
+        return;
+      end
+      if (expected_wb.size() == 0) begin
+        fail($sformatf("writeback thread %0d tag %03h data %016h with none due", o.wb_thread, o.wb_tag, o.wb_data));
+        return;
+      end
+      w = expected_wb.pop_front();
+      if (o.cycle < w.earliest)
+        fail($sformatf("writeback of %s in cycle %0d, before cycle %0d", w.load.describe(), o.cycle, w.earliest));
+      if (o.wb_thread != w.load.thread || o.wb_tag != w.load.tag || o.wb_data != w.data)
+        fail($sformatf("writeback thread %0d tag %03h data %016h, expected thread %0d tag %03h data %016h for %s", o.wb_thread,
+                       o.wb_tag, o.wb_data, w.load.thread, w.load.tag, w.data, w.load.describe()));
+      w.load.written_back = 1;
+      w.load.wb_data = o.wb_data;
+      w.load.wb_cycle = o.cycle;
+      w.entry.wb_pending--;
+      w.entry.wb_left[w.load.thread]--;
+      if (w.entry.wb_left[w.load.thread] == 0) begin
+        if (!wake_due.exists(o.cycle + 1)) wake_due[o.cycle + 1] = '0;
+        wake_due[o.cycle + 1][w.load.thread] = 1'b1;
+      end
+    endfunction
+
+    function void check_wake(cycle_obs o);
+      logic [7:0] expected;
+      expected = wake_due.exists(o.cycle) ? wake_due[o.cycle] : 8'd0;
+      if (o.wake_vector != expected) fail($sformatf("wake_vector %02h, expected %02h", o.wake_vector, expected));
+      if (wake_due.exists(o.cycle)) wake_due.delete(o.cycle);
+    endfunction
+
+    // DRAINS
+    function bit drain_matches(store_rec s, cycle_obs o);
+      return s.doubleword == o.drain_addr && s.enables == o.drain_be && s.drain_data == o.drain_data && s.poison == o.drain_poison;
+    endfunction
+
+    function void check_drain(cycle_obs o);
+      store_rec found;
+      if (!o.drain_valid) begin
+        if (drain_held) fail("drain_valid fell before L2 took the drain");
+        drain_held = 0;
+        if (o.drain_addr != 0 || o.drain_be != 0 || o.drain_data != 0 || o.drain_poison)
+          fail("drain payload is not zero while drain_valid is low");
+        return;
+      end
+      found = null;
+      if (drain_held && drain_matches(held_store, o)) found = held_store;
+      for (int t = 0; t < THREADS && found == null; t++)
+        if (buffers[t].queue.size() > 0 && drain_matches(buffers[t].queue[0], o)) found = buffers[t].queue[0];
+      if (found == null) begin
+        string seen;
+        seen = $sformatf("addr %010h be %02h data %016h poison %0d", {o.drain_addr, 3'b000}, o.drain_be, o.drain_data,
+                         o.drain_poison);
+        foreach (buffers[t])
+          foreach (buffers[t].queue[i])
+            if (buffers[t].queue[i].doubleword == o.drain_addr && buffers[t].queue[i].enables == o.drain_be) begin
+              fail($sformatf("drain %s does not match the head of its thread; nearest is %s (%0d stores ahead, data %016h poison %0d)",
+                             seen, buffers[t].queue[i].describe(), i, buffers[t].queue[i].drain_data,
+                             buffers[t].queue[i].poison));
+              return;
+            end
+        fail($sformatf("drain %s matches no buffered store", seen));
+        return;
+      end
+      if (drain_held && found != held_store) fail("drain payload changed before L2 took it");
+      if (found.accepted > o.cycle - 3) fail($sformatf("drain of %s before cycle 3 of its commit", found.describe()));
+      if (line_has_entry(found.line(), o.cycle))
+        fail($sformatf("drain of %s while the miss entry for its line exists", found.describe()));
+      presented[o.cycle] = found;
+      if (found.first_presented < 0) found.first_presented = o.cycle;
+      if (o.drain_ready) begin
+        store_buffer buffer;
+        buffer = buffers[found.thread];
+        void'(buffer.queue.pop_front());
+        buffer.head_since = o.cycle + 1;
+        found.drained = o.cycle;
+        write_doubleword(found.doubleword, found.enables, found.drain_data);
+        count_read(found.read_class(), 1);
+        drain_held = 0;
+      end else begin
+        drain_held = 1;
+        held_store = found;
+      end
+    endfunction
+
+    // DRAIN PROGRESS
+    // A thread with a store ready to drain is picked within 15 cycles while drain_ready is high. The bench counts
+    // the cycles in which a head store, two cycles after its commit, with no miss entry for its line and not yet on
+    // the port, sees drain_ready high, and allows five more for the read ahead of the port.
+    function void check_drain_progress(cycle_obs o);
+      foreach (buffers[t]) begin
+        store_rec head;
+        if (buffers[t].queue.size() == 0) continue;
+        head = buffers[t].queue[0];
+        if (head.first_presented >= 0 || head.accepted > o.cycle - 2 || line_has_entry(head.line(), o.cycle) ||
+            !o.drain_ready) begin
+          head.ready_cycles = 0;
+          continue;
+        end
+        head.ready_cycles++;
+        if (head.ready_cycles == 21)
+          fail($sformatf("%s not presented after 20 cycles ready with drain_ready high", head.describe()));
+      end
+    endfunction
+
+    // STORE COMMIT
+    function void accept_store(cycle_obs o);
+      store_rec s;
+      store_buffer buffer;
+      logic [38:0] flips [2];
+      buffer = buffers[o.st_thread];
+      if (buffer.queue.size() >= STORE_ENTRIES)
+        fail($sformatf("store of thread %0d accepted with %0d stores buffered", o.st_thread, buffer.queue.size()));
+      if (inj_window) fail("bench: store committed while an injection write was in flight");
+      s = new();
+      serial++;
+      s.serial = serial;
+      s.thread = int'(o.st_thread);
+      s.doubleword = o.st_addr;
+      s.enables = o.st_be;
+      s.data = o.st_data;
+      s.drain_data = o.st_data;
+      s.accepted = o.cycle;
+      flips[0] = '0;
+      flips[1] = '0;
+      if (inj_armed) begin
+        if (inj_flip_a && inj_position_a < 78) begin
+          if (inj_position_a < 39) flips[0][inj_position_a] = ~flips[0][inj_position_a];
+          else flips[1][inj_position_a - 39] = ~flips[1][inj_position_a - 39];
+        end
+        if (inj_flip_b && inj_position_b < 78) begin
+          if (inj_position_b < 39) flips[0][inj_position_b] = ~flips[0][inj_position_b];
+          else flips[1][inj_position_b - 39] = ~flips[1][inj_position_b - 39];
+        end
+        inj_armed = 0;
+        arm_since = o.cycle;
+      end
+      for (int half = 0; half < 2; half++) begin
+        s.error[half] = $countones(flips[half]);
+        if (s.error[half] == 2) begin
+          s.poison = 1;
+          s.drain_data[32*half +: 32] = s.data[32*half +: 32] ^ flips[half][31:0];
+        end
+      end
+      if (buffer.queue.size() == 0) buffer.head_since = o.cycle;
+      buffer.queue.push_back(s);
+      last_store = s;
+    endfunction
+
+    // LOAD LOOKUP
+    function void accept_load(cycle_obs o);
+      load_rec load;
+      store_buffer buffer;
+      load = new();
+      serial++;
+      load.serial = serial;
+      load.thread = int'(o.ld_thread);
+      load.addr = o.ld_addr;
+      load.size = int'(o.ld_size);
+      load.tag = o.ld_tag;
+      load.accepted = o.cycle;
+      load.mask = load_mask(o.ld_addr, int'(o.ld_size));
+      if (o.ld_addr[2:0] % (1 << o.ld_size) != 0) fail("bench: misaligned load");
+      buffer = buffers[load.thread];
+      foreach (buffer.queue[i])
+        if (buffer.queue[i].doubleword == o.ld_addr[39:3] && (buffer.queue[i].enables & load.mask) != 0)
+          load.older.push_back(buffer.queue[i]);
+      load.own_first = buffer.queue.size() > 0 ? buffer.queue[0] : null;
+      load.own_second = buffer.queue.size() > 1 ? buffer.queue[1] : null;
+      load.head_since = buffer.head_since;
+      inflight.push_back(load);
+      waiting_l1.push_back(load);
+      last_load = load;
+    endfunction
+
+    function void attach_l1(cycle_obs o);
+      while (waiting_l1.size() > 0 && waiting_l1[0].accepted < o.cycle - 2) void'(waiting_l1.pop_front());
+      if (waiting_l1.size() > 0 && waiting_l1[0].accepted == o.cycle - 2) begin
+        load_rec load;
+        load = waiting_l1.pop_front();
+        load.l1_hit = o.l1_hit;
+        load.l1_data = o.l1_data;
+      end
+    endfunction
+
+    // HOUSEKEEPING
+    function void prune(longint c);
+      longint keys [$];
+      for (int i = entries.size() - 1; i >= 0; i--)
+        if (entries[i].last_beat >= 0 && entries[i].last_beat < c - 8 && entries[i].wb_pending == 0 && entries[i].wb_counted)
+          entries.delete(i);
+      foreach (presented[key])
+        if (key < c - 16) keys.push_back(key);
+      foreach (keys[i]) presented.delete(keys[i]);
+      enables.settle(c);
+      if (!reg_reset_window && reg_reset_stop >= 0 && c > reg_reset_stop + 16) reg_reset_stop = -1;
+    endfunction
+
+    // ONE CORE CYCLE, IN THE ORDER THE INTERFACE DEFINES
+    function void observe(cycle_obs o);
+      now = o.cycle;
+      last_load = null;
+      last_store = null;
+      last_resolved = null;
+
+      // core reset
+      if (!o.rst_n) begin
+        if (core_state != CORE_RESET) begin
+          core_state = CORE_RESET;
+          reset_fall = o.cycle;
+          clear_core();
+        end
+        if (o.cycle >= reset_fall + 3) begin
+          check_ready(o);
+          check_quiet_outputs(o);
+        end
+        return;
+      end
+      if (core_state == CORE_RESET) begin
+        core_state = CORE_RECOVERING;
+        reset_rise = o.cycle;
+        recover_reported = 0;
+        enables.force_value(int'(port_enables));
+        r_current = int'(port_reservation);
+        r_pending = 0;
+        clear_core();
+      end
+
+      // outputs of this cycle against the state at its start
+      r_advance(o.cycle - 1);
+      check_ready(o);
+      attach_l1(o);
+      check_forward(o);
+      expand_beats(o.cycle);
+      check_writeback(o);
+      check_wake(o);
+      check_miss(o);
+
+      // transfers that close this cycle
+      check_drain(o);
+      check_drain_progress(o);
+      record_fill(o);
+      if (o.ld_valid && o.ld_ready) accept_load(o);
+      if (o.st_valid && o.st_ready[o.st_thread]) accept_store(o);
+      prune(o.cycle);
+    endfunction
+
+    function void check_quiet_outputs(cycle_obs o);
+      if (o.fwd_valid || o.miss_valid || o.drain_valid || o.wb_valid || o.wake_vector != 0)
+        fail($sformatf("valid outputs in reset: fwd %0d miss %0d drain %0d wb %0d wake %02h", o.fwd_valid, o.miss_valid,
+                       o.drain_valid, o.wb_valid, o.wake_vector));
+    endfunction
+
+    // END OF RUN
+    function void final_checks();
+      if (inflight.size() != 0) fail($sformatf("%0d loads never answered", inflight.size()));
+      if (expected_wb.size() != 0) fail($sformatf("%0d writebacks never sent, first for %s", expected_wb.size(),
+                                                   expected_wb[0].load.describe()));
+      if (unrequested.size() != 0) fail($sformatf("%0d allocated entries never requested", unrequested.size()));
+      foreach (entries[i])
+        if (entries[i].last_beat < 0) fail($sformatf("entry for line %09h never filled", entries[i].line));
+      foreach (buffers[t])
+        if (buffers[t].queue.size() != 0)
+          fail($sformatf("thread %0d holds %0d stores at the end, first %s", t, buffers[t].queue.size(),
+                         buffers[t].queue[0].describe()));
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,98 @@
+// RANDOM STRESS
+localparam int STRESS_LINES = 6;
+int stress_load_chance = 70;
+int stress_store_chance = 60;
+int stress_fresh_line = 0;
+
+function automatic void stress_setup();
+  for (int i = 0; i < STRESS_LINES; i++) l1_override[line_of(address(REGION_SHARED, i, 0))] = rng.percent(50);
+endfunction
+
+function automatic int stress_thread();
+  return rng.percent(75) ? rng.below(4) : rng.below(THREADS);
+endfunction
+
+function automatic void stress_load();
+  int size;
+  logic [39:0] addr;
+  if (!rng.percent(stress_load_chance)) return;
+  size = rng.below(4);
+  if (rng.percent(85)) begin
+    addr = address(REGION_SHARED, rng.below(STRESS_LINES), rng.below(4), aligned_offset(size));
+  end else begin
+    stress_fresh_line++;
+    addr = address(REGION_MISS, 100000 + stress_fresh_line, rng.below(8), aligned_offset(size));
+  end
+  void'(push_load(stress_thread(), addr, size));
+endfunction
+
+function automatic void stress_store(logic [7:0] ready);
+  int thread;
+  int pick;
+  logic [7:0] enables;
+  if (!rng.percent(stress_store_chance)) return;
+  thread = stress_thread();
+  if (!ready[thread]) return;
+  pick = rng.below(100);
+  enables = pick < 55 ? 8'hFF : pick < 92 ? 8'(rng.range(1, 255)) : 8'h00;
+  void'(push_store(thread, address(REGION_SHARED, rng.below(STRESS_LINES), rng.below(4)), enables, rng.word()));
+endfunction
+
+task automatic stress_traffic_on();
+  stress_setup();
+  junk_idle = 1'b1;
+  drain_chance = 60;
+  miss_chance = 50;
+  l2_delay_min = 1;
+  l2_delay_max = 30;
+  l2_order = 2;
+  l2_shuffle = 1'b1;
+  reissue_replays = 1'b1;
+  reissue_delay_max = 16;
+  load_generator = GEN_STRESS;
+  store_generator = GEN_STRESS;
+endtask
+
+task automatic case_stress();
+  logic [31:0] value;
+  stress_traffic_on();
+  for (int round = 0; round < 24; round++) begin
+    int pick;
+    step(rng.range(150, 300));
+    pick = rng.below(100);
+
+    // registers against traffic
+    if (pick < 30) begin
+      logic [7:0] enables;
+      enables = 8'hFF;
+      enables[rng.below(THREADS)] = 1'b0;
+      if (rng.percent(50)) enables[rng.below(THREADS)] = 1'b0;
+      write_register(0, {24'd0, enables});
+      step(rng.range(40, 120));
+      write_register(0, 32'hFF);
+    end else if (pick < 45) begin
+      write_register(1, 32'(rng.below(32)));
+    end else if (pick < 65) begin
+      if (!model.r_pending) write_register(2, 32'(rng.below(4)));
+      read_register(2, value);
+    end else if (pick < 75) begin
+      read_register(rng.below(16), value);
+    end
+
+    // backpressure phases
+    pick = rng.below(100);
+    if (pick < 15) drain_chance = 0;
+    else if (pick < 30) miss_chance = 0;
+    else if (pick < 40) drain_chance = 100;
+    else begin
+      drain_chance = 60;
+      miss_chance = 50;
+    end
+
+    // L1 contents move
+    if (rng.percent(30)) l1_override[line_of(address(REGION_SHARED, rng.below(STRESS_LINES), 0))] = rng.percent(50);
+  end
+  write_register(0, 32'hFF);
+  quiesce();
+  $display("stress: %0d allocations, %0d merges, %0d replays", model.allocations, model.merges, replays_seen);
+endtask
