@@ -355,6 +355,7 @@ package lmq_ref_pkg;
     store_rec presented [longint];
     bit drain_held;
     store_rec held_store;
+    bit [2:0] drain_ready_history;   // drain_ready in the three cycles before this one
 
     // MISS ENTRIES
     miss_entry entries [$];
@@ -431,6 +432,7 @@ package lmq_ref_pkg;
       for (int i = 0; i < MISS_ENTRIES; i++) by_id[i] = null;
       drain_held = 0;
       held_store = null;
+      drain_ready_history = '0;
       miss_held = 0;
       held_miss_id = '0;
       held_miss_addr = '0;
@@ -1190,6 +1192,25 @@ package lmq_ref_pkg;
       end
     endfunction
 
+    // DRAIN RATE
+    // With drain_ready high and stores ready in two threads, one store drains in every cycle. A head counts as ready
+    // five cycles after its commit when no miss entry holds its line back, which leaves room for the read ahead of
+    // the port.
+    function void check_drain_rate(cycle_obs o);
+      int ready_threads;
+      if (o.drain_valid || drain_ready_history != 3'b111 || core_state != CORE_ACTIVE) return;
+      ready_threads = 0;
+      foreach (buffers[t]) begin
+        store_rec head;
+        if (buffers[t].queue.size() == 0) continue;
+        head = buffers[t].queue[0];
+        if (head.accepted <= o.cycle - 5 && !line_has_entry(head.line(), o.cycle) && !line_has_entry(head.line(), o.cycle - 3))
+          ready_threads++;
+      end
+      if (ready_threads >= 2)
+        fail($sformatf("drain port idle with stores ready in %0d threads and drain_ready high", ready_threads));
+    endfunction
+
     // DRAIN PROGRESS
     // A thread with a store ready to drain is picked within 15 cycles while drain_ready is high. The bench counts
     // the cycles in which a head store, two cycles after its commit, with no miss entry for its line and not yet on
@@ -1344,6 +1365,8 @@ package lmq_ref_pkg;
       check_miss(o);
 
       // transfers that close this cycle
+      check_drain_rate(o);
+      drain_ready_history = {drain_ready_history[1:0], o.drain_ready};
       check_drain(o);
       check_drain_progress(o);
       record_fill(o);

@@ -5,10 +5,14 @@ task automatic case_r4_drain_starvation();
   logic [39:0] target;
   int replays;
 
-  // thread 0 commits in every cycle and stays at or above watermark 2
+  // Thread 0 commits in every cycle. A short drain stall gives it a backlog, so it always has a ready store and
+  // stays above watermark 2.
   write_register(1, 2);
   store_generator = GEN_THREAD0;
-  step(40);
+  drain_chance = 0;
+  step(12);
+  drain_chance = 100;
+  step(4);
   target = address(REGION_CASE, 400, 0);
   blocker = push_store(1, target, 8'h0F, 64'hCAFE_F00D_0BAD_BEEF);
   wait_accepted(blocker);

@@ -77,6 +77,9 @@ task automatic case_stress();
       read_register(2, value);
     end else if (pick < 75) begin
       read_register(rng.below(16), value);
+    end else if (pick < 80) begin
+      write_register(rng.range(5, 15), 32'(rng.word()));
+      read_register(rng.below(5), value);
     end
 
     // backpressure phases
