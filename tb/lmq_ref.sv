@@ -688,6 +688,9 @@ package lmq_ref_pkg;
       if (inj_armed) fail("bench: register reset with an injection armed leaves the injection undefined");
     endfunction
 
+    // After a register-domain reset the core applies the forced transfer at an unknown cycle. Until the first write
+    // after the reset is acknowledged, loads and stores may see old or reset values, and ld_ready may be low while
+    // the core waits for the transfer.
     function bit reg_reset_allows(longint c);
       if (reg_reset_window) return c >= reg_reset_start;
       return reg_reset_stop >= 0 && c >= reg_reset_start && c <= reg_reset_stop + WINDOW_MARGIN;
@@ -707,6 +710,7 @@ package lmq_ref_pkg;
           check_ecc_status(value, at);
           return;
         end
+        // the arm bit reads as the core last reported it, so it is free until the core has had time to report
         4: begin
           if (arm_view == 2 && at > arm_since + quiet_cycles && !inj_armed) arm_view = 0;
           if (arm_view == 2 && at > arm_since + quiet_cycles && inj_armed) arm_view = 1;
@@ -719,6 +723,9 @@ package lmq_ref_pkg;
         fail($sformatf("register %0d reads %08h, expected %08h", addr, value, expected));
     endfunction
 
+    // Register 3 is a copy up to 16 reg_clk cycles old, and a read taken by the drain under rule 2b does not count.
+    // The counts are therefore compared only after quiet_cycles without an ECC event, against the range from the
+    // certain reads to all reads.
     function void check_ecc_status(logic [31:0] value, longint at);
       int corrected;
       int uncorrectable;
@@ -1331,7 +1338,8 @@ package lmq_ref_pkg;
       last_store = null;
       last_resolved = null;
 
-      // core reset
+      // Core reset. Loads accepted up to four cycles before the pin fell may or may not be answered, and the domain
+      // is in reset three edges after the pin, so nothing is judged in the first three cycles.
       if (!o.rst_n) begin
         if (core_state != CORE_RESET) begin
           core_state = CORE_RESET;

@@ -766,6 +766,7 @@ module lmq_tb;
       end
       "thread_enables": case_thread_enables();
       "stress": case_stress();
+      "stress_hot_lines": case_stress_hot_lines();
       default: case_fail($sformatf("unknown test %s", test_name));
     endcase
     bench_finish();

@@ -1,11 +1,15 @@
 // RANDOM STRESS
-localparam int STRESS_LINES = 6;
+int stress_lines = 6;
+int stress_miss_percent = 50;             // lines of the pool that miss L1
 int stress_load_chance = 70;
 int stress_store_chance = 60;
+int stress_drain_chance = 60;
+int stress_miss_chance = 50;
 int stress_fresh_line = 0;
 
 function automatic void stress_setup();
-  for (int i = 0; i < STRESS_LINES; i++) l1_override[line_of(address(REGION_SHARED, i, 0))] = rng.percent(50);
+  for (int i = 0; i < stress_lines; i++)
+    l1_override[line_of(address(REGION_SHARED, i, 0))] = !rng.percent(stress_miss_percent);
 endfunction
 
 function automatic int stress_thread();
@@ -18,7 +22,7 @@ function automatic void stress_load();
   if (!rng.percent(stress_load_chance)) return;
   size = rng.below(4);
   if (rng.percent(85)) begin
-    addr = address(REGION_SHARED, rng.below(STRESS_LINES), rng.below(4), aligned_offset(size));
+    addr = address(REGION_SHARED, rng.below(stress_lines), rng.below(4), aligned_offset(size));
   end else begin
     stress_fresh_line++;
     addr = address(REGION_MISS, 100000 + stress_fresh_line, rng.below(8), aligned_offset(size));
@@ -35,14 +39,14 @@ function automatic void stress_store(logic [7:0] ready);
   if (!ready[thread]) return;
   pick = rng.below(100);
   enables = pick < 55 ? 8'hFF : pick < 92 ? 8'(rng.range(1, 255)) : 8'h00;
-  void'(push_store(thread, address(REGION_SHARED, rng.below(STRESS_LINES), rng.below(4)), enables, rng.word()));
+  void'(push_store(thread, address(REGION_SHARED, rng.below(stress_lines), rng.below(4)), enables, rng.word()));
 endfunction
 
 task automatic stress_traffic_on();
   stress_setup();
   junk_idle = 1'b1;
-  drain_chance = 60;
-  miss_chance = 50;
+  drain_chance = stress_drain_chance;
+  miss_chance = stress_miss_chance;
   l2_delay_min = 1;
   l2_delay_max = 30;
   l2_order = 2;
@@ -56,6 +60,25 @@ endtask
 task automatic case_stress();
   logic [31:0] value;
   stress_traffic_on();
+  stress_rounds();
+endtask
+
+// Two lines that mostly miss L1, loads in nearly every cycle and quick fills: merges, closed entries, full slot
+// lists and drains held back by misses meet all the time.
+task automatic case_stress_hot_lines();
+  stress_lines = 2;
+  stress_miss_percent = 80;
+  stress_load_chance = 95;
+  stress_store_chance = 35;
+  stress_miss_chance = 90;
+  stress_traffic_on();
+  l2_delay_min = 0;
+  l2_delay_max = 4;
+  stress_rounds();
+endtask
+
+task automatic stress_rounds();
+  logic [31:0] value;
   for (int round = 0; round < 24; round++) begin
     int pick;
     step(rng.range(150, 300));
@@ -88,12 +111,13 @@ task automatic case_stress();
     else if (pick < 30) miss_chance = 0;
     else if (pick < 40) drain_chance = 100;
     else begin
-      drain_chance = 60;
-      miss_chance = 50;
+      drain_chance = stress_drain_chance;
+      miss_chance = stress_miss_chance;
     end
 
     // L1 contents move
-    if (rng.percent(30)) l1_override[line_of(address(REGION_SHARED, rng.below(STRESS_LINES), 0))] = rng.percent(50);
+    if (rng.percent(30))
+      l1_override[line_of(address(REGION_SHARED, rng.below(stress_lines), 0))] = !rng.percent(stress_miss_percent);
   end
   write_register(0, 32'hFF);
   quiesce();
