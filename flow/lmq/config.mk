@@ -1,0 +1,37 @@
+export DESIGN_NAME = lmq
+export PLATFORM = asap7
+
+# SYNTHESIS
+# Slow corner, LVT first so flops, ties and clock buffers are LVT. No adder map and the speed script of ABC,
+# because the stock full-adder map and RVT-first mapping leave an ASAP7 block of this size far short of 800 MHz.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_speed.script
+export ABC_CLOCK_PERIOD_PS = 1250
+export ABC_LOAD_IN_FF = 3.898
+# DFFHQx4 has no scan twin, so it must never be mapped.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+export STORE_ENTRIES ?= 16
+
+# FLOORPLAN
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 50
+export ASPECT_RATIO = 1.6
+# Empty until RTL freeze: the outline is then sized from the synthesized area.
+export OUTLINE_HEIGHT =
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export SCAN_FLOP = SDFHx1
+export SCAN_CHAINS = 16
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_CLK_ROUTING_LAYER = M7
+export RESERVED_LAYERS = M6 M7
+export RESERVED_TRACK_PERIOD = 5
+
+# PLACEMENT AND REPAIR
+export PLACE_DENSITY = 0.62
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
