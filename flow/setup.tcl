@@ -1,0 +1,39 @@
+set flow [file dirname [file normalize [info script]]]
+set root [file dirname $flow]
+source $flow/kit.tcl
+source $platform/liberty_suppressions.tcl
+
+# VIEWS
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+foreach lib [cell_libs $::env(CORNER)] {
+    read_liberty $lib
+}
+read_liberty $macro_lib
+
+# DESIGN
+if {[info exists ::env(LMQ_NETLIST)]} {
+    read_verilog $::env(LMQ_NETLIST)
+    link_design $::env(DESIGN_NAME)
+} else {
+    read_db $::env(LMQ_IN)
+}
+
+# CONSTRAINTS AND PARASITICS
+set mode [expr {[info exists ::env(LMQ_MODE)] ? $::env(LMQ_MODE) : "func"}]
+read_sdc $root/constraints/$mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[llength [$block getTrackGrids]]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+}
+set reports $::env(LMQ_REPORTS)
+file mkdir $reports
