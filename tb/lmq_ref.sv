@@ -346,6 +346,7 @@ package lmq_ref_pkg;
     longint now;
     int serial;
     bit stop_on_errors;
+    bit trace;                      // +trace prints every transfer
 
     // MEMORY IMAGE AS L1 AND L2 HOLD IT
     logic [63:0] memory [logic [36:0]];
@@ -428,6 +429,7 @@ package lmq_ref_pkg;
       now = 0;
       serial = 0;
       stop_on_errors = 1;
+      trace = 0;
       for (int t = 0; t < THREADS; t++) buffers[t] = new();
       for (int i = 0; i < MISS_ENTRIES; i++) by_id[i] = null;
       drain_held = 0;
@@ -986,6 +988,7 @@ package lmq_ref_pkg;
         fail($sformatf("%s got %s %016h, allowed:%s", load.describe(), status_name(o.fwd_status), o.fwd_data, allowed));
       end
 
+      if (trace) $display("trace %0d: %s answered %s %016h", o.cycle, load.describe(), status_name(o.fwd_status), o.fwd_data);
       load.resolved = 1;
       load.status = o.fwd_status;
       load.data = o.fwd_data;
@@ -1041,6 +1044,7 @@ package lmq_ref_pkg;
         return;
       end
       entry = unrequested[0];
+      if (trace && entry.presented < 0) $display("trace %0d: miss request id %0d line %09h", o.cycle, o.miss_id, o.miss_addr);
       if (entry.presented < 0) begin
         if (entry.allocated >= o.cycle)
           fail($sformatf("miss request for line %09h before cycle 4 of its allocating load", entry.line));
@@ -1074,6 +1078,7 @@ package lmq_ref_pkg;
         fail($sformatf("bench: fill beat for id %0d without an accepted request", o.fill_id));
         return;
       end
+      if (trace) $display("trace %0d: fill id %0d beat %0d", o.cycle, o.fill_id, o.fill_beat);
       if (entry.beats == 0) entry.first_beat = o.cycle;
       entry.beats++;
       if (entry.beats == 4) entry.last_beat = o.cycle;
@@ -1183,6 +1188,8 @@ package lmq_ref_pkg;
       if (line_has_entry(found.line(), o.cycle))
         fail($sformatf("drain of %s while the miss entry for its line exists", found.describe()));
       presented[o.cycle] = found;
+      if (trace) $display("trace %0d: drain port store #%0d thread %0d, drain_ready %0d", o.cycle, found.serial, found.thread,
+                          o.drain_ready);
       if (found.first_presented < 0) found.first_presented = o.cycle;
       if (o.drain_ready) begin
         store_buffer buffer;
@@ -1280,6 +1287,7 @@ package lmq_ref_pkg;
       if (buffer.queue.size() == 0) buffer.head_since = o.cycle;
       buffer.queue.push_back(s);
       last_store = s;
+      if (trace) $display("trace %0d: commit %s", o.cycle, s.describe());
     endfunction
 
     // LOAD LOOKUP
@@ -1305,6 +1313,7 @@ package lmq_ref_pkg;
       load.head_since = buffer.head_since;
       inflight.push_back(load);
       waiting_l1.push_back(load);
+      if (trace) $display("trace %0d: accept %s, %0d older overlapping", o.cycle, load.describe(), load.older.size());
       last_load = load;
     endfunction
 

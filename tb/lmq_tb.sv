@@ -736,6 +736,7 @@ module lmq_tb;
     foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
     void'($value$plusargs("seed=%d", seed));
     rng = new(64'(seed));
+    model.trace = $test$plusargs("trace");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     bench_reset();
     case (test_name)
