@@ -737,6 +737,7 @@ module lmq_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = new(64'(seed));
     model.trace = $test$plusargs("trace");
+    model.stop_on_errors = !$test$plusargs("keep_going");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     bench_reset();
     case (test_name)

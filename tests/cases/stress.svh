@@ -79,7 +79,7 @@ endtask
 
 task automatic stress_rounds();
   logic [31:0] value;
-  for (int round = 0; round < 24; round++) begin
+  for (int round = 0; round < 60; round++) begin
     int pick;
     step(rng.range(150, 300));
     pick = rng.below(100);
