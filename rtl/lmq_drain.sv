@@ -51,9 +51,9 @@ module lmq_drain #(
   input  logic                        free_valid,
   input  logic [4:0]                  free_entry,
 
-  // the store presented next, for loads that would allocate its line
-  output logic                        next_valid,
-  output logic [39:6]                 next_line,
+  // line of a load about to allocate a miss entry, in its cycle 3
+  input  logic [39:6]                 allocate_line,
+  output logic                        allocate_conflict,
 
   output logic                        count_corrected,
   output logic                        count_uncorrectable
@@ -88,6 +88,8 @@ module lmq_drain #(
   logic [7:0]             blocked;                    // next store waits for a miss entry to free
   logic [4:0]             block_entry [THREADS];
   logic [3:0]             lost [THREADS];             // cycles ready and not picked, up to eight
+  logic [7:0]             held;                       // next store held back by a miss entry and not yet presented
+  logic [39:6]            held_line [THREADS];
   logic [2:0]             last_grant;
 
   // PIPELINE STATE
@@ -109,7 +111,6 @@ module lmq_drain #(
   logic [7:0] eligible;
   logic [7:0] candidates;
   logic [7:0] grant;
-  logic       load_exception;
   logic       credit;
   logic       issue;
   logic [1:0] queue_count;
@@ -131,11 +132,10 @@ module lmq_drain #(
   // Reads land three deep at most, counted without drain_ready, so that the port stays off the macro address.
   assign credit = 3'(queue_count) + 3'(fetch_valid) < 3'(QUEUE_DEPTH);
 
-  // The load's thread is left out, so forward and drain reads never meet on one macro pair, unless it is the only
-  // thread ready and has waited eight cycles.
-  assign load_onehot = 8'd1 << load_thread;
-  assign load_exception = load_valid && (ready & ~load_onehot) == 8'd0 && (ready & starving & load_onehot) != 8'd0;
-  assign eligible = load_valid && !load_exception ? ready & ~load_onehot : ready;
+  // The load's thread is left out, so forward and drain reads never meet on one macro pair, unless it has waited
+  // eight cycles. A thread that presents a load in every cycle would otherwise never drain.
+  assign load_onehot = load_valid ? 8'd1 << load_thread : 8'd0;
+  assign eligible = ready & (~load_onehot | starving);
 
   always_comb begin
     if ((eligible & starving) != 8'd0)
@@ -175,17 +175,30 @@ module lmq_drain #(
   assign take = drain_valid && drain_ready;
   assign move = queue_valid[0] && !check_hit && (!drain_valid || drain_ready);
 
-  assign next_valid = queue_valid[0] && (!drain_valid || drain_ready);
-  assign next_line = queue_address[0][39:6];
+  // ALLOCATION CONFLICT
+  // A load may not allocate the line of the presented drain, of the store that moves to the port at this edge, or
+  // of a held-back store, which would otherwise be held off for as long as loads keep missing on its line.
+  logic [7:0] held_match;
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++)
+      held_match[thread] = held[thread] && held_line[thread] == allocate_line;
+  end
+
+  assign allocate_conflict = (drain_valid && drain_addr[39:6] == allocate_line) ||
+                             (queue_valid[0] && (!drain_valid || drain_ready) && queue_address[0][39:6] == allocate_line) ||
+                             held_match != 8'd0;
 
   // THREAD UPDATE
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
     logic                   written;
     logic                   squashed;
+    logic                   presented;
     logic [COUNT_WIDTH-1:0] returned;
 
     assign written = write_valid && write_thread == thread;
     assign squashed = squash && squash_thread == thread;
+    assign presented = move && queue_thread[0] == thread;
 
     always_comb begin
       returned = COUNT_WIDTH'(fetch_valid && fetch_thread == thread);
@@ -198,6 +211,7 @@ module lmq_drain #(
         unread[thread] <= '0;
         read_pointer[thread] <= '0;
         blocked[thread] <= 1'b0;
+        held[thread] <= 1'b0;
         lost[thread] <= '0;
       end else begin
         if (squashed) begin
@@ -214,17 +228,36 @@ module lmq_drain #(
         else if (free_valid && free_entry == block_entry[thread])
           blocked[thread] <= 1'b0;
 
+        if (squashed)
+          held[thread] <= 1'b1;
+        else if (presented)
+          held[thread] <= 1'b0;
+
         if (!ready[thread] || grant[thread])
           lost[thread] <= '0;
-        else if (credit && !starving[thread])
+        else if (!starving[thread])
           lost[thread] <= lost[thread] + 4'd1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (squashed)
-        block_entry[thread] <= check_entry;
+    logic        hold_clock;
+    logic [4:0]  hold_entry;
+    logic [39:6] hold_line;
+
+    lmq_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (squashed),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      hold_entry <= check_entry;
+      hold_line <= queue_address[0][39:6];
     end
+
+    assign block_entry[thread] = hold_entry;
+    assign held_line[thread] = hold_line;
   end
 
   always_ff @(posedge clk) begin

@@ -29,7 +29,7 @@ module lmq_lookup (
   // store match, cycle 1
   output logic         lookup_valid,
   output logic [2:0]   lookup_thread,
-  output logic [39:0]  lookup_address,
+  output logic [39:3]  lookup_address,
   output logic [7:0]   lookup_mask,
   input  logic         forward_hit,
   input  logic [7:0]   youngest_byte_enable,
@@ -131,7 +131,7 @@ module lmq_lookup (
 
   assign lookup_valid = valid_1;
   assign lookup_thread = thread_1;
-  assign lookup_address = address_1;
+  assign lookup_address = address_1[39:3];
   assign lookup_mask = mask_1;
 
   always_ff @(posedge clk) begin
