@@ -1,0 +1,353 @@
+// Miss entries shared by all threads, their allocation under the per-thread reservation and the miss request port.
+module lmq_miss_table (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  input  logic [1:0]       reservation_count,     // as written, applied here under the raise rule
+
+  // miss request port
+  output logic             miss_valid,
+  output logic [4:0]       miss_id,
+  output logic [39:6]      miss_addr,
+  input  logic             miss_ready,
+
+  // load match, cycle 1
+  input  logic [39:6]      match_line,
+  output logic [31:0]      entry_match,
+  output logic [31:0]      entry_freeing,         // freed at the end of this cycle
+  output logic [31:0]      entry_allocated,       // allocated at the end of the previous cycle
+
+  // load on the miss path, cycle 3
+  input  logic             request_valid,
+  input  logic [2:0]       request_thread,
+  input  logic [39:0]      request_address,
+  input  logic [1:0]       request_size,
+  input  logic [11:0]      request_tag,
+  input  logic [31:0]      request_target,        // entry of the load's line, at most one bit
+  output logic             request_accept,
+
+  // merged-load list
+  output logic             slot_write,
+  output logic [4:0]       slot_entry,
+  output logic [1:0]       slot_index,
+  output logic [22:0]      slot_data,
+  output logic             slot_allocate,
+  input  logic [31:0][3:0] slot_valid,
+
+  // fill beat, cycle 1
+  input  logic             fill_first,
+  input  logic             fill_last,
+  input  logic [4:0]       fill_entry,
+
+  // drain
+  input  logic [39:6]      check_line,
+  output logic             check_hit,
+  output logic [4:0]       check_entry,
+  input  logic             drain_conflict         // the load's line is the line of a drain in flight or held
+);
+
+  localparam int ENTRIES = 32;
+  localparam int THREADS = 8;
+
+  function automatic logic [4:0] encode(input logic [31:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (onehot[entry])
+        index = index | 5'(entry);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [4:0] unused_reservations(input logic [7:0][5:0] counts, input logic [1:0] reservation);
+    logic [4:0] sum;
+    sum = '0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (counts[thread] < 6'(reservation))
+        sum = sum + 5'(reservation) - 5'(counts[thread]);
+    end
+    return sum;
+  endfunction
+
+  // Allocation rule for one state: the applied R with a pending raise, and each thread's permission under it
+  function automatic logic [9:0] evaluate(input logic [7:0][5:0] counts, input logic [5:0] free,
+                                          input logic [1:0] applied, input logic [1:0] requested);
+    logic [4:0] unused_applied;
+    logic [4:0] unused_requested;
+    logic [4:0] unused;
+    logic [1:0] reservation;
+    logic [7:0] permission;
+    unused_applied = unused_reservations(counts, applied);
+    unused_requested = unused_reservations(counts, requested);
+    if (requested <= applied || free >= 6'(unused_requested)) begin
+      reservation = requested;
+      unused = unused_requested;
+    end else begin
+      reservation = applied;
+      unused = unused_applied;
+    end
+    for (int thread = 0; thread < THREADS; thread++)
+      permission[thread] = (free != '0 && counts[thread] < 6'(reservation)) || free > 6'(unused);
+    return {reservation, permission};
+  endfunction
+
+  // ENTRY STATE
+  logic [31:0]       entry_valid;
+  logic [31:0]       entry_open;                 // takes merges until its first fill beat
+  logic [39:6]       entry_line [ENTRIES];
+  logic [2:0]        entry_owner [ENTRIES];
+  logic [7:0][5:0]   used;
+  logic [5:0]        free_count;
+  logic [1:0]        reservation_applied;
+  logic [7:0]        permission;                 // may allocate in this cycle
+
+  logic [31:0]       fill_onehot;
+  logic [31:0]       closing;
+  logic [31:0]       allocate_onehot;
+
+  assign fill_onehot = 32'd1 << fill_entry;
+  assign closing = fill_first ? fill_onehot : 32'd0;
+  assign entry_freeing = fill_last ? fill_onehot : 32'd0;
+
+  // LOAD MATCH
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
+    assign entry_match[entry] = entry_valid[entry] && entry_line[entry] == match_line;
+  end
+
+  // DRAIN CHECK
+  // An entry freed in this cycle no longer holds the drain back.
+  logic [31:0] check_vector;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
+    assign check_vector[entry] = entry_valid[entry] && !entry_freeing[entry] && entry_line[entry] == check_line;
+  end
+
+  assign check_hit = check_vector != 32'd0;
+  assign check_entry = encode(check_vector);
+
+  // DECISION
+  // The first fill beat closes its entry at the end of its cycle 1, and a load deciding in that same cycle finds the
+  // entry closed already.
+  logic       has_target;
+  logic       target_open;
+  logic [3:0] target_slots;
+  logic [1:0] free_slot;
+  logic       merge;
+  logic       allocate;
+
+  always_comb begin
+    target_slots = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (request_target[entry])
+        target_slots = target_slots | slot_valid[entry];
+    end
+  end
+
+  always_comb begin
+    free_slot = 2'd3;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (!target_slots[slot])
+        free_slot = 2'(slot);
+    end
+  end
+
+  assign has_target = request_target != 32'd0;
+  assign target_open = (request_target & entry_open & ~closing) != 32'd0;
+  assign merge = request_valid && has_target && target_open && target_slots != 4'b1111;
+  assign allocate = request_valid && !has_target && !drain_conflict && permission[request_thread];
+  assign request_accept = merge || allocate;
+
+  // FREE ENTRY
+  logic [31:0] free_onehot;
+  logic [4:0]  free_id;
+
+  always_comb begin
+    free_onehot = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry])
+        free_onehot = 32'd1 << entry;
+    end
+  end
+
+  assign free_id = encode(free_onehot);
+  assign allocate_onehot = allocate ? free_onehot : 32'd0;
+
+  // SLOT WRITE
+  assign slot_write = merge || allocate;
+  assign slot_allocate = !has_target;
+  assign slot_entry = has_target ? encode(request_target) : free_id;
+  assign slot_index = has_target ? free_slot : 2'd0;
+  assign slot_data = {request_thread, request_tag, request_address[5:0], request_size};
+
+  // ENTRY UPDATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      entry_open <= '0;
+    end else begin
+      entry_valid <= (entry_valid | allocate_onehot) & ~entry_freeing;
+      entry_open <= allocate_onehot | (entry_open & ~closing & ~entry_freeing);
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic        entry_clock;
+    logic [39:6] line;
+    logic [2:0]  owner;
+
+    lmq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate_onehot[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      line <= request_address[39:6];
+      owner <= request_thread;
+    end
+
+    assign entry_line[entry] = line;
+    assign entry_owner[entry] = owner;
+  end
+
+  // Kept one-hot, because an encoded ID here would be taken for a state machine by synthesis.
+  always_ff @(posedge clk) begin
+    if (reset)
+      entry_allocated <= '0;
+    else
+      entry_allocated <= allocate_onehot;
+  end
+
+  // COUNTS AND PERMISSION
+  // The permission of the next cycle is formed both with and without this cycle's allocation, so that the late
+  // decision only selects between two register values.
+  logic [2:0]      freed_owner;
+  logic [7:0][5:0] base_used;
+  logic [7:0][5:0] allocate_used;
+  logic [5:0]      base_free;
+  logic [5:0]      allocate_free;
+  logic [9:0]      base_rule;
+  logic [9:0]      allocate_rule;
+
+  assign freed_owner = entry_owner[fill_entry];
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      base_used[thread] = used[thread] - 6'(fill_last && freed_owner == 3'(thread));
+      allocate_used[thread] = base_used[thread] + 6'(request_thread == 3'(thread));
+    end
+  end
+
+  assign base_free = free_count + 6'(fill_last);
+  assign allocate_free = base_free - 6'd1;
+  assign base_rule = evaluate(base_used, base_free, reservation_applied, reservation_count);
+  assign allocate_rule = evaluate(allocate_used, allocate_free, reservation_applied, reservation_count);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used <= '0;
+      free_count <= 6'(ENTRIES);
+      reservation_applied <= 2'd1;
+      permission <= 8'hff;
+    end else if (allocate) begin
+      used <= allocate_used;
+      free_count <= allocate_free;
+      {reservation_applied, permission} <= allocate_rule;
+    end else begin
+      used <= base_used;
+      free_count <= base_free;
+      {reservation_applied, permission} <= base_rule;
+    end
+  end
+
+  // REQUEST QUEUE
+  // Entry IDs wait here in allocation order until the miss port takes them.
+  logic [4:0] queue_id [ENTRIES];
+  logic [4:0] queue_read;
+  logic [4:0] queue_write;
+  logic [5:0] queue_count;
+  logic       load_request;
+  logic       take;
+  logic [4:0] head_id;
+
+  assign take = miss_valid && miss_ready;
+  assign load_request = queue_count != '0 && (!miss_valid || miss_ready);
+  assign head_id = queue_id[queue_read];
+
+  for (genvar position = 0; position < ENTRIES; position++) begin : g_queue
+    logic       slot_clock;
+    logic       slot_write_here;
+    logic [4:0] id;
+
+    assign slot_write_here = allocate && queue_write == position;
+
+    lmq_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write_here),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      id <= free_id;
+    end
+
+    assign queue_id[position] = id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      if (allocate)
+        queue_write <= queue_write + 5'd1;
+      if (load_request)
+        queue_read <= queue_read + 5'd1;
+      queue_count <= queue_count + 6'(allocate) - 6'(load_request);
+    end
+  end
+
+  // MISS PORT
+  logic miss_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      miss_valid <= 1'b0;
+    else
+      miss_valid <= load_request || (miss_valid && !miss_ready);
+  end
+
+  lmq_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (reset || load_request || take),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    if (load_request && !reset) begin
+      miss_id <= head_id;
+      miss_addr <= entry_line[head_id];
+    end else begin
+      miss_id <= '0;
+      miss_addr <= '0;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert ((request_target & (request_target - 32'd1)) == 32'd0);
+      assert (!(request_valid && has_target && (request_target & entry_valid) == 32'd0));
+      assert (!(allocate && free_onehot == 32'd0));
+      assert (!(fill_first && !entry_valid[fill_entry]));
+      assert (!(fill_last && !entry_valid[fill_entry]));
+      assert (!(allocate && queue_count == 6'(ENTRIES)));
+    end
+  end
+
+endmodule
