@@ -13,6 +13,9 @@ foreach lib [concat $libs $macro_lib] {
 # ELABORATION
 read_slang -D SYNTHESIS --keep-hierarchy --top $::env(DESIGN_NAME) -G STORE_ENTRIES=$::env(STORE_ENTRIES) {*}$::env(LMQ_RTL)
 hierarchy -check -top $::env(DESIGN_NAME)
+# Assertions belong to simulation and formal checks.
+chformal -remove
+delete {t:$print}
 
 # SYNCHRONIZERS
 # Scan stitching must know the synchronizer flops, and their modules are gone once the design is flat. Each kept
@@ -26,7 +29,9 @@ foreach line [split [tee -q -s result.string ls] "\n"] {
 close $synchronizers
 
 # GENERIC SYNTHESIS
-synth -top $::env(DESIGN_NAME) -flatten -run :fine
+# FSM recoding stays off, so that state registers keep their names. It also never finished on the miss
+# table's allocation pointer.
+synth -top $::env(DESIGN_NAME) -flatten -nofsm -run :fine
 synth -top $::env(DESIGN_NAME) -run fine: -noabc
 opt -purge
 
