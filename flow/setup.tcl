@@ -1,6 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 set root [file dirname $flow]
 source $flow/kit.tcl
+source $flow/timer.tcl
 source $platform/liberty_suppressions.tcl
 
 # VIEWS
@@ -9,7 +10,7 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-foreach lib [cell_libs $::env(CORNER)] {
+foreach lib [timer_libs $::env(CORNER)] {
     read_liberty $lib
 }
 read_liberty $macro_lib
@@ -25,7 +26,13 @@ if {[info exists ::env(LMQ_NETLIST)]} {
 # CONSTRAINTS AND PARASITICS
 set mode [expr {[info exists ::env(LMQ_MODE)] ? $::env(LMQ_MODE) : "func"}]
 read_sdc $root/constraints/$mode.sdc
+# The flow leaves the scan controls free, so that the scan enable and reset bypass nets are buffered and the
+# shift paths are repaired with the functional ones. Sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops any drop analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 

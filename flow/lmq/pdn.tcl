@@ -23,7 +23,8 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 
 # CORE GRID
 # Rails on M1 and M2, M5 straps across the whole block and over the macros, and an M8 and M9 mesh. M5 reaches M8
-# through single-column stacks so that the M6 and M7 landings stay inside one gap between reserved tracks.
+# through stacks of one column and two rows, so that the M6 and M7 landings stay inside one gap between reserved
+# tracks. The cut pitches keep V6 and V8 cuts 45 nm apart, which the default arrays do not.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -32,7 +33,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 12.8 -offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 12.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 2
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 2 -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
