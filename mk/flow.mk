@@ -1,0 +1,139 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR ?= build/flow/main
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+include flow/lmq/config.mk
+export FLOW_HOME
+export LMQ_LIBERTY := $(abspath build/flow/liberty)
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SYNTH_NETLIST := $(FLOW_DIR)/1_synth/synth.v
+FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/2_1_floorplan.odb
+FLOW_PDN_ODB := $(FLOW_DIR)/2_2_pdn.odb
+FLOW_SCAN_ODB := $(FLOW_DIR)/2_3_scan.odb
+FLOW_GLOBAL_ODB := $(FLOW_DIR)/3_1_global.odb
+FLOW_STITCHED_ODB := $(FLOW_DIR)/3_2_stitched.odb
+FLOW_REPAIRED_ODB := $(FLOW_DIR)/3_3_repaired.odb
+FLOW_PLACED_ODB := $(FLOW_DIR)/3_4_placed.odb
+FLOW_CI_DIR := build/flow/ci
+FLOW_CI_ODB := $(FLOW_CI_DIR)/3_2_legalized.odb
+FLOW_LEGALIZED_ODB := $(FLOW_DIR)/3_2_legalized.odb
+
+FLOW_COMMON := flow/kit.tcl flow/timer.tcl flow/setup.tcl $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
+
+# Each stage reruns only when the content of its scripts, its own settings or an earlier stage's key has changed.
+FLOW_KEY = scripts/flow_key.sh $@ '$(foreach name,$(1),$(name)=$($(name)))'
+FLOW_STAGE = LMQ_REPORTS=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global flow-place flow-force
+flow-force:
+
+# SYNTHESIS
+$(FLOW_DIR)/keys/synth: flow-force
+	@$(call FLOW_KEY,DESIGN_NAME CORNER ASAP7_USE_VT ABC_SCRIPT ABC_CLOCK_PERIOD_PS ABC_LOAD_IN_FF DONT_USE_CELLS \
+		STORE_ENTRIES) flow/synth.tcl flow/kit.tcl $(FLOW_RTL)
+$(FLOW_SYNTH_NETLIST): $(FLOW_DIR)/keys/synth
+	@mkdir -p $(dir $@)
+	LMQ_SYNTH_DIR=$(dir $@) LMQ_RTL='$(FLOW_RTL)' $(YOSYS) -c flow/synth.tcl > $(dir $@)synth.log 2>&1 \
+		|| { tail -20 $(dir $@)synth.log; exit 1; }
+	@cat $(dir $@)synth_cells.txt
+flow-synth: $(FLOW_SYNTH_NETLIST)
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+$(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/keys/synth flow-force
+	@$(call FLOW_KEY,PLACE_SITE CORE_UTILIZATION ASPECT_RATIO OUTLINE_HEIGHT TAP_CELL_NAME) $< $(FLOW_COMMON) \
+		flow/floorplan.tcl flow/lmq/floorplan.tcl flow/lmq/pins.tcl
+$(FLOW_FLOORPLAN_ODB): $(FLOW_DIR)/keys/floorplan $(FLOW_SYNTH_NETLIST)
+	LMQ_NETLIST=$(FLOW_SYNTH_NETLIST) LMQ_OUT=$@ $(FLOW_STAGE) flow/floorplan.tcl > $(FLOW_DIR)/2_1_floorplan.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/2_1_floorplan.log; exit 1; }
+flow-floorplan: $(FLOW_FLOORPLAN_ODB)
+
+$(FLOW_DIR)/keys/pdn: $(FLOW_DIR)/keys/floorplan flow-force
+	@$(call FLOW_KEY,RESERVED_LAYERS RESERVED_TRACK_PERIOD) $< flow/pdn.tcl flow/lmq/pdn.tcl flow/reserved_tracks.tcl
+$(FLOW_PDN_ODB): $(FLOW_DIR)/keys/pdn $(FLOW_FLOORPLAN_ODB)
+	LMQ_IN=$(FLOW_FLOORPLAN_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/pdn.tcl > $(FLOW_DIR)/2_2_pdn.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/2_2_pdn.log; exit 1; }
+flow-pdn: $(FLOW_PDN_ODB)
+
+$(FLOW_DIR)/keys/scan: $(FLOW_DIR)/keys/pdn flow-force
+	@$(call FLOW_KEY,SCAN_FLOP) $< flow/scan_swap.tcl
+$(FLOW_SCAN_ODB): $(FLOW_DIR)/keys/scan $(FLOW_PDN_ODB)
+	LMQ_IN=$(FLOW_PDN_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/scan_swap.tcl > $(FLOW_DIR)/2_3_scan.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/2_3_scan.log; exit 1; }
+flow-scan: $(FLOW_SCAN_ODB)
+
+# PLACEMENT
+$(FLOW_DIR)/keys/global: $(FLOW_DIR)/keys/scan flow-force
+	@$(call FLOW_KEY,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+		MAX_CLK_ROUTING_LAYER) $< flow/global_place.tcl flow/padding.tcl
+$(FLOW_GLOBAL_ODB): $(FLOW_DIR)/keys/global $(FLOW_SCAN_ODB)
+	LMQ_IN=$(FLOW_SCAN_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/global_place.tcl > $(FLOW_DIR)/3_1_global.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_1_global.log; exit 1; }
+
+$(FLOW_DIR)/keys/stitch: $(FLOW_DIR)/keys/global flow-force
+	@$(call FLOW_KEY,SCAN_CHAINS) $< flow/scan_stitch.tcl $(FLOW_DIR)/1_synth/synchronizers.txt
+$(FLOW_STITCHED_ODB): $(FLOW_DIR)/keys/stitch $(FLOW_GLOBAL_ODB)
+	LMQ_IN=$(FLOW_GLOBAL_ODB) LMQ_OUT=$@ LMQ_SYNCHRONIZERS=$(FLOW_DIR)/1_synth/synchronizers.txt \
+		$(FLOW_STAGE) flow/scan_stitch.tcl > $(FLOW_DIR)/3_2_stitched.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_2_stitched.log; exit 1; }
+flow-global: $(FLOW_STITCHED_ODB)
+
+# CI stops here: the stitched placement legalized without repair, for the gates and signoff --early.
+$(FLOW_DIR)/keys/legalize: $(FLOW_DIR)/keys/stitch flow-force
+	@$(call FLOW_KEY,) $< flow/legalize.tcl flow/padding.tcl
+$(FLOW_LEGALIZED_ODB): $(FLOW_DIR)/keys/legalize $(FLOW_STITCHED_ODB)
+	LMQ_IN=$(FLOW_STITCHED_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/legalize.tcl > $(FLOW_DIR)/3_2_legalized.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_2_legalized.log; exit 1; }
+
+$(FLOW_DIR)/keys/repair: $(FLOW_DIR)/keys/stitch flow-force
+	@$(call FLOW_KEY,SETUP_SLACK_MARGIN TNS_END_PERCENT) $< flow/repair.tcl flow/report.tcl flow/padding.tcl
+$(FLOW_REPAIRED_ODB): $(FLOW_DIR)/keys/repair $(FLOW_STITCHED_ODB)
+	LMQ_IN=$(FLOW_STITCHED_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/repair.tcl > $(FLOW_DIR)/3_3_repaired.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_3_repaired.log; exit 1; }
+
+$(FLOW_DIR)/keys/detail: $(FLOW_DIR)/keys/repair flow-force
+	@$(call FLOW_KEY,) $< flow/detail_place.tcl flow/report.tcl flow/padding.tcl flow/image.tcl
+$(FLOW_PLACED_ODB): $(FLOW_DIR)/keys/detail $(FLOW_REPAIRED_ODB)
+	LMQ_IN=$(FLOW_REPAIRED_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/detail_place.tcl > $(FLOW_DIR)/3_4_placed.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_4_placed.log; exit 1; }
+flow-place: $(FLOW_PLACED_ODB)
+
+# CHECKS
+# check_flow.tcl gates constraints, macros and supplies, check_floorplan.tcl the floorplan and scan targets.
+FLOW_CHECK = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+.PHONY: flow-check check-floorplan check-floorplan-test ci-flow
+
+flow-check: $(FLOW_PLACED_ODB)
+	LMQ_IN=$< LMQ_MODE=func $(FLOW_CHECK) scripts/check_flow.tcl
+	LMQ_IN=$< LMQ_MODE=shift $(FLOW_CHECK) scripts/check_flow.tcl
+	LMQ_IN=$< $(FLOW_CHECK) scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_PLACED_ODB)
+	LMQ_IN=$< $(FLOW_CHECK) scripts/check_floorplan.tcl
+
+# A damaged copy of the placed database must fail the floorplan check with each damage named.
+check-floorplan-test: $(FLOW_LEGALIZED_ODB)
+	LMQ_IN=$< LMQ_OUT=$(FLOW_DIR)/damaged.odb $(FLOW_CHECK) tests/cases/floorplan_damage.tcl
+	! LMQ_IN=$(FLOW_DIR)/damaged.odb $(FLOW_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/damaged.log 2>&1
+	grep -q "FAIL .*pins off their edge" $(FLOW_DIR)/damaged.log
+	grep -q "FAIL .*u_bank_low.* at R0" $(FLOW_DIR)/damaged.log
+	grep -q "FAIL .*reach into the notch" $(FLOW_DIR)/damaged.log
+	grep -q "FAIL chain" $(FLOW_DIR)/damaged.log
+	@echo "check-floorplan-test: every damage was found"
+
+# CI: the flow through global placement and scan stitching from a clean folder, then the gates. The top level
+# runs signoff --early on FLOW_CI_ODB.
+ci-flow:
+	rm -rf $(FLOW_CI_DIR)
+	$(MAKE) FLOW_DIR=$(FLOW_CI_DIR) $(FLOW_CI_ODB)
+	LMQ_IN=$(FLOW_CI_ODB) LMQ_MODE=func $(FLOW_CHECK) scripts/check_flow.tcl
+	LMQ_IN=$(FLOW_CI_ODB) LMQ_MODE=shift $(FLOW_CHECK) scripts/check_flow.tcl
+	LMQ_IN=$(FLOW_CI_ODB) $(FLOW_CHECK) scripts/check_floorplan.tcl
+	$(MAKE) FLOW_DIR=$(FLOW_CI_DIR) check-floorplan-test
+
+ifneq ($(FLOW_DIR),$(FLOW_CI_DIR))
+$(FLOW_CI_ODB):
+	$(MAKE) FLOW_DIR=$(FLOW_CI_DIR) $@
+endif
