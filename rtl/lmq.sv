@@ -262,6 +262,7 @@ module lmq #(
   logic             fill_read;
   logic             fill_first;
   logic             fill_last;
+  logic             fill_next_last;
   logic [4:0]       fill_entry;
   logic [3:0][22:0] fill_slots;
   logic [3:0]       fill_slot_valid;
@@ -346,6 +347,7 @@ module lmq #(
     .slot_valid        (slot_valid),
     .fill_first        (fill_first),
     .fill_last         (fill_last),
+    .fill_next_last    (fill_next_last),
     .fill_entry        (fill_entry),
     .check_line        (check_line),
     .check_hit         (check_hit),
@@ -372,24 +374,25 @@ module lmq #(
   );
 
   lmq_fill u_fill (
-    .clk         (clk),
-    .reset       (core_reset),
-    .scan_en     (scan_en),
-    .fill_valid  (fill_valid),
-    .fill_id     (fill_id),
-    .fill_beat   (fill_beat),
-    .fill_data   (fill_data),
-    .beat_valid  (fill_read),
-    .beat_first  (fill_first),
-    .beat_last   (fill_last),
-    .beat_entry  (fill_entry),
-    .slots       (fill_slots),
-    .slot_valid  (fill_slot_valid),
-    .wake_vector (wake_vector),
-    .wb_valid    (wb_valid),
-    .wb_thread   (wb_thread),
-    .wb_tag      (wb_tag),
-    .wb_data     (wb_data)
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .fill_valid     (fill_valid),
+    .fill_id        (fill_id),
+    .fill_beat      (fill_beat),
+    .fill_data      (fill_data),
+    .beat_valid     (fill_read),
+    .beat_first     (fill_first),
+    .beat_last      (fill_last),
+    .beat_next_last (fill_next_last),
+    .beat_entry     (fill_entry),
+    .slots          (fill_slots),
+    .slot_valid     (fill_slot_valid),
+    .wake_vector    (wake_vector),
+    .wb_valid       (wb_valid),
+    .wb_thread      (wb_thread),
+    .wb_tag         (wb_tag),
+    .wb_data        (wb_data)
   );
 
   // DRAIN

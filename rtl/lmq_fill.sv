@@ -14,6 +14,7 @@ module lmq_fill (
   output logic             beat_valid,
   output logic             beat_first,
   output logic             beat_last,
+  output logic             beat_next_last,
   output logic [4:0]       beat_entry,
 
   // merged loads of the beat's entry, cycle 2
@@ -63,6 +64,7 @@ module lmq_fill (
   // first and the last of each line whatever the order of their beat numbers.
   assign beat_first = beat_valid && beat_count == 2'd0;
   assign beat_last = beat_valid && beat_count == 2'd3;
+  assign beat_next_last = beat_valid && beat_count == 2'd2;
   assign seen_before = beat_first ? 4'd0 : seen;
 
   always_ff @(posedge clk) begin

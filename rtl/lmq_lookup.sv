@@ -39,7 +39,7 @@ module lmq_lookup (
   // store data, cycle 2
   input  logic [77:0]  forward_codeword,
 
-  // miss entries: the cycle 1 match, the entry freed at the end of this cycle, the entry allocated in the previous one
+  // miss entries: the cycle 1 match, the entry gone from this cycle on, the entry allocated in the previous cycle
   input  logic [31:0]  entry_match,
   input  logic [31:0]  entry_freeing,
   input  logic [31:0]  entry_allocated,
@@ -164,7 +164,7 @@ module lmq_lookup (
   end
 
   // READ STAGE
-  // A matched entry that frees before cycle 3 is dropped, so the load never merges into it once reused. The load two
+  // A matched entry that is gone by cycle 3 is dropped, so the load never merges into it once reused. The load two
   // ahead allocated in the previous cycle, and its entry joins the match here.
   logic        read_clock;
   logic [2:0]  thread_3;
@@ -253,7 +253,7 @@ module lmq_lookup (
   assign miss_address = address_3;
   assign miss_size = size_3;
   assign miss_tag = tag_3;
-  assign miss_target = match_3 | (same_line_one_ahead_3 ? entry_allocated : 32'd0);
+  assign miss_target = (match_3 & ~entry_freeing) | (same_line_one_ahead_3 ? entry_allocated : 32'd0);
 
   always_comb begin
     if (!enabled)

@@ -24,6 +24,7 @@ module lmq_merge_list (
 );
 
   // SLOT VALID BITS
+  // An entry freed by its fourth beat may be allocated again in the same cycle, and the allocation wins.
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (reset)
@@ -36,7 +37,9 @@ module lmq_merge_list (
   end
 
   // MACROS
-  // Macro 0 holds slots 0 and 1, macro 1 slots 2 and 3, and the write mask keeps the other slot of the word.
+  // Macro 0 holds slots 0 and 1, macro 1 slots 2 and 3, and the write mask keeps the other slot of the word. The
+  // fourth beat of a line reads its entry in the cycle in which the entry may be allocated again, and the read
+  // then returns the word as it was before the write.
   logic [45:0] write_mask;
   logic [45:0] low_word;
   logic [45:0] high_word;
@@ -79,14 +82,6 @@ module lmq_merge_list (
 
   always_ff @(posedge side_clock) begin
     read_slot_valid <= slot_valid[read_entry];
-  end
-
-  // CHECKS
-  always @(posedge clk) begin
-    if (!reset) begin
-      assert (!(write_valid && free_valid && write_entry == free_entry));
-      assert (!(write_valid && read_valid && write_entry == read_entry));
-    end
   end
 
 endmodule

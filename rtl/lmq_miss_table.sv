@@ -15,7 +15,7 @@ module lmq_miss_table (
   // load match, cycle 1
   input  logic [39:6]      match_line,
   output logic [31:0]      entry_match,
-  output logic [31:0]      entry_freeing,         // freed at the end of this cycle
+  output logic [31:0]      entry_freeing,         // freed by its fourth fill beat, gone from this cycle on
   output logic [31:0]      entry_allocated,       // allocated at the end of the previous cycle
 
   // load on the miss path, cycle 3
@@ -38,6 +38,7 @@ module lmq_miss_table (
   // fill beat, cycle 1
   input  logic             fill_first,
   input  logic             fill_last,
+  input  logic             fill_next_last,        // the beat of the next cycle frees the same entry
   input  logic [4:0]       fill_entry,
 
   // drain
@@ -162,10 +163,12 @@ module lmq_miss_table (
   logic [31:0] free_onehot;
   logic [4:0]  free_id;
 
+  // An entry stops existing in the cycle after its fourth beat is on the fill port, so it can be taken again in
+  // that same cycle.
   always_comb begin
     free_onehot = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!entry_valid[entry])
+      if (!entry_valid[entry] || entry_freeing[entry])
         free_onehot = 32'd1 << entry;
     end
   end
@@ -186,8 +189,8 @@ module lmq_miss_table (
       entry_valid <= '0;
       entry_open <= '0;
     end else begin
-      entry_valid <= (entry_valid | allocate_onehot) & ~entry_freeing;
-      entry_open <= allocate_onehot | (entry_open & ~closing & ~entry_freeing);
+      entry_valid <= (entry_valid & ~entry_freeing) | allocate_onehot;
+      entry_open <= (entry_open & ~closing & ~entry_freeing) | allocate_onehot;
     end
   end
 
@@ -221,29 +224,35 @@ module lmq_miss_table (
   end
 
   // COUNTS AND PERMISSION
-  // The permission of the next cycle is formed both with and without this cycle's allocation, so that the late
-  // decision only selects between two register values.
-  logic [2:0]      freed_owner;
-  logic [7:0][5:0] base_used;
-  logic [7:0][5:0] allocate_used;
-  logic [5:0]      base_free;
-  logic [5:0]      allocate_free;
-  logic [9:0]      base_rule;
-  logic [9:0]      allocate_rule;
+  // The registers hold the counts without the entry that frees in this cycle, so the counts in force are formed
+  // here. The permission of the next cycle is formed both with and without this cycle's allocation, so that the
+  // late decision only selects between two register values. It counts the free of the next cycle already, whose
+  // entry is the one of this beat, because the beats of a line come in consecutive cycles.
+  logic [2:0]      beat_owner;
+  logic [7:0][5:0] current_used;
+  logic [5:0]      current_free;
+  logic [7:0][5:0] next_used;
+  logic [7:0][5:0] next_allocate_used;
+  logic [5:0]      next_free;
+  logic [5:0]      next_allocate_free;
+  logic [9:0]      next_rule;
+  logic [9:0]      next_allocate_rule;
 
-  assign freed_owner = entry_owner[fill_entry];
+  assign beat_owner = entry_owner[fill_entry];
 
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
-      base_used[thread] = used[thread] - 6'(fill_last && freed_owner == 3'(thread));
-      allocate_used[thread] = base_used[thread] + 6'(request_thread == 3'(thread));
+      current_used[thread] = used[thread] - 6'(fill_last && beat_owner == 3'(thread));
+      next_used[thread] = current_used[thread] - 6'(fill_next_last && beat_owner == 3'(thread));
+      next_allocate_used[thread] = next_used[thread] + 6'(request_thread == 3'(thread));
     end
   end
 
-  assign base_free = free_count + 6'(fill_last);
-  assign allocate_free = base_free - 6'd1;
-  assign base_rule = evaluate(base_used, base_free, reservation_applied, reservation_count);
-  assign allocate_rule = evaluate(allocate_used, allocate_free, reservation_applied, reservation_count);
+  assign current_free = free_count + 6'(fill_last);
+  assign next_free = current_free + 6'(fill_next_last);
+  assign next_allocate_free = next_free - 6'd1;
+  assign next_rule = evaluate(next_used, next_free, reservation_applied, reservation_count);
+  assign next_allocate_rule = evaluate(next_allocate_used, next_allocate_free, reservation_applied, reservation_count);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -252,13 +261,14 @@ module lmq_miss_table (
       reservation_applied <= 2'd1;
       permission <= 8'hff;
     end else if (allocate) begin
-      used <= allocate_used;
-      free_count <= allocate_free;
-      {reservation_applied, permission} <= allocate_rule;
+      for (int thread = 0; thread < THREADS; thread++)
+        used[thread] <= current_used[thread] + 6'(request_thread == 3'(thread));
+      free_count <= current_free - 6'd1;
+      {reservation_applied, permission} <= next_allocate_rule;
     end else begin
-      used <= base_used;
-      free_count <= base_free;
-      {reservation_applied, permission} <= base_rule;
+      used <= current_used;
+      free_count <= current_free;
+      {reservation_applied, permission} <= next_rule;
     end
   end
 
@@ -341,11 +351,12 @@ module lmq_miss_table (
   // CHECKS
   always @(posedge clk) begin
     if (!reset) begin
-      assert ((request_target & (request_target - 32'd1)) == 32'd0);
+      assert (!(request_valid && (request_target & (request_target - 32'd1)) != 32'd0));
       assert (!(request_valid && has_target && (request_target & entry_valid) == 32'd0));
       assert (!(allocate && free_onehot == 32'd0));
       assert (!(fill_first && !entry_valid[fill_entry]));
       assert (!(fill_last && !entry_valid[fill_entry]));
+      assert (!(fill_next_last && !entry_valid[fill_entry]));
       assert (!(allocate && queue_count == 6'(ENTRIES)));
     end
   end
