@@ -171,7 +171,6 @@ package lmq_ref_pkg;
     store_rec older [$];            // overlapping older stores of the thread in its cycle 1, oldest first
     store_rec own_first;
     store_rec own_second;
-    longint head_since;
     bit l1_hit;
     logic [63:0] l1_data;
     bit resolved;
@@ -194,7 +193,6 @@ package lmq_ref_pkg;
       mask = '0;
       own_first = null;
       own_second = null;
-      head_since = 0;
       l1_hit = 0;
       l1_data = '0;
       resolved = 0;
@@ -276,11 +274,6 @@ package lmq_ref_pkg;
 
   class store_buffer;
     store_rec queue [$];
-    longint head_since;             // the cycle the present head became the head
-
-    function new();
-      head_since = 0;
-    endfunction
   endclass
 
   // A CORE-SIDE COPY OF ONE REGISTER
@@ -356,7 +349,7 @@ package lmq_ref_pkg;
     store_rec presented [longint];
     bit drain_held;
     store_rec held_store;
-    bit [2:0] drain_ready_history;   // drain_ready in the three cycles before this one
+    bit [7:0] drain_ready_history;   // drain_ready in the eight cycles before this one
 
     // MISS ENTRIES
     miss_entry entries [$];
@@ -522,6 +515,14 @@ package lmq_ref_pkg;
       foreach (entries[i])
         if (entries[i].exists_at(c)) used++;
       return MISS_ENTRIES - used;
+    endfunction
+
+    function int just_freed(longint c);
+      int count;
+      count = 0;
+      foreach (entries[i])
+        if (entries[i].last_beat == c - 1) count++;
+      return count;
     endfunction
 
     function int used_at(int thread, longint c);
@@ -823,24 +824,16 @@ package lmq_ref_pkg;
     endfunction
 
     // RULE 2B: THE DRAIN TAKES THE READ OF A THREAD WHOSE STORE HAS WAITED EIGHT CYCLES
-    // The bench cannot see the drain's reads. It accepts the replay when the thread's next store to be read, the head
-    // or the one behind a head already on the drain port, has waited at least six cycles by the load's cycle 0. A
-    // store is readable two cycles after its commit at the earliest, so this leaves four cycles for the drain's own
-    // read pipeline.
+    // The bench sees when a drain is presented but not when it was read, which may be several cycles earlier. It
+    // accepts the replay when the thread's next store still to be read in the load's cycle 1 (the head, or the one
+    // behind a head already on the port) was committed at least eight cycles before the load, because such a store
+    // can have been ready for eight cycles without being picked.
     function bit rule_2b_possible(load_rec load);
-      longint l;
-      longint since;
       store_rec waiting;
-      l = load.accepted;
       if (load.older.size() == 0 || load.own_first == null) return 0;
       waiting = load.own_first;
-      since = load.head_since > waiting.accepted ? load.head_since : waiting.accepted;
-      if (waiting.first_presented >= 0 && waiting.first_presented <= l + 1) begin
-        waiting = load.own_second;
-        if (waiting == null) return 0;
-        since = waiting.accepted > load.own_first.first_presented ? waiting.accepted : load.own_first.first_presented;
-      end
-      return since <= l - 6;
+      if (waiting.first_presented >= 0 && waiting.first_presented <= load.accepted + 1) waiting = load.own_second;
+      return waiting != null && waiting.accepted <= load.accepted - 8;
     endfunction
 
     // Rule 2 of the miss path also counts a drain that has been read and will be presented next, and a store that a
@@ -940,9 +933,9 @@ package lmq_ref_pkg;
           allowed = may_allocate(load.thread, c3, values[i]);
           status.push_back(allowed ? MISS : REPLAY);
           data.push_back('0);
-          reason.push_back($sformatf("%s with R = %0d (free %0d, used %0d, unused reservations %0d)",
-                                     allowed ? "allocation" : "refusal", values[i], free_at(c3), used_at(load.thread, c3),
-                                     unused_reservations(c3, values[i])));
+          reason.push_back($sformatf("%s with R = %0d (free %0d, %0d of them freed by a fourth beat in the cycle before, used %0d, unused reservations %0d)",
+                                     allowed ? "allocation" : "refusal", values[i], free_at(c3), just_freed(c3),
+                                     used_at(load.thread, c3), unused_reservations(c3, values[i])));
         end
       end
     endfunction
@@ -1195,7 +1188,6 @@ package lmq_ref_pkg;
         store_buffer buffer;
         buffer = buffers[found.thread];
         void'(buffer.queue.pop_front());
-        buffer.head_since = o.cycle + 1;
         found.drained = o.cycle;
         write_doubleword(found.doubleword, found.enables, found.drain_data);
         count_read(found.read_class(), 1);
@@ -1207,38 +1199,43 @@ package lmq_ref_pkg;
     endfunction
 
     // DRAIN RATE
-    // With drain_ready high and stores ready in two threads, one store drains in every cycle. A head counts as ready
-    // five cycles after its commit when no miss entry holds its line back, which leaves room for the read ahead of
-    // the port.
+    // With drain_ready held high and stores ready in two threads, one store drains in every cycle. The bench reads
+    // "held high" as eight cycles in a row, so a refill after an L2 stall is not judged. A head counts as ready five
+    // cycles after its commit when no miss entry holds its line back, which leaves room for the read ahead of the port.
     function void check_drain_rate(cycle_obs o);
       int ready_threads;
-      if (o.drain_valid || drain_ready_history != 3'b111 || core_state != CORE_ACTIVE) return;
+      string heads;
+      if (o.drain_valid || drain_ready_history != 8'hFF || core_state != CORE_ACTIVE) return;
       ready_threads = 0;
+      heads = "";
       foreach (buffers[t]) begin
         store_rec head;
         if (buffers[t].queue.size() == 0) continue;
         head = buffers[t].queue[0];
-        if (head.accepted <= o.cycle - 5 && !line_has_entry(head.line(), o.cycle) && !line_has_entry(head.line(), o.cycle - 3))
+        if (head.accepted <= o.cycle - 5 && !line_has_entry(head.line(), o.cycle) && !line_has_entry(head.line(), o.cycle - 3)) begin
           ready_threads++;
+          heads = {heads, $sformatf(" #%0d of thread %0d committed in cycle %0d;", head.serial, t, head.accepted)};
+        end
       end
       if (ready_threads >= 2)
-        fail($sformatf("drain port idle with stores ready in %0d threads and drain_ready high", ready_threads));
+        fail($sformatf("drain port idle after eight cycles of drain_ready high, with ready stores:%s", heads));
     endfunction
 
     // DRAIN PROGRESS
-    // A thread with a store ready to drain is picked within 15 cycles while drain_ready is high. The bench counts
-    // the cycles in which a head store, two cycles after its commit, with no miss entry for its line and not yet on
-    // the port, sees drain_ready high, and allows five more for the read ahead of the port.
+    // A thread with a store ready to drain is picked within 15 cycles while drain_ready is high. The bench counts the
+    // cycles of drain_ready high in which a head store, two cycles after its commit, with no miss entry for its line
+    // and not yet on the port, waits, and allows five more for the read ahead of the port. Cycles with drain_ready low
+    // neither count nor restart the count.
     function void check_drain_progress(cycle_obs o);
       foreach (buffers[t]) begin
         store_rec head;
         if (buffers[t].queue.size() == 0) continue;
         head = buffers[t].queue[0];
-        if (head.first_presented >= 0 || head.accepted > o.cycle - 2 || line_has_entry(head.line(), o.cycle) ||
-            !o.drain_ready) begin
+        if (head.first_presented >= 0 || head.accepted > o.cycle - 2 || line_has_entry(head.line(), o.cycle)) begin
           head.ready_cycles = 0;
           continue;
         end
+        if (!o.drain_ready) continue;
         head.ready_cycles++;
         if (head.ready_cycles == 21)
           fail($sformatf("%s not presented after 20 cycles ready with drain_ready high", head.describe()));
@@ -1284,7 +1281,6 @@ package lmq_ref_pkg;
           s.drain_data[32*half +: 32] = s.data[32*half +: 32] ^ flips[half][31:0];
         end
       end
-      if (buffer.queue.size() == 0) buffer.head_since = o.cycle;
       buffer.queue.push_back(s);
       last_store = s;
       if (trace) $display("trace %0d: commit %s", o.cycle, s.describe());
@@ -1310,7 +1306,6 @@ package lmq_ref_pkg;
           load.older.push_back(buffer.queue[i]);
       load.own_first = buffer.queue.size() > 0 ? buffer.queue[0] : null;
       load.own_second = buffer.queue.size() > 1 ? buffer.queue[1] : null;
-      load.head_since = buffer.head_since;
       inflight.push_back(load);
       waiting_l1.push_back(load);
       if (trace) $display("trace %0d: accept %s, %0d older overlapping", o.cycle, load.describe(), load.older.size());
@@ -1383,7 +1378,7 @@ package lmq_ref_pkg;
 
       // transfers that close this cycle
       check_drain_rate(o);
-      drain_ready_history = {drain_ready_history[1:0], o.drain_ready};
+      drain_ready_history = {drain_ready_history[6:0], o.drain_ready};
       check_drain(o);
       check_drain_progress(o);
       record_fill(o);

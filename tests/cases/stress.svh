@@ -105,15 +105,12 @@ task automatic stress_rounds();
       read_register(rng.below(5), value);
     end
 
-    // backpressure phases
+    // backpressure phases, one at a time
     pick = rng.below(100);
-    if (pick < 15) drain_chance = 0;
-    else if (pick < 30) miss_chance = 0;
-    else if (pick < 40) drain_chance = 100;
-    else begin
-      drain_chance = stress_drain_chance;
-      miss_chance = stress_miss_chance;
-    end
+    drain_chance = pick < 10 ? 0 : pick < 20 ? 100 : stress_drain_chance;
+    miss_chance = pick >= 20 && pick < 30 ? 0 : stress_miss_chance;
+
+    if (model.trace) $display("trace %0d: drain_ready %0d%% and miss_ready %0d%% of cycles", cycle, drain_chance, miss_chance);
 
     // L1 contents move
     if (rng.percent(30))
