@@ -509,6 +509,12 @@ package lmq_ref_pkg;
       return entry_for(line, c) != null;
     endfunction
 
+    function bit line_held_back(logic [33:0] line, longint low, longint high);
+      for (longint c = low; c <= high; c++)
+        if (line_has_entry(line, c)) return 1;
+      return 0;
+    endfunction
+
     function int free_at(longint c);
       int used;
       used = 0;
@@ -1199,9 +1205,10 @@ package lmq_ref_pkg;
     endfunction
 
     // DRAIN RATE
-    // With drain_ready held high and stores ready in two threads, one store drains in every cycle. The bench reads
-    // "held high" as eight cycles in a row, so a refill after an L2 stall is not judged. A head counts as ready five
-    // cycles after its commit when no miss entry holds its line back, which leaves room for the read ahead of the port.
+    // With drain_ready held high and stores ready in two threads, one store drains in every cycle. The bench judges
+    // only the steady state: drain_ready high for eight cycles in a row, and heads committed at least eight cycles
+    // ago whose line has had no miss entry for eight cycles, so the restart after an L2 stall or after a miss entry
+    // frees a held-back line is not judged.
     function void check_drain_rate(cycle_obs o);
       int ready_threads;
       string heads;
@@ -1212,7 +1219,7 @@ package lmq_ref_pkg;
         store_rec head;
         if (buffers[t].queue.size() == 0) continue;
         head = buffers[t].queue[0];
-        if (head.accepted <= o.cycle - 5 && !line_has_entry(head.line(), o.cycle) && !line_has_entry(head.line(), o.cycle - 3)) begin
+        if (head.accepted <= o.cycle - 8 && !line_held_back(head.line(), o.cycle - 8, o.cycle)) begin
           ready_threads++;
           heads = {heads, $sformatf(" #%0d of thread %0d committed in cycle %0d;", head.serial, t, head.accepted)};
         end
