@@ -10,6 +10,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_stage 3_4_placed
+report_path_families 3_4_placed
 write_db $::env(LMQ_OUT)
 
 # CONGESTION

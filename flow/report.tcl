@@ -63,3 +63,39 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 50 -format end -digits 1 >> $::reports/$stage.timing.rpt
     puts [exec cat $file]
 }
+
+# Violating paths grouped by start and end register, with bit indexes dropped, so that an RTL path shows once.
+# The path's pins run from its end back to its start, so the first clock pin met is the launching register's.
+proc report_path_families {stage} {
+    set families {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+        set pins [[$path_end path] pins]
+        set start [get_full_name [lindex $pins end]]
+        foreach pin $pins {
+            if {[regexp {/(CLK|rclk)$} [get_full_name $pin]]} {
+                set start [get_full_name $pin]
+                break
+            }
+        }
+        set end [get_full_name [$path_end pin]]
+        set key [list [regsub -all {\\?\[\d+\\?\]} [regsub {/(CLK|rclk)$} $start ""] {[*]}] \
+                      [regsub -all {\\?\[\d+\\?\]} [regsub {/[A-Z]+$} $end ""] {[*]}]]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {![dict exists $families $key]} {
+            dict set families $key [list $slack 0 [llength $pins]]
+        }
+        lassign [dict get $families $key] worst count depth
+        dict set families $key [list [expr {min($worst, $slack)}] [incr count] $depth]
+    }
+    set rows {}
+    dict for {key value} $families {
+        lappend rows [concat $value $key]
+    }
+    set out [open $::reports/$stage.families.rpt w]
+    puts $out [format "%9s %6s %5s  %-50s %s" worst_ps paths pins start end]
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row worst count depth start end
+        puts $out [format "%9.1f %6d %5d  %-50s %s" $worst $count $depth $start $end]
+    }
+    close $out
+}

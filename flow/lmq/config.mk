@@ -11,7 +11,8 @@ export ABC_CLOCK_PERIOD_PS = 1250
 export ABC_LOAD_IN_FF = 3.898
 # DFFHQx4 has no scan twin, so it must never be mapped.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-export STORE_ENTRIES ?= 16
+# Twelve entries per thread place about 49,700 cells, nearest the planned 50,000 (sixteen place about 55,800).
+export STORE_ENTRIES ?= 12
 
 # FLOORPLAN
 export PLACE_SITE = asap7sc7p5t

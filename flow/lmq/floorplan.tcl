@@ -14,10 +14,12 @@ set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZAT
 
 # OUTLINE
 # A 1.6:1 box whose upper-right quarter is left to the L1 tag array. The core is the outline inset by the margin,
-# so its area is the lower band plus the upper-left quarter. Heights are kept to 2.16 um, which is a whole number of
-# rows and of M4 tracks, so the notch corner and every macro edge below fall on both grids.
+# so its area is the lower band plus the upper-left quarter. Width and height are kept to 1.08 um, so the notch
+# corner falls on the row and site grids. Macros are placed on a 2.16 um grid, a whole number of rows and of M4
+# tracks, so that their pins meet the tracks.
 set margin 2.16
 set grid 2.16
+set outline_grid 1.08
 proc core_area_of {height} {
     set width [expr {$::env(ASPECT_RATIO) * $height}]
     set m $::margin
@@ -36,9 +38,9 @@ if {[info exists ::env(OUTLINE_HEIGHT)] && $::env(OUTLINE_HEIGHT) ne ""} {
             set high $middle
         }
     }
-    set height [expr {ceil($high / $grid) * $grid}]
+    set height [expr {round($high / $outline_grid) * $outline_grid}]
 }
-set width [expr {round($::env(ASPECT_RATIO) * $height / $grid) * $grid}]
+set width [expr {round($::env(ASPECT_RATIO) * $height / $outline_grid) * $outline_grid}]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
 
