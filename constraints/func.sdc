@@ -8,8 +8,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # Functional operation holds both scan controls low.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 source $constraints/environment.tcl
 

@@ -8,8 +8,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # Scan shift holds both scan controls high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 source $constraints/environment.tcl
 
