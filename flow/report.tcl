@@ -8,6 +8,7 @@ proc report_stage {stage} {
     set flops 0
     set slvt 0
     set cell_area 0.0
+    set tap_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -17,9 +18,12 @@ proc report_stage {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
-        set cell_area [expr {$cell_area + $area}]
-        if {[$master getType] ne "CORE"} continue
+        if {[$master getType] ne "CORE"} {
+            set tap_area [expr {$tap_area + $area}]
+            continue
+        }
         incr cells
+        set cell_area [expr {$cell_area + $area}]
         if {[regexp {^(BUF|TIE|HB)} $name]} {
             incr buffers_and_ties
         }
@@ -47,7 +51,8 @@ proc report_stage {stage} {
     puts $out [format "cell_area_um2 %.1f" $cell_area]
     puts $out [format "macro_area_um2 %.1f" $macro_area]
     puts $out [format "core_area_um2 %.1f" $core_area]
-    puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    puts $out [format "tap_area_um2 %.1f" $tap_area]
+    puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
     puts $out [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $out [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     puts $out [format "setup_violations %d" [sta::endpoint_violation_count max]]

@@ -73,7 +73,7 @@ $(FLOW_GLOBAL_ODB): $(FLOW_DIR)/keys/global $(FLOW_SCAN_ODB)
 		|| { tail -20 $(FLOW_DIR)/3_1_global.log; exit 1; }
 
 $(FLOW_DIR)/keys/stitch: $(FLOW_DIR)/keys/global flow-force
-	@$(call FLOW_KEY,SCAN_CHAINS) $< flow/scan_stitch.tcl $(FLOW_DIR)/1_synth/synchronizers.txt
+	@$(call FLOW_KEY,SCAN_CHAINS) $< flow/scan_stitch.tcl
 $(FLOW_STITCHED_ODB): $(FLOW_DIR)/keys/stitch $(FLOW_GLOBAL_ODB)
 	LMQ_IN=$(FLOW_GLOBAL_ODB) LMQ_OUT=$@ LMQ_SYNCHRONIZERS=$(FLOW_DIR)/1_synth/synchronizers.txt \
 		$(FLOW_STAGE) flow/scan_stitch.tcl > $(FLOW_DIR)/3_2_stitched.log 2>&1 \
