@@ -139,7 +139,7 @@ module lmq #(
     .uncorrectable_reads (uncorrectable_reads)
   );
 
-  // STORE BUFFER
+  // STORE BUFFER SIGNALS
   logic                        store_accept;
   logic                        write_valid;
   logic [2:0]                  write_thread;
@@ -149,6 +149,8 @@ module lmq #(
   logic                        release_valid;
   logic [2:0]                  release_thread;
   logic [7:0][COUNT_WIDTH-1:0] store_count;
+  logic [7:0][STORE_ENTRIES-1:0] store_held;
+  logic [7:0][STORE_ENTRIES-1:0] store_line_match;
 
   logic                        lookup_valid;
   logic [2:0]                  lookup_thread;
@@ -172,6 +174,47 @@ module lmq #(
   logic                        fetch_corrected;
   logic                        fetch_uncorrectable;
 
+  // MISS PATH SIGNALS
+  logic [31:0]      entry_match;
+  logic [31:0]      entry_freeing;
+  logic [31:0]      entry_allocated;
+  logic             miss_request;
+  logic [2:0]       miss_thread;
+  logic [39:0]      miss_address;
+  logic [1:0]       miss_size;
+  logic [11:0]      miss_tag;
+  logic [31:0]      miss_target;
+  logic             miss_accept;
+
+  logic             slot_write;
+  logic [4:0]       slot_entry;
+  logic [1:0]       slot_index;
+  logic [22:0]      slot_data;
+  logic             slot_allocate;
+  logic [31:0][3:0] slot_valid;
+
+  logic             fill_read;
+  logic             fill_first;
+  logic             fill_last;
+  logic             fill_next_last;
+  logic [4:0]       fill_entry;
+  logic [3:0][22:0] fill_slots;
+  logic [3:0]       fill_slot_valid;
+
+  logic             store_line_hit;
+  logic [4:0]       store_line_entry;
+  logic             allocate_valid;
+  logic [4:0]       allocate_entry;
+  logic             stage2_valid;
+  logic [39:6]      stage2_line;
+  logic             drain_conflict;
+
+  logic             forward_count_corrected;
+  logic             forward_count_uncorrectable;
+  logic             drain_count_corrected;
+  logic             drain_count_uncorrectable;
+
+  // STORE BUFFER
   lmq_store_cam #(
     .STORE_ENTRIES (STORE_ENTRIES)
   ) u_store_cam (
@@ -203,7 +246,19 @@ module lmq #(
     .drain_index          (fetch_index),
     .drain_address        (fetch_address),
     .drain_byte_enable    (fetch_byte_enable),
-    .store_count          (store_count)
+    .store_count          (store_count),
+    .stage2_valid         (stage2_valid),
+    .stage2_line          (stage2_line),
+    .stage3_request       (miss_request),
+    .stage3_line          (miss_address[39:6]),
+    .write_line_hit       (store_line_hit),
+    .write_line_entry     (store_line_entry),
+    .allocate_valid       (allocate_valid),
+    .allocate_entry       (allocate_entry),
+    .free_valid           (fill_last),
+    .free_entry           (fill_entry),
+    .store_held           (store_held),
+    .store_line_match     (store_line_match)
   );
 
   lmq_store_data #(
@@ -240,43 +295,7 @@ module lmq #(
     .drain_uncorrectable (fetch_uncorrectable)
   );
 
-  // MISS PATH
-  logic [31:0]      entry_match;
-  logic [31:0]      entry_freeing;
-  logic [31:0]      entry_allocated;
-  logic             miss_request;
-  logic [2:0]       miss_thread;
-  logic [39:0]      miss_address;
-  logic [1:0]       miss_size;
-  logic [11:0]      miss_tag;
-  logic [31:0]      miss_target;
-  logic             miss_accept;
-
-  logic             slot_write;
-  logic [4:0]       slot_entry;
-  logic [1:0]       slot_index;
-  logic [22:0]      slot_data;
-  logic             slot_allocate;
-  logic [31:0][3:0] slot_valid;
-
-  logic             fill_read;
-  logic             fill_first;
-  logic             fill_last;
-  logic             fill_next_last;
-  logic [4:0]       fill_entry;
-  logic [3:0][22:0] fill_slots;
-  logic [3:0]       fill_slot_valid;
-
-  logic [39:6]      check_line;
-  logic             check_hit;
-  logic [4:0]       check_entry;
-  logic             drain_conflict;
-
-  logic             forward_count_corrected;
-  logic             forward_count_uncorrectable;
-  logic             drain_count_corrected;
-  logic             drain_count_uncorrectable;
-
+  // LOAD PIPELINE
   lmq_lookup u_lookup (
     .clk                  (clk),
     .reset                (core_reset),
@@ -304,6 +323,8 @@ module lmq #(
     .youngest_byte_enable (youngest_byte_enable),
     .union_byte_enable    (union_byte_enable),
     .drain_took           (drain_took),
+    .stage2_valid         (stage2_valid),
+    .stage2_line          (stage2_line),
     .forward_codeword     (forward_codeword),
     .entry_match          (entry_match),
     .entry_freeing        (entry_freeing),
@@ -319,6 +340,7 @@ module lmq #(
     .count_uncorrectable  (forward_count_uncorrectable)
   );
 
+  // MISS PATH
   lmq_miss_table u_miss_table (
     .clk               (clk),
     .reset             (core_reset),
@@ -349,9 +371,11 @@ module lmq #(
     .fill_last         (fill_last),
     .fill_next_last    (fill_next_last),
     .fill_entry        (fill_entry),
-    .check_line        (check_line),
-    .check_hit         (check_hit),
-    .check_entry       (check_entry),
+    .allocate_valid    (allocate_valid),
+    .allocate_entry    (allocate_entry),
+    .store_line        (write_address[39:6]),
+    .store_line_hit    (store_line_hit),
+    .store_line_entry  (store_line_entry),
     .drain_conflict    (drain_conflict)
   );
 
@@ -410,6 +434,8 @@ module lmq #(
     .drain_ready         (drain_ready),
     .drain_watermark     (drain_watermark),
     .store_count         (store_count),
+    .store_held          (store_held),
+    .store_line_match    (store_line_match),
     .write_valid         (write_valid),
     .write_thread        (write_thread),
     .release_valid       (release_valid),
@@ -427,13 +453,8 @@ module lmq #(
     .fetch_data          (fetch_data),
     .fetch_corrected     (fetch_corrected),
     .fetch_uncorrectable (fetch_uncorrectable),
-    .check_line          (check_line),
-    .check_hit           (check_hit),
-    .check_entry         (check_entry),
-    .free_valid          (fill_last),
-    .free_entry          (fill_entry),
-    .allocate_line       (miss_address[39:6]),
     .allocate_conflict   (drain_conflict),
+    .allocate_valid      (allocate_valid),
     .count_corrected     (drain_count_corrected),
     .count_uncorrectable (drain_count_uncorrectable)
   );

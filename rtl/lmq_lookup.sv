@@ -35,6 +35,8 @@ module lmq_lookup (
   input  logic [7:0]   youngest_byte_enable,
   input  logic [7:0]   union_byte_enable,
   input  logic         drain_took,
+  output logic         stage2_valid,
+  output logic [39:6]  stage2_line,
 
   // store data, cycle 2
   input  logic [77:0]  forward_codeword,
@@ -140,6 +142,9 @@ module lmq_lookup (
     else
       valid_2 <= valid_1;
   end
+
+  assign stage2_valid = valid_2;
+  assign stage2_line = address_2[39:6];
 
   lmq_clock_gate u_match_gate (
     .clk         (clk),

@@ -41,10 +41,12 @@ module lmq_miss_table (
   input  logic             fill_next_last,        // the beat of the next cycle frees the same entry
   input  logic [4:0]       fill_entry,
 
-  // drain
-  input  logic [39:6]      check_line,
-  output logic             check_hit,
-  output logic [4:0]       check_entry,
+  // allocation and the line of a committing store, for the drain hold
+  output logic             allocate_valid,
+  output logic [4:0]       allocate_entry,
+  input  logic [39:6]      store_line,
+  output logic             store_line_hit,
+  output logic [4:0]       store_line_entry,
   input  logic             drain_conflict         // the load's line is the line of a drain in flight or held
 );
 
@@ -116,16 +118,16 @@ module lmq_miss_table (
     assign entry_match[entry] = entry_valid[entry] && entry_line[entry] == match_line;
   end
 
-  // DRAIN CHECK
-  // An entry freed in this cycle no longer holds the drain back.
-  logic [31:0] check_vector;
+  // STORE CHECK
+  // A committing store is held from draining while an entry exists for its line. One freed in this cycle is gone.
+  logic [31:0] store_vector;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
-    assign check_vector[entry] = entry_valid[entry] && !entry_freeing[entry] && entry_line[entry] == check_line;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_store
+    assign store_vector[entry] = entry_valid[entry] && !entry_freeing[entry] && entry_line[entry] == store_line;
   end
 
-  assign check_hit = check_vector != 32'd0;
-  assign check_entry = encode(check_vector);
+  assign store_line_hit = store_vector != 32'd0;
+  assign store_line_entry = encode(store_vector);
 
   // DECISION
   // The first fill beat closes its entry at the end of its cycle 1, and a load deciding in that same cycle finds the
@@ -175,6 +177,8 @@ module lmq_miss_table (
 
   assign free_id = encode(free_onehot);
   assign allocate_onehot = allocate ? free_onehot : 32'd0;
+  assign allocate_valid = allocate;
+  assign allocate_entry = free_id;
 
   // SLOT WRITE
   assign slot_write = merge || allocate;

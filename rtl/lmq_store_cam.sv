@@ -43,7 +43,21 @@ module lmq_store_cam #(
   output logic [39:3]                 drain_address,
   output logic [7:0]                  drain_byte_enable,
 
-  output logic [7:0][COUNT_WIDTH-1:0] store_count
+  output logic [7:0][COUNT_WIDTH-1:0] store_count,
+
+  // miss entries, for holding stores back from draining
+  input  logic                        stage2_valid,
+  input  logic [39:6]                 stage2_line,
+  input  logic                        stage3_request,        // the load in cycle 3 is on the miss path
+  input  logic [39:6]                 stage3_line,
+  input  logic                        write_line_hit,        // a miss entry exists for the committing store's line
+  input  logic [4:0]                  write_line_entry,
+  input  logic                        allocate_valid,
+  input  logic [4:0]                  allocate_entry,
+  input  logic                        free_valid,
+  input  logic [4:0]                  free_entry,
+  output logic [7:0][STORE_ENTRIES-1:0] store_held,
+  output logic [7:0][STORE_ENTRIES-1:0] store_line_match       // the store's line is the line of the load in cycle 3
 );
 
   localparam int THREADS = 8;
@@ -77,6 +91,33 @@ module lmq_store_cam #(
   logic [STORE_ENTRIES-1:0] entry_write [THREADS];
   logic [STORE_ENTRIES-1:0] entry_release [THREADS];
   logic [STORE_ENTRIES-1:0] entry_match [THREADS];
+
+  // LINE MATCH OF THE LOAD PIPELINE
+  // Each entry keeps whether its line equals the line of the load now in cycle 2 and of the load in cycle 3, from
+  // the cycle 1 compare or, for a store written since, from a compare at its write.
+  logic match_clock_2;
+  logic match_clock_3;
+  logic write_matches_1;
+  logic write_matches_2;
+  logic write_allocating;
+
+  assign write_matches_1 = write_address[39:6] == lookup_address[39:6];
+  assign write_matches_2 = write_address[39:6] == stage2_line;
+  assign write_allocating = stage3_request && write_address[39:6] == stage3_line;
+
+  lmq_clock_gate u_match_gate_2 (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clock_2)
+  );
+
+  lmq_clock_gate u_match_gate_3 (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clock_3)
+  );
 
   // ADMISSION
   assign store_accept = st_valid && st_ready[st_thread];
@@ -124,6 +165,14 @@ module lmq_store_cam #(
       logic        entry_clock;
       logic [39:3] address;
       logic [7:0]  byte_enable;
+      logic        line_equal;
+      logic        line_match_2;
+      logic        line_match_3;
+      logic        hold_clock;
+      logic        busy;                  // a miss entry exists for the store's line
+      logic [4:0]  blocker;               // and this is the entry
+      logic        held_now;
+      logic        allocating;
 
       assign entry_write[thread][entry] = write_valid && write_thread == thread && tail[thread] == entry;
       assign entry_release[thread][entry] = released && head[thread] == entry;
@@ -144,8 +193,45 @@ module lmq_store_cam #(
       assign entry_byte_enable[thread][entry] = byte_enable;
 
       // Entry comparator
-      assign entry_match[thread][entry] = entry_valid[thread][entry] && address == lookup_address &&
-                                          (byte_enable & lookup_mask) != 8'd0;
+      assign line_equal = address[39:6] == lookup_address[39:6];
+      assign entry_match[thread][entry] = entry_valid[thread][entry] && line_equal &&
+                                          address[5:3] == lookup_address[5:3] && (byte_enable & lookup_mask) != 8'd0;
+
+      always_ff @(posedge match_clock_2) begin
+        line_match_2 <= entry_write[thread][entry] ? write_matches_1 : line_equal;
+      end
+
+      always_ff @(posedge match_clock_3) begin
+        line_match_3 <= entry_write[thread][entry] ? write_matches_2 : line_match_2;
+      end
+
+      // Drain hold
+      // A miss entry that frees in this cycle is already gone, and an allocation in the same cycle wins over it.
+      assign held_now = busy && !(free_valid && blocker == free_entry);
+      assign allocating = stage3_request && line_match_3;
+      assign store_held[thread][entry] = held_now;
+      assign store_line_match[thread][entry] = line_match_3;
+
+      always_ff @(posedge clk) begin
+        if (reset)
+          busy <= 1'b0;
+        else if (entry_write[thread][entry])
+          busy <= write_line_hit || (allocate_valid && write_allocating);
+        else
+          busy <= held_now || (allocate_valid && allocating);
+      end
+
+      // The blocker is written before the allocation is decided, and only counts once busy is set.
+      lmq_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (entry_write[thread][entry] || (allocating && !held_now)),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clock)
+      );
+
+      always_ff @(posedge hold_clock) begin
+        blocker <= entry_write[thread][entry] && write_line_hit ? write_line_entry : allocate_entry;
+      end
     end
 
     always_ff @(posedge clk) begin
