@@ -193,7 +193,6 @@ module lmq #(
   logic             slot_allocate;
   logic [31:0][3:0] slot_valid;
 
-  logic             fill_read;
   logic             fill_first;
   logic             fill_last;
   logic             fill_next_last;
@@ -391,7 +390,7 @@ module lmq #(
     .slot_valid      (slot_valid),
     .free_valid      (fill_last),
     .free_entry      (fill_entry),
-    .read_valid      (fill_read),
+    .read_valid      (fill_first),
     .read_entry      (fill_entry),
     .read_slots      (fill_slots),
     .read_slot_valid (fill_slot_valid)
@@ -405,7 +404,6 @@ module lmq #(
     .fill_id        (fill_id),
     .fill_beat      (fill_beat),
     .fill_data      (fill_data),
-    .beat_valid     (fill_read),
     .beat_first     (fill_first),
     .beat_last      (fill_last),
     .beat_next_last (fill_next_last),

@@ -11,13 +11,12 @@ module lmq_fill (
   input  logic [127:0]     fill_data,
 
   // beat in its cycle 1
-  output logic             beat_valid,
   output logic             beat_first,
   output logic             beat_last,
   output logic             beat_next_last,
   output logic [4:0]       beat_entry,
 
-  // merged loads of the beat's entry, cycle 2
+  // merged loads of the line, read at its first beat, out in that beat's cycle 2
   input  logic [3:0][22:0] slots,
   input  logic [3:0]       slot_valid,
 
@@ -32,6 +31,7 @@ module lmq_fill (
   localparam int QUEUE_DEPTH = 8;
 
   // PORT REGISTER
+  logic         beat_valid;
   logic         port_clock;
   logic [1:0]   port_beat;
   logic [127:0] port_data;
@@ -83,6 +83,7 @@ module lmq_fill (
   logic [1:0]   stage_beat;
   logic [127:0] stage_data;
   logic [3:0]   stage_seen;
+  logic         stage_first;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -102,7 +103,28 @@ module lmq_fill (
     stage_beat <= port_beat;
     stage_data <= port_data;
     stage_seen <= seen_before;
+    stage_first <= beat_first;
   end
+
+  // SLOT COPY
+  // The slots are read from the list at the first beat only and kept here for the other three. The fourth beat
+  // would otherwise read its entry in the cycle in which a load may allocate the entry again.
+  logic             copy_clock;
+  logic [3:0][22:0] slot_copy;
+  logic [3:0][22:0] line_slots;
+
+  lmq_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (stage_valid && stage_first),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    slot_copy <= slots;
+  end
+
+  assign line_slots = stage_first ? slots : slot_copy;
 
   // EXTRACTION
   logic [3:0]       active;                  // slot has its bytes in this beat
@@ -117,10 +139,10 @@ module lmq_fill (
     logic [1:0]  size;
     logic [63:0] shifted;
 
-    assign offset = slots[slot][7:2];
-    assign size = slots[slot][1:0];
-    assign slot_thread[slot] = slots[slot][22:20];
-    assign slot_tag[slot] = slots[slot][19:8];
+    assign offset = line_slots[slot][7:2];
+    assign size = line_slots[slot][1:0];
+    assign slot_thread[slot] = line_slots[slot][22:20];
+    assign slot_tag[slot] = line_slots[slot][19:8];
     assign active[slot] = stage_valid && slot_valid[slot] && offset[5:4] == stage_beat;
     assign later[slot] = stage_valid && slot_valid[slot] && !stage_seen[offset[5:4]] && offset[5:4] != stage_beat;
     assign shifted = 64'(stage_data >> {offset[3:0], 3'b000});

@@ -16,7 +16,7 @@ module lmq_merge_list (
   input  logic             free_valid,
   input  logic [4:0]       free_entry,
 
-  // read for a fill beat, issued in its cycle 1, slots out in its cycle 2
+  // read at the first fill beat of a line, issued in its cycle 1, slots out in its cycle 2
   input  logic             read_valid,
   input  logic [4:0]       read_entry,
   output logic [3:0][22:0] read_slots,
@@ -37,9 +37,7 @@ module lmq_merge_list (
   end
 
   // MACROS
-  // Macro 0 holds slots 0 and 1, macro 1 slots 2 and 3, and the write mask keeps the other slot of the word. The
-  // fourth beat of a line reads its entry in the cycle in which the entry may be allocated again, and the read
-  // then returns the word as it was before the write.
+  // Macro 0 holds slots 0 and 1, macro 1 slots 2 and 3, and the write mask keeps the other slot of the word.
   logic [45:0] write_mask;
   logic [45:0] low_word;
   logic [45:0] high_word;
@@ -82,6 +80,13 @@ module lmq_merge_list (
 
   always_ff @(posedge side_clock) begin
     read_slot_valid <= slot_valid[read_entry];
+  end
+
+  // CHECKS
+  // The first beat closes its entry to merges in the cycle of its read, and a live entry cannot be allocated.
+  always @(posedge clk) begin
+    if (!reset)
+      assert (!(write_valid && read_valid && write_entry == read_entry));
   end
 
 endmodule

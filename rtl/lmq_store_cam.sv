@@ -287,7 +287,7 @@ module lmq_store_cam #(
   assign forward_hit = lookup_valid && match_any != '0;
 
   // DRAIN READ
-  // One-hot AND-OR, which maps far smaller than an indexed multiplexer of 128 entries
+  // Written as a one-hot AND-OR, which maps far smaller than an indexed multiplexer of 128 entries.
   always_comb begin
     drain_address = '0;
     drain_byte_enable = '0;
