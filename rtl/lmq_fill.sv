@@ -137,7 +137,7 @@ module lmq_fill (
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic [5:0]  offset;
     logic [1:0]  size;
-    logic [63:0] shifted;
+    logic [63:0] bytes;
 
     assign offset = line_slots[slot][7:2];
     assign size = line_slots[slot][1:0];
@@ -145,16 +145,20 @@ module lmq_fill (
     assign slot_tag[slot] = line_slots[slot][19:8];
     assign active[slot] = stage_valid && slot_valid[slot] && offset[5:4] == stage_beat;
     assign later[slot] = stage_valid && slot_valid[slot] && !stage_seen[offset[5:4]] && offset[5:4] != stage_beat;
-    assign shifted = 64'(stage_data >> {offset[3:0], 3'b000});
 
+    // Loads are naturally aligned, so each byte of the result has few possible sources in the beat.
     always_comb begin
-      case (size)
-        2'd0:    slot_bytes[slot] = {56'd0, shifted[7:0]};
-        2'd1:    slot_bytes[slot] = {48'd0, shifted[15:0]};
-        2'd2:    slot_bytes[slot] = {32'd0, shifted[31:0]};
-        default: slot_bytes[slot] = shifted;
-      endcase
+      bytes = '0;
+      bytes[7:0] = stage_data[8*offset[3:0] +: 8];
+      if (size != 2'd0)
+        bytes[15:8] = stage_data[8*{offset[3:1], 1'b1} +: 8];
+      if (size[1])
+        bytes[31:16] = stage_data[8*{offset[3:2], 2'b10} +: 16];
+      if (size == 2'd3)
+        bytes[63:32] = stage_data[8*{offset[3], 3'b100} +: 32];
     end
+
+    assign slot_bytes[slot] = bytes;
   end
 
   always_comb begin
