@@ -73,28 +73,6 @@ module lmq_miss_table (
     return sum;
   endfunction
 
-  // Allocation rule for one state: the applied R with a pending raise, and each thread's permission under it
-  function automatic logic [9:0] evaluate(input logic [7:0][5:0] counts, input logic [5:0] free,
-                                          input logic [1:0] applied, input logic [1:0] requested);
-    logic [4:0] unused_applied;
-    logic [4:0] unused_requested;
-    logic [4:0] unused;
-    logic [1:0] reservation;
-    logic [7:0] permission;
-    unused_applied = unused_reservations(counts, applied);
-    unused_requested = unused_reservations(counts, requested);
-    if (requested <= applied || free >= 6'(unused_requested)) begin
-      reservation = requested;
-      unused = unused_requested;
-    end else begin
-      reservation = applied;
-      unused = unused_applied;
-    end
-    for (int thread = 0; thread < THREADS; thread++)
-      permission[thread] = (free != '0 && counts[thread] < 6'(reservation)) || free > 6'(unused);
-    return {reservation, permission};
-  endfunction
-
   // ENTRY STATE
   logic [31:0]       entry_valid;
   logic [31:0]       entry_open;                 // takes merges until its first fill beat
@@ -229,50 +207,101 @@ module lmq_miss_table (
 
   // COUNTS AND PERMISSION
   // The registers hold the counts without the entry that frees in this cycle, so the counts in force are formed
-  // here. The permission of the next cycle is formed both with and without this cycle's allocation, so that the
-  // late decision only selects between two register values. It counts the free of the next cycle already, whose
-  // entry is the one of this beat, because the beats of a line come in consecutive cycles.
+  // here. U, the reservations still unused by all threads, is kept for each R and stepped at every allocation and
+  // free rather than summed anew. The permission of the next cycle is formed both with and without this cycle's
+  // allocation, so that the late decision only selects between two register values. It counts the free of the next
+  // cycle already, whose entry is the one of this beat, because the beats of a line come in consecutive cycles.
   logic [2:0]      beat_owner;
+  logic [3:1][4:0] unused;                  // U at each R, for the registered counts
   logic [7:0][5:0] current_used;
   logic [5:0]      current_free;
-  logic [7:0][5:0] next_used;
-  logic [7:0][5:0] next_allocate_used;
-  logic [5:0]      next_free;
-  logic [5:0]      next_allocate_free;
-  logic [9:0]      next_rule;
-  logic [9:0]      next_allocate_rule;
+  logic [3:0][4:0] current_unused;
+  logic [7:0][5:0] after_used;              // with this cycle's allocation
+  logic [5:0]      after_free;
+  logic [3:0][4:0] after_unused;
+  logic [9:0]      current_rule;
+  logic [9:0]      after_rule;
 
-  assign beat_owner = entry_owner[fill_entry];
+  // The owner of the line being filled is taken at its first beat, which keeps the entry multiplexer off the path
+  // to the permission registers. The third and fourth beats use it.
+  logic owner_clock;
 
+  lmq_clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      (fill_first),
+    .test_enable (scan_en),
+    .gated_clk   (owner_clock)
+  );
+
+  always_ff @(posedge owner_clock) begin
+    beat_owner <= entry_owner[fill_entry];
+  end
+
+  // Counts in force
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       current_used[thread] = used[thread] - 6'(fill_last && beat_owner == 3'(thread));
-      next_used[thread] = current_used[thread] - 6'(fill_next_last && beat_owner == 3'(thread));
-      next_allocate_used[thread] = next_used[thread] + 6'(request_thread == 3'(thread));
+      after_used[thread] = current_used[thread] + 6'(request_thread == 3'(thread));
+    end
+    current_unused[0] = '0;
+    after_unused[0] = '0;
+    for (int reservation = 1; reservation <= 3; reservation++) begin
+      current_unused[reservation] = unused[reservation] +
+                                    5'(fill_last && used[beat_owner] <= 6'(reservation));
+      after_unused[reservation] = current_unused[reservation] -
+                                  5'(current_used[request_thread] < 6'(reservation));
     end
   end
 
   assign current_free = free_count + 6'(fill_last);
-  assign next_free = current_free + 6'(fill_next_last);
-  assign next_allocate_free = next_free - 6'd1;
-  assign next_rule = evaluate(next_used, next_free, reservation_applied, reservation_count);
-  assign next_allocate_rule = evaluate(next_allocate_used, next_allocate_free, reservation_applied, reservation_count);
+  assign after_free = current_free - 6'd1;
+
+  // Rule of the next cycle
+  // From the counts after this cycle: the free of the next one, the applied R with a pending raise, and each
+  // thread's permission under it
+  function automatic logic [9:0] next_permission(input logic [7:0][5:0] counts, input logic [5:0] free,
+                                                 input logic [3:0][4:0] unused_at);
+    logic [7:0][5:0] next_counts;
+    logic [5:0]      next_free;
+    logic [3:0][4:0] next_unused;
+    logic [1:0]      reservation;
+    logic [7:0]      allowed;
+    for (int thread = 0; thread < THREADS; thread++)
+      next_counts[thread] = counts[thread] - 6'(fill_next_last && beat_owner == 3'(thread));
+    next_free = free + 6'(fill_next_last);
+    next_unused[0] = '0;
+    for (int level = 1; level <= 3; level++)
+      next_unused[level] = unused_at[level] + 5'(fill_next_last && counts[beat_owner] <= 6'(level));
+    if (reservation_count <= reservation_applied || next_free >= 6'(next_unused[reservation_count]))
+      reservation = reservation_count;
+    else
+      reservation = reservation_applied;
+    for (int thread = 0; thread < THREADS; thread++)
+      allowed[thread] = (next_free != '0 && next_counts[thread] < 6'(reservation)) ||
+                        next_free > 6'(next_unused[reservation]);
+    return {reservation, allowed};
+  endfunction
+
+  assign current_rule = next_permission(current_used, current_free, current_unused);
+  assign after_rule = next_permission(after_used, after_free, after_unused);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       used <= '0;
       free_count <= 6'(ENTRIES);
+      unused <= {5'd24, 5'd16, 5'd8};
       reservation_applied <= 2'd1;
       permission <= 8'hff;
     end else if (allocate) begin
-      for (int thread = 0; thread < THREADS; thread++)
-        used[thread] <= current_used[thread] + 6'(request_thread == 3'(thread));
-      free_count <= current_free - 6'd1;
-      {reservation_applied, permission} <= next_allocate_rule;
+      used <= after_used;
+      free_count <= after_free;
+      unused <= after_unused[3:1];
+      {reservation_applied, permission} <= after_rule;
     end else begin
       used <= current_used;
       free_count <= current_free;
-      {reservation_applied, permission} <= next_rule;
+      unused <= current_unused[3:1];
+      {reservation_applied, permission} <= current_rule;
     end
   end
 
@@ -362,6 +391,9 @@ module lmq_miss_table (
       assert (!(fill_last && !entry_valid[fill_entry]));
       assert (!(fill_next_last && !entry_valid[fill_entry]));
       assert (!(allocate && queue_count == 6'(ENTRIES)));
+      assert (unused[1] == unused_reservations(used, 2'd1));
+      assert (unused[2] == unused_reservations(used, 2'd2));
+      assert (unused[3] == unused_reservations(used, 2'd3));
     end
   end
 
