@@ -1024,6 +1024,7 @@ package lmq_ref_pkg;
     endfunction
 
     // MISS REQUESTS
+    // The block picks the entry ID, so the bench learns it from the request and checks only that no live entry has it.
     function void check_miss(cycle_obs o);
       miss_entry entry;
       if (!o.miss_valid) begin
@@ -1115,6 +1116,8 @@ package lmq_ref_pkg;
     endfunction
 
     // WRITEBACK AND WAKEUP
+    // The interface gives writebacks an order and an earliest cycle but no latest one, so a late writeback passes and
+    // a missing one is found at the end of the run.
     function void check_writeback(cycle_obs o);
       wb_expect w;
       if (!o.wb_valid) begin
@@ -1154,6 +1157,7 @@ package lmq_ref_pkg;
       return s.doubleword == o.drain_addr && s.enables == o.drain_be && s.drain_data == o.drain_data && s.poison == o.drain_poison;
     endfunction
 
+    // The order across threads is free, so a drain may match the head of any thread's buffer.
     function void check_drain(cycle_obs o);
       store_rec found;
       if (!o.drain_valid) begin

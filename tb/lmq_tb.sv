@@ -467,7 +467,9 @@ module lmq_tb;
   // REGISTER PORT
   reg_op reg_ops [$];
   reg_op reg_current = null;
-  int reg_state = 0;                    // 0 idle, 1 waiting for the acknowledge, 2 dropping the request
+  int reg_state = 0;                    // 0 idle, 1 waiting for the acknowledge, 2 dropping the request, 3 probe
+  bit reg_probe = 1'b0;                 // raise a read in the cycle the reset pin falls
+  int reg_probe_cycles = 0;
   longint reg_reset_fall = 0;
   longint reg_reset_rise = 0;
   longint reg_started_at = 0;
@@ -533,6 +535,11 @@ module lmq_tb;
           reg_state = 2;
         end
       end
+      3: begin
+        if (ack) model.fail("register read acknowledged although the reset pin fell with it while scan_mode was high");
+        reg_probe_cycles++;
+        if (reg_probe_cycles == 4) reg_state = 2;
+      end
       2: begin
         reg_req = 1'b0;
         reg_write = 1'b0;
@@ -541,7 +548,14 @@ module lmq_tb;
         reg_state = 0;
       end
       default: begin
-        if (reg_rst_n && reg_ops.size() > 0) begin
+        if (reg_probe) begin
+          reg_probe = 1'b0;
+          reg_probe_cycles = 0;
+          reg_req = 1'b1;
+          reg_write = 1'b0;
+          reg_addr = '0;
+          reg_state = 3;
+        end else if (reg_rst_n && reg_ops.size() > 0) begin
           reg_current = reg_ops.pop_front();
           reg_req = 1'b1;
           reg_write = reg_current.write;

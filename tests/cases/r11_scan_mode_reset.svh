@@ -18,10 +18,13 @@ task automatic case_r11_scan_mode_reset();
   wait_active();
   expect_status(push_load(1, address(REGION_HIT, 3100, 1), 3), DATA, "R11 a load after the reset in scan mode");
 
-  // register domain
+  // Register domain. A read raised in the cycle the reset pin falls meets the reset at its first edge, so it is
+  // never acknowledged; through the synchronizer it would be.
   write_register(0, 32'h7F);
+  @(posedge reg_clk);
+  reg_probe = 1'b1;
   reg_reset_hold = 1'b1;
-  step(24);
+  step(48);
   reg_reset_hold = 1'b0;
   read_register(0, value);
   if (value != 32'hFF) case_fail($sformatf("R11 register 0 reads %08h after a register reset in scan mode", value));

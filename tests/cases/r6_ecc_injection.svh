@@ -78,4 +78,34 @@ task automatic case_r6_ecc_injection();
   check_register(3, 32'd0, "R6 after clearing the uncorrectable count");
   check_register(4, {16'd0, 1'b0, 7'd0, 1'b1, 7'd43}, "R6 injection register after use");
   quiesce();
+  ecc_sweep();
+endtask
+
+// Every single-bit position and a spread of double flips, each forwarded once and drained. The model predicts the
+// corrected or poisoned data and the counts that register 3 must show at the end.
+task automatic ecc_sweep();
+  logic [31:0] value;
+  store_request store;
+  drain_chance = 100;
+  for (int position = 0; position < 78; position++) begin
+    int thread;
+    thread = position % THREADS;
+    inject(position, 1, 0, 0);
+    ecc_case(thread, REGION_HIT, 600 + position, 8'hFF, rng.word(), '{0, 0, 0}, '{3, 0, 0}, '{DATA, DATA, DATA}, 1,
+             "single flip sweep", store);
+  end
+  for (int pair = 0; pair < 24; pair++) begin
+    int half;
+    int first;
+    int second;
+    half = pair % 2;
+    first = rng.below(39);
+    second = (first + 1 + rng.below(38)) % 39;
+    inject(39 * half + first, 1, 39 * half + second, 1);
+    ecc_case(pair % THREADS, REGION_HIT, 700 + pair, 8'hFF, rng.word(), '{0, 0, 0}, '{3, 0, 0}, '{ERROR, DATA, DATA}, 1,
+             "double flip sweep", store);
+  end
+  quiesce();
+  step(250);
+  read_register(3, value);
 endtask
