@@ -22,6 +22,7 @@ module lmq_drain #(
   input  logic [7:0][COUNT_WIDTH-1:0]   store_count,
   input  logic [7:0][STORE_ENTRIES-1:0] store_held,          // a miss entry exists for the store's line
   input  logic [7:0][STORE_ENTRIES-1:0] store_line_match,    // the store's line is the line of the load in cycle 3
+  input  logic [7:0][STORE_ENTRIES-1:0] store_line_match_early,  // and of the load in cycle 2
   input  logic                          write_valid,
   input  logic [2:0]                    write_thread,
   output logic                          release_valid,
@@ -104,6 +105,9 @@ module lmq_drain #(
   logic                   skid_match;                 // line match with the load in cycle 3
   logic                   fetch_match;
   logic                   port_match;
+  logic                   skid_line_match;            // the same, taken a cycle early from the load in cycle 2
+  logic                   fetch_line_match;
+  logic                   port_line_match;
   logic                   move;
   logic [2:0]             moved_thread;
 
@@ -111,12 +115,14 @@ module lmq_drain #(
   logic [7:0] next_held;
   logic [7:0] next_line_match;
 
-  logic [STORE_ENTRIES-1:0] line_match [THREADS];
+  logic [7:0] next_line_match_early;
+  logic [STORE_ENTRIES-1:0] line_match_early [THREADS];
 
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_next
-    assign line_match[thread] = store_line_match[thread];
+    assign line_match_early[thread] = store_line_match_early[thread];
     assign next_held[thread] = store_held[thread][read_pointer[thread]];
     assign next_line_match[thread] = store_line_match[thread][read_pointer[thread]];
+    assign next_line_match_early[thread] = store_line_match_early[thread][read_pointer[thread]];
   end
 
   // ARBITER
@@ -313,17 +319,33 @@ module lmq_drain #(
     for (int thread = 0; thread < THREADS; thread++) begin
       in_flight[thread] = (skid_valid && skid_thread == 3'(thread)) || (fetch_valid && fetch_thread == 3'(thread));
       if (skid_valid && skid_thread == 3'(thread))
-        oldest_line_match[thread] = line_match[skid_thread][skid_index];
+        oldest_line_match[thread] = skid_line_match;
       else if (fetch_valid && fetch_thread == 3'(thread))
-        oldest_line_match[thread] = line_match[fetch_thread][fetch_index];
+        oldest_line_match[thread] = fetch_line_match;
       else
         oldest_line_match[thread] = next_line_match[thread];
     end
   end
 
-  assign port_match = drain_valid && line_match[release_thread][port_index];
-  assign skid_match = skid_live && line_match[skid_thread][skid_index];
-  assign fetch_match = fetch_valid && line_match[fetch_thread][fetch_index];
+  assign port_match = drain_valid && port_line_match;
+  assign skid_match = skid_live && skid_line_match;
+  assign fetch_match = fetch_valid && fetch_line_match;
+
+  // Each drain in flight compares its line with the load now in cycle 2, which is in cycle 3 when the compare is
+  // used, so the compares of the next cycle follow the drains to where they will be.
+  logic fetch_early;
+  logic skid_early;
+  logic port_early;
+
+  assign fetch_early = line_match_early[fetch_thread][fetch_index];
+  assign skid_early = line_match_early[skid_thread][skid_index];
+  assign port_early = line_match_early[release_thread][port_index];
+
+  always_ff @(posedge clk) begin
+    fetch_line_match <= (grant & next_line_match_early) != 8'd0;
+    skid_line_match <= skid_load ? fetch_early : skid_early;
+    port_line_match <= move ? (move_skid ? skid_early : fetch_early) : port_early;
+  end
   assign held_conflict = held & oldest_line_match;
 
   assign allocate_conflict = port_match || (port_free && (skid_live ? skid_match : fetch_match)) ||

@@ -55,9 +55,11 @@ module lmq_store_cam #(
   input  logic                        allocate_valid,
   input  logic [4:0]                  allocate_entry,
   input  logic                        free_valid,
+  input  logic                        free_next,             // the entry of free_entry frees in the next cycle
   input  logic [4:0]                  free_entry,
   output logic [7:0][STORE_ENTRIES-1:0] store_held,
-  output logic [7:0][STORE_ENTRIES-1:0] store_line_match       // the store's line is the line of the load in cycle 3
+  output logic [7:0][STORE_ENTRIES-1:0] store_line_match,     // the store's line is the line of the load in cycle 3
+  output logic [7:0][STORE_ENTRIES-1:0] store_line_match_early // and of the load in cycle 2
 );
 
   localparam int THREADS = 8;
@@ -171,6 +173,9 @@ module lmq_store_cam #(
       logic        hold_clock;
       logic        busy;                  // a miss entry exists for the store's line
       logic [4:0]  blocker;               // and this is the entry
+      logic        blocker_load;
+      logic [4:0]  blocker_next;
+      logic        frees_soon;            // the blocker frees in this cycle, known one cycle ahead
       logic        held_now;
       logic        allocating;
 
@@ -206,11 +211,14 @@ module lmq_store_cam #(
       end
 
       // Drain hold
-      // A miss entry that frees in this cycle is already gone, and an allocation in the same cycle wins over it.
-      assign held_now = busy && !(free_valid && blocker == free_entry);
+      // A miss entry that frees in this cycle is already gone, and an allocation in the same cycle wins over it. The
+      // free is compared a cycle early, when the third beat of the line announces it, to keep the compare off the
+      // drain arbiter.
+      assign held_now = busy && !(free_valid && frees_soon);
       assign allocating = stage3_request && line_match_3;
       assign store_held[thread][entry] = held_now;
       assign store_line_match[thread][entry] = line_match_3;
+      assign store_line_match_early[thread][entry] = line_match_2;
 
       always_ff @(posedge clk) begin
         if (reset)
@@ -222,15 +230,22 @@ module lmq_store_cam #(
       end
 
       // The blocker is written before the allocation is decided, and only counts once busy is set.
+      assign blocker_load = entry_write[thread][entry] || (allocating && !held_now);
+      assign blocker_next = entry_write[thread][entry] && write_line_hit ? write_line_entry : allocate_entry;
+
       lmq_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (entry_write[thread][entry] || (allocating && !held_now)),
+        .enable      (blocker_load),
         .test_enable (scan_en),
         .gated_clk   (hold_clock)
       );
 
       always_ff @(posedge hold_clock) begin
-        blocker <= entry_write[thread][entry] && write_line_hit ? write_line_entry : allocate_entry;
+        blocker <= blocker_next;
+      end
+
+      always_ff @(posedge clk) begin
+        frees_soon <= free_next && (blocker_load ? blocker_next : blocker) == free_entry;
       end
     end
 
