@@ -69,6 +69,7 @@ tee -q -o $out/synth_stat.txt stat {*}$liberty_args -liberty $macro_lib
 regexp {(\d+)} [tee -q -s result.string select -count t:*] -> cells
 regexp {(\d+)} [tee -q -s result.string select -count t:BUF* t:TIE*] -> buffers_and_ties
 set report [open $out/synth_cells.txt w]
+puts $report "rtl $::env(LMQ_RTL_REVISION)"
 puts $report "store_entries $::env(STORE_ENTRIES)"
 puts $report "cells $cells"
 puts $report "cells_without_buffers_and_ties [expr {$cells - $buffers_and_ties}]"

@@ -9,6 +9,16 @@ export FLOW_HOME
 export LMQ_LIBERTY := $(abspath build/flow/liberty)
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# FLOW_RTL_COMMIT=REV takes the RTL files as committed at REV instead of the working tree's.
+ifneq ($(FLOW_RTL_COMMIT),)
+FLOW_RTL := $(addprefix $(FLOW_DIR)/rtl/,$(FLOW_RTL))
+$(FLOW_DIR)/rtl/%: flow-force
+	@mkdir -p $(dir $@)
+	@git show $(FLOW_RTL_COMMIT):$* > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+endif
+FLOW_RTL_REVISION = $(if $(FLOW_RTL_COMMIT),$(shell git rev-parse --short $(FLOW_RTL_COMMIT)),$(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl),-modified))
+
 FLOW_SYNTH_NETLIST := $(FLOW_DIR)/1_synth/synth.v
 FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/2_1_floorplan.odb
 FLOW_PDN_ODB := $(FLOW_DIR)/2_2_pdn.odb
@@ -31,12 +41,12 @@ FLOW_STAGE = LMQ_REPORTS=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen $(OPENROA
 flow-force:
 
 # SYNTHESIS
-$(FLOW_DIR)/keys/synth: flow-force
+$(FLOW_DIR)/keys/synth: $(FLOW_RTL) flow-force
 	@$(call FLOW_KEY,DESIGN_NAME CORNER ASAP7_USE_VT ABC_SCRIPT ABC_CLOCK_PERIOD_PS ABC_LOAD_IN_FF DONT_USE_CELLS \
 		STORE_ENTRIES) flow/synth.tcl flow/kit.tcl $(FLOW_RTL)
 $(FLOW_SYNTH_NETLIST): $(FLOW_DIR)/keys/synth
 	@mkdir -p $(dir $@)
-	LMQ_SYNTH_DIR=$(dir $@) LMQ_RTL='$(FLOW_RTL)' $(YOSYS) -c flow/synth.tcl > $(dir $@)synth.log 2>&1 \
+	LMQ_SYNTH_DIR=$(dir $@) LMQ_RTL='$(FLOW_RTL)' LMQ_RTL_REVISION=$(FLOW_RTL_REVISION) $(YOSYS) -c flow/synth.tcl > $(dir $@)synth.log 2>&1 \
 		|| { tail -20 $(dir $@)synth.log; exit 1; }
 	@cat $(dir $@)synth_cells.txt
 flow-synth: $(FLOW_SYNTH_NETLIST)
@@ -114,8 +124,10 @@ check-floorplan: $(FLOW_PLACED_ODB)
 	LMQ_IN=$< $(FLOW_CHECK) scripts/check_floorplan.tcl
 
 # A damaged copy of the placed database must fail the floorplan check with each damage named.
-check-floorplan-test: $(FLOW_LEGALIZED_ODB)
-	LMQ_IN=$< LMQ_OUT=$(FLOW_DIR)/damaged.odb $(FLOW_CHECK) tests/cases/floorplan_damage.tcl
+# It takes the database as it stands, so that a change of RTL since does not rebuild the flow for it.
+check-floorplan-test:
+	test -f $(FLOW_LEGALIZED_ODB) || $(MAKE) $(FLOW_LEGALIZED_ODB)
+	LMQ_IN=$(FLOW_LEGALIZED_ODB) LMQ_OUT=$(FLOW_DIR)/damaged.odb $(FLOW_CHECK) tests/cases/floorplan_damage.tcl
 	! LMQ_IN=$(FLOW_DIR)/damaged.odb $(FLOW_CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/damaged.log 2>&1
 	grep -q "FAIL .*pins off their edge" $(FLOW_DIR)/damaged.log
 	grep -q "FAIL .*u_bank_low.* at R0" $(FLOW_DIR)/damaged.log

@@ -378,6 +378,44 @@ if {!$unstitched && [tcl::mathop::+ {*}$chains] == $flops && $longest - $shortes
     pass "$::env(SCAN_CHAINS) chains: $shortest to $longest flops on clk, [lindex $chains end] on reg_clk"
 }
 
+# PADDING
+# Every flop, clock gate and cell with four or more inputs keeps one empty site on each side.
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set padded_masters {}
+set rows {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {![dict exists $padded_masters $name]} {
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                incr inputs
+            }
+        }
+        dict set padded_masters $name [expr {$inputs >= 4 || [regexp {^(DFF|SDF|ICG)} $name]}]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x [expr {$x + [$master getWidth]}] [dict get $padded_masters $name]]
+}
+set crowded_cells 0
+dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        if {[llength $previous] && ([lindex $previous 2] || [lindex $cell 2])
+            && [lindex $cell 0] - [lindex $previous 1] < $site_width} {
+            incr crowded_cells
+        }
+        set previous $cell
+    }
+}
+if {$crowded_cells} {
+    fail "$crowded_cells padded cells have a neighbour closer than one site"
+} else {
+    pass "padded cells keep one free site on each side"
+}
+
 # ROUTING LAYERS
 set settings [list $::env(MIN_ROUTING_LAYER) M2 $::env(MAX_ROUTING_LAYER) M7 \
                    $::env(MIN_CLK_ROUTING_LAYER) M5 $::env(MAX_CLK_ROUTING_LAYER) M7]
