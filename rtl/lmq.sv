@@ -140,79 +140,79 @@ module lmq #(
   );
 
   // STORE BUFFER SIGNALS
-  logic                        store_accept;
-  logic                        write_valid;
-  logic [2:0]                  write_thread;
-  logic [39:3]                 write_address;
-  logic [7:0]                  write_byte_enable;
-  logic [INDEX_WIDTH-1:0]      write_index;
-  logic                        release_valid;
-  logic [2:0]                  release_thread;
-  logic [7:0][COUNT_WIDTH-1:0] store_count;
+  logic                          store_accept;
+  logic                          write_valid;
+  logic [2:0]                    write_thread;
+  logic [39:3]                   write_address;
+  logic [7:0]                    write_byte_enable;
+  logic [INDEX_WIDTH-1:0]        write_index;
+  logic                          release_valid;
+  logic [2:0]                    release_thread;
+  logic [7:0][COUNT_WIDTH-1:0]   store_count;
   logic [7:0][STORE_ENTRIES-1:0] store_held;
   logic [7:0][STORE_ENTRIES-1:0] store_line_match;
   logic [7:0][STORE_ENTRIES-1:0] store_line_match_early;
 
-  logic                        lookup_valid;
-  logic [2:0]                  lookup_thread;
-  logic [39:3]                 lookup_address;
-  logic [7:0]                  lookup_mask;
-  logic                        forward_hit;
-  logic [INDEX_WIDTH-1:0]      forward_index;
-  logic [7:0]                  youngest_byte_enable;
-  logic [7:0]                  union_byte_enable;
-  logic [77:0]                 forward_codeword;
+  logic                          lookup_valid;
+  logic [2:0]                    lookup_thread;
+  logic [39:3]                   lookup_address;
+  logic [7:0]                    lookup_mask;
+  logic                          forward_hit;
+  logic [INDEX_WIDTH-1:0]        forward_index;
+  logic [7:0]                    youngest_byte_enable;
+  logic [7:0]                    union_byte_enable;
+  logic [77:0]                   forward_codeword;
 
-  logic                        drain_read;
-  logic [2:0]                  drain_read_thread;
-  logic [INDEX_WIDTH-1:0]      drain_read_index;
-  logic                        drain_took;
-  logic [2:0]                  fetch_thread;
-  logic [INDEX_WIDTH-1:0]      fetch_index;
-  logic [39:3]                 fetch_address;
-  logic [7:0]                  fetch_byte_enable;
-  logic [63:0]                 fetch_data;
-  logic                        fetch_corrected;
-  logic                        fetch_uncorrectable;
+  logic                          drain_read;
+  logic [2:0]                    drain_read_thread;
+  logic [INDEX_WIDTH-1:0]        drain_read_index;
+  logic                          drain_took;
+  logic [2:0]                    fetch_thread;
+  logic [INDEX_WIDTH-1:0]        fetch_index;
+  logic [39:3]                   fetch_address;
+  logic [7:0]                    fetch_byte_enable;
+  logic [63:0]                   fetch_data;
+  logic                          fetch_corrected;
+  logic                          fetch_uncorrectable;
 
   // MISS PATH SIGNALS
-  logic [31:0]      entry_match;
-  logic [31:0]      entry_freeing;
-  logic [31:0]      entry_allocated;
-  logic             miss_request;
-  logic [2:0]       miss_thread;
-  logic [39:0]      miss_address;
-  logic [1:0]       miss_size;
-  logic [11:0]      miss_tag;
-  logic [31:0]      miss_target;
-  logic             miss_accept;
+  logic [31:0]                   entry_match;
+  logic [31:0]                   entry_freeing;
+  logic [31:0]                   entry_allocated;
+  logic                          miss_request;
+  logic [2:0]                    miss_thread;
+  logic [39:0]                   miss_address;
+  logic [1:0]                    miss_size;
+  logic [11:0]                   miss_tag;
+  logic [31:0]                   miss_target;
+  logic                          miss_accept;
 
-  logic             slot_write;
-  logic [4:0]       slot_entry;
-  logic [1:0]       slot_index;
-  logic [22:0]      slot_data;
-  logic             slot_allocate;
-  logic [31:0][3:0] slot_valid;
+  logic                          slot_write;
+  logic [4:0]                    slot_entry;
+  logic [1:0]                    slot_index;
+  logic [22:0]                   slot_data;
+  logic                          slot_allocate;
+  logic [31:0][3:0]              slot_valid;
 
-  logic             fill_first;
-  logic             fill_last;
-  logic             fill_next_last;
-  logic [4:0]       fill_entry;
-  logic [3:0][22:0] fill_slots;
-  logic [3:0]       fill_slot_valid;
+  logic                          fill_first;
+  logic                          fill_last;
+  logic                          fill_next_last;
+  logic [4:0]                    fill_entry;
+  logic [3:0][22:0]              fill_slots;
+  logic [3:0]                    fill_slot_valid;
 
-  logic             store_line_hit;
-  logic [4:0]       store_line_entry;
-  logic             allocate_valid;
-  logic [4:0]       allocate_entry;
-  logic             stage2_valid;
-  logic [39:6]      stage2_line;
-  logic             drain_conflict;
+  logic                          store_line_hit;
+  logic [4:0]                    store_line_entry;
+  logic                          allocate_valid;
+  logic [4:0]                    allocate_entry;
+  logic                          stage2_valid;
+  logic [39:6]                   stage2_line;
+  logic                          drain_conflict;
 
-  logic             forward_count_corrected;
-  logic             forward_count_uncorrectable;
-  logic             drain_count_corrected;
-  logic             drain_count_uncorrectable;
+  logic                          forward_count_corrected;
+  logic                          forward_count_uncorrectable;
+  logic                          drain_count_corrected;
+  logic                          drain_count_uncorrectable;
 
   // STORE BUFFER
   lmq_store_cam #(

@@ -346,6 +346,7 @@ module lmq_drain #(
     skid_line_match <= skid_load ? fetch_early : skid_early;
     port_line_match <= move ? (move_skid ? skid_early : fetch_early) : port_early;
   end
+
   assign held_conflict = held & oldest_line_match;
 
   assign allocate_conflict = port_match || (port_free && (skid_live ? skid_match : fetch_match)) ||
