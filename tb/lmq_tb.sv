@@ -729,6 +729,7 @@ module lmq_tb;
   `include "r1_load_store_same_cycle.svh"
   `include "r3_reused_entry.svh"
   `include "r4_drain_starvation.svh"
+  `include "drain_single_thread.svh"
   `include "r5_reservation_raise.svh"
   `include "r6_ecc_injection.svh"
   `include "r7_core_reset_alone.svh"
@@ -761,7 +762,10 @@ module lmq_tb;
         case_r10_load_at_drain();
         case_r3_reused_entry();
       end
-      "review_drain_priority": case_r4_drain_starvation();
+      "review_drain_priority": begin
+        case_r4_drain_starvation();
+        case_drain_single_thread();
+      end
       "review_reservation": begin
         case_r5_reservation_raise();
         case_reservation_full_table();

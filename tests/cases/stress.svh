@@ -4,6 +4,7 @@ int stress_miss_percent = 50;             // lines of the pool that miss L1
 int stress_load_chance = 70;
 int stress_store_chance = 60;
 int stress_drain_chance = 60;
+int stress_low_threads = 75;              // percent of traffic on threads 0 to 3
 int stress_miss_chance = 50;
 int stress_fresh_line = 0;
 
@@ -13,7 +14,7 @@ function automatic void stress_setup();
 endfunction
 
 function automatic int stress_thread();
-  return rng.percent(75) ? rng.below(4) : rng.below(THREADS);
+  return rng.percent(stress_low_threads) ? rng.below(4) : rng.below(THREADS);
 endfunction
 
 function automatic void stress_load();
@@ -70,6 +71,7 @@ task automatic case_stress_hot_lines();
   stress_miss_percent = 80;
   stress_load_chance = 95;
   stress_store_chance = 35;
+  stress_low_threads = 0;
   stress_miss_chance = 90;
   stress_traffic_on();
   l2_delay_min = 0;
