@@ -20,7 +20,8 @@ Conventions
   doubleword. The load's byte mask is the `2^ld_size` bytes from offset `ld_addr[2:0]`.
 - When a valid output is low, every payload output of that interface is zero (`fwd_*`, `wb_*`, `miss_*`, `drain_*`).
   `reg_rdata` is zero except in the acknowledge cycle of a read. `scan_out` is zero until the scan chains are stitched.
-- Threads are numbered 0 to 7. `STORE_ENTRIES` is the number of store entries per thread (16).
+- Threads are numbered 0 to 7. `STORE_ENTRIES` is the number of store entries per thread (12, chosen at the first
+  synthesis).
 
 Ports
 -----
