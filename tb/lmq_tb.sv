@@ -727,6 +727,7 @@ module lmq_tb;
   `include "workload.svh"
   `include "stress.svh"
   `include "r1_load_store_same_cycle.svh"
+  `include "drain_meets_allocation.svh"
   `include "r3_reused_entry.svh"
   `include "r4_drain_starvation.svh"
   `include "drain_single_thread.svh"
@@ -759,6 +760,7 @@ module lmq_tb;
       "workload": case_workload();
       "review_ordering": begin
         case_r1_load_store_same_cycle();
+        case_drain_meets_allocation();
         case_r10_load_at_drain();
         case_r3_reused_entry();
       end
