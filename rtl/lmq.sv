@@ -1,6 +1,6 @@
 // Antbird-LMQ, the load miss and store buffer unit of one core.
 module lmq #(
-  parameter  int STORE_ENTRIES = 16,
+  parameter  int STORE_ENTRIES = 12,
   localparam int INDEX_WIDTH = $clog2(STORE_ENTRIES),
   localparam int COUNT_WIDTH = $clog2(STORE_ENTRIES + 1)
 ) (

@@ -1,6 +1,6 @@
 // In-order store drain per thread, with the thread arbiter and the drain port.
 module lmq_drain #(
-  parameter  int STORE_ENTRIES = 16,
+  parameter  int STORE_ENTRIES = 12,
   localparam int INDEX_WIDTH = $clog2(STORE_ENTRIES),
   localparam int COUNT_WIDTH = $clog2(STORE_ENTRIES + 1)
 ) (

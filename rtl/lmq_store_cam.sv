@@ -1,6 +1,6 @@
 // Store addresses and byte enables of every thread, matched against each load in its cycle 1.
 module lmq_store_cam #(
-  parameter  int STORE_ENTRIES = 16,
+  parameter  int STORE_ENTRIES = 12,
   localparam int INDEX_WIDTH = $clog2(STORE_ENTRIES),
   localparam int COUNT_WIDTH = $clog2(STORE_ENTRIES + 1)
 ) (

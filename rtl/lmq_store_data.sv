@@ -1,6 +1,6 @@
 // Store data with SEC-DED in two macros per thread, written at commit and read for forwarding and draining.
 module lmq_store_data #(
-  parameter  int STORE_ENTRIES = 16,
+  parameter  int STORE_ENTRIES = 12,
   localparam int INDEX_WIDTH = $clog2(STORE_ENTRIES)
 ) (
   input  logic                   clk,
