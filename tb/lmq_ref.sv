@@ -2,7 +2,7 @@ package lmq_ref_pkg;
 
   // SIZES AND CODES
   localparam int THREADS = 8;
-  localparam int STORE_ENTRIES = 16;
+  localparam int STORE_ENTRIES = 12;
   localparam int MISS_ENTRIES = 32;
   localparam int SLOTS = 4;
   localparam int MAX_ERRORS = 10;
