@@ -13,6 +13,10 @@ package lmq_ref_pkg;
   localparam logic [1:0] REPLAY = 2'd2;
   localparam logic [1:0] ERROR = 2'd3;
 
+  // A miss entry is gone in the cycle after its fourth beat is on the fill port. This counts the further cycles it
+  // lives, should the interface move the free point.
+  localparam int ENTRY_LINGER = 0;
+
   // A register write reaches the core at an unknown cycle between its request and its acknowledge. The window is
   // widened by this many cycles on the acknowledge side, because st_ready is registered one cycle after the value.
   localparam int WINDOW_MARGIN = 2;
@@ -250,7 +254,7 @@ package lmq_ref_pkg;
     endfunction
 
     function bit exists_at(longint c);
-      return allocated < c && (last_beat < 0 || c <= last_beat);
+      return allocated < c && (last_beat < 0 || c <= last_beat + ENTRY_LINGER);
     endfunction
 
     function bit closed_at(longint c);
@@ -527,7 +531,7 @@ package lmq_ref_pkg;
       int count;
       count = 0;
       foreach (entries[i])
-        if (entries[i].last_beat == c - 1) count++;
+        if (entries[i].last_beat + ENTRY_LINGER == c - 1) count++;
       return count;
     endfunction
 

@@ -743,6 +743,8 @@ module lmq_tb;
   `include "merge_slots_and_order.svh"
   `include "reservation_full_table.svh"
   `include "thread_enables.svh"
+  `include "model_drain_pick.svh"
+  `include "model_free_reuse.svh"
 
   // TEST SELECTION
   initial begin
@@ -787,6 +789,10 @@ module lmq_tb;
         case_merge_slots_and_order();
       end
       "thread_enables": case_thread_enables();
+      "protocol_counterexamples": begin
+        case_model_drain_pick();
+        case_model_free_reuse();
+      end
       "stress": case_stress();
       "stress_hot_lines": case_stress_hot_lines();
       default: case_fail($sformatf("unknown test %s", test_name));
