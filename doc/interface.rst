@@ -285,7 +285,8 @@ Drain against an outstanding miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A drain is never presented while a miss entry exists for its line; that thread's drain waits until the entry is freed,
-and other threads go ahead. Until the held-back store has been presented, a load that would allocate an entry for its
+and other threads go ahead. This holds in the cycle in which a load allocates the entry, too: a store of that line is not
+read for draining in that cycle. Until the held-back store has been presented, a load that would allocate an entry for its
 line replays, so a thread that keeps missing on that line cannot hold the store off for good. A load that would allocate an entry for the line of a drain that is presented in its cycle 3,
 or has been read for draining and will be presented in the next cycle, replays. So a miss and a drain to one line are never
 in flight together, and an older load never receives a younger store's bytes through a fill.
