@@ -23,7 +23,7 @@ endef
 # The flags follow the sign-off build: two-state values start random, and warnings do not stop the build.
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_CASES) design.json
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	verilator --binary --timing --assert --timescale 1ns/1ps --x-initial unique --x-assign unique \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
 		--top-module lmq_tb -Itests/cases -j $(SIM_THREADS) --Mdir $(SIM_DIR)/obj -o lmq_tb \
 		$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
