@@ -19,5 +19,5 @@ proc save_layout {file} {
             odb::dbObstruction_destroy $obstruction
         }
     }
-    save_image -resolution 0.3 $file
+    save_image -resolution 0.25 $file
 }

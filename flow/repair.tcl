@@ -9,6 +9,11 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_$primary_vt/H
 estimate_parasitics -placement
 report_stage 3_2_stitched
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer beside the pin, so that the outside driver and load see one gate
+# and the wire across the block is driven from inside.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 repair_design
 estimate_parasitics -placement

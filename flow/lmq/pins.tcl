@@ -58,10 +58,12 @@ spread_pins [lrange $l1_pins 0 $half-1] right $notch_x [expr {$notch_y + $margin
 spread_pins [lrange $l1_pins $half end] top $notch_y [expr {$notch_x + $margin}] [expr {$notch_x + $margin + 12}]
 
 # BOTTOM EDGE
-# Fill return and miss request beside the merged-load list, store drain under the bank.
-set fill_and_miss [concat [ports {fill_*}] [ports {miss_*}]]
-spread_pins $fill_and_miss bottom 0 [expr {$merge_x - 48}] [expr {$bank_x - $margin}]
-spread_pins [ports {drain_*}] bottom 0 $bank_x [expr {$width - $margin}]
+# Fill return and miss request beside the merged-load list, store drain under the bank. The valid and ready pins
+# of the miss and drain ports meet in the middle of the edge, nearest the logic that answers them.
+set miss_pins [concat [ports {miss_addr* miss_id*}] miss_valid miss_ready]
+set drain_pins [concat drain_ready drain_valid [ports {drain_poison drain_be* drain_addr* drain_data*}]]
+spread_pins [concat [ports {fill_*}] $miss_pins] bottom 0 [expr {$merge_x - 48}] [expr {$bank_x - $margin}]
+spread_pins $drain_pins bottom 0 $bank_x [expr {$width - $margin}]
 
 # RIGHT EDGE OF THE LOWER BAND
 set scan_pins {scan_en scan_mode}
