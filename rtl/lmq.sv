@@ -146,8 +146,8 @@ module lmq #(
   logic [39:3]                   write_address;
   logic [7:0]                    write_byte_enable;
   logic [INDEX_WIDTH-1:0]        write_index;
-  logic                          release_valid;
-  logic [2:0]                    release_thread;
+  logic [7:0]                    release_thread;
+  logic [7:0]                    released_thread;
   logic [7:0][COUNT_WIDTH-1:0]   store_count;
   logic [7:0][STORE_ENTRIES-1:0] store_held;
   logic [7:0][STORE_ENTRIES-1:0] store_line_match;
@@ -163,9 +163,8 @@ module lmq #(
   logic [7:0]                    union_byte_enable;
   logic [77:0]                   forward_codeword;
 
-  logic                          drain_read;
-  logic [2:0]                    drain_read_thread;
-  logic [INDEX_WIDTH-1:0]        drain_read_index;
+  logic [7:0]                    drain_read;
+  logic [7:0][INDEX_WIDTH-1:0]   drain_read_index;
   logic                          drain_took;
   logic [2:0]                    fetch_thread;
   logic [INDEX_WIDTH-1:0]        fetch_index;
@@ -232,8 +231,8 @@ module lmq #(
     .write_address          (write_address),
     .write_byte_enable      (write_byte_enable),
     .write_index            (write_index),
-    .release_valid          (release_valid),
     .release_thread         (release_thread),
+    .released_thread        (released_thread),
     .lookup_valid           (lookup_valid),
     .lookup_thread          (lookup_thread),
     .lookup_address         (lookup_address),
@@ -290,7 +289,6 @@ module lmq #(
     .forward_index       (forward_index),
     .forward_codeword    (forward_codeword),
     .drain_read          (drain_read),
-    .drain_thread        (drain_read_thread),
     .drain_index         (drain_read_index),
     .drain_data          (fetch_data),
     .drain_corrected     (fetch_corrected),
@@ -440,13 +438,12 @@ module lmq #(
     .store_line_match_early (store_line_match_early),
     .write_valid            (write_valid),
     .write_thread           (write_thread),
-    .release_valid          (release_valid),
     .release_thread         (release_thread),
+    .released_thread        (released_thread),
     .load_valid             (lookup_valid),
     .load_thread            (lookup_thread),
     .drain_took             (drain_took),
-    .read_valid             (drain_read),
-    .read_thread            (drain_read_thread),
+    .read_thread            (drain_read),
     .read_index             (drain_read_index),
     .fetch_thread           (fetch_thread),
     .fetch_index            (fetch_index),

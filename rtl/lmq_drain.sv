@@ -25,8 +25,8 @@ module lmq_drain #(
   input  logic [7:0][STORE_ENTRIES-1:0] store_line_match_early,  // and of the load in cycle 2
   input  logic                          write_valid,
   input  logic [2:0]                    write_thread,
-  output logic                          release_valid,
-  output logic [2:0]                    release_thread,
+  output logic [7:0]                    release_thread,      // its oldest store leaves the buffer in this cycle
+  output logic [7:0]                    released_thread,     // release_thread of the previous cycle
 
   // load in its cycle 1
   input  logic                          load_valid,
@@ -34,9 +34,8 @@ module lmq_drain #(
   output logic                          drain_took,
 
   // store-data read, cycle 0 of a drain
-  output logic                          read_valid,
-  output logic [2:0]                    read_thread,
-  output logic [INDEX_WIDTH-1:0]        read_index,
+  output logic [7:0]                    read_thread,         // one-hot
+  output logic [7:0][INDEX_WIDTH-1:0]   read_index,          // next store of each thread
 
   // fetched store, cycle 1 of a drain
   output logic [2:0]                    fetch_thread,
@@ -47,8 +46,8 @@ module lmq_drain #(
   input  logic                          fetch_corrected,
   input  logic                          fetch_uncorrectable,
 
-  // load in its cycle 3: its line is that of a drain in flight or held, and whether it allocates
-  output logic                          allocate_conflict,
+  // load in its cycle 3
+  output logic                          allocate_conflict,   // its line is that of a drain presented next or held
   input  logic                          allocate_valid,
 
   output logic                          count_corrected,
@@ -56,6 +55,7 @@ module lmq_drain #(
 );
 
   localparam int THREADS = 8;
+  localparam int SLOTS = 2;
 
   function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
     return index == INDEX_WIDTH'(STORE_ENTRIES - 1) ? '0 : index + 1'b1;
@@ -77,72 +77,6 @@ module lmq_drain #(
     return result;
   endfunction
 
-  // THREAD STATE
-  logic [COUNT_WIDTH-1:0] unread [THREADS];           // in the buffer and not yet read for draining
-  logic [INDEX_WIDTH-1:0] read_pointer [THREADS];
-  logic [7:0]             held;                       // oldest unpresented store held back by a miss entry
-  logic [7:0]             in_flight;                  // a store read and not yet presented
-  logic [7:0]             oldest_line_match;          // oldest unpresented store shares the deciding load's line
-  logic [3:0]             lost [THREADS];             // cycles waiting and not picked, up to eight
-  logic [2:0]             last_grant;
-
-  // PIPELINE STATE
-  // Between the pick and the port a drain is in the fetch stage or the skid register, and at most two drains are
-  // in flight besides the one presented, so the drain behind the port is always the one presented next.
-  logic                   fetch_valid;
-  logic                   skid_valid;
-  logic [2:0]             skid_thread;
-  logic [INDEX_WIDTH-1:0] skid_index;
-  logic [39:3]            skid_address;
-  logic [7:0]             skid_byte_enable;
-  logic [63:0]            skid_data;
-  logic                   skid_poison;
-  logic                   skid_corrected;
-  logic                   skid_drop;                  // a miss entry was allocated for the skid store's line
-  logic                   skid_live;
-  logic [INDEX_WIDTH-1:0] port_index;
-  logic                   port_free;
-  logic                   skid_match;                 // line match with the load in cycle 3
-  logic                   fetch_match;
-  logic                   port_match;
-  logic                   skid_line_match;            // the same, taken a cycle early from the load in cycle 2
-  logic                   fetch_line_match;
-  logic                   port_line_match;
-  logic                   move;
-  logic [2:0]             moved_thread;
-
-  // NEXT STORE OF EACH THREAD
-  logic [7:0] next_held;
-  logic [7:0] next_line_match;
-
-  logic [7:0] next_line_match_early;
-  logic [STORE_ENTRIES-1:0] line_match_early [THREADS];
-
-  for (genvar thread = 0; thread < THREADS; thread++) begin : g_next
-    assign line_match_early[thread] = store_line_match_early[thread];
-    assign next_held[thread] = store_held[thread][read_pointer[thread]];
-    assign next_line_match[thread] = store_line_match[thread][read_pointer[thread]];
-    assign next_line_match_early[thread] = store_line_match_early[thread][read_pointer[thread]];
-  end
-
-  // ARBITER
-  // A thread whose next store has a miss entry for its line takes no part, nor one whose next store shares its line
-  // with the load allocating in this cycle, so a drain once picked meets a miss to its line only while the port is
-  // stalled (see DROP). The pick is formed both ways and the allocation selects, so that it arrives last. A
-  // held-back store need not wait for the load, which replays on its line anyway.
-  logic [7:0] waiting;
-  logic [7:0] ready;
-  logic [7:0] ready_beside;
-  logic [7:0] starving;
-  logic [7:0] above_watermark;
-  logic [7:0] load_onehot;
-  logic [7:0] grant_alone;
-  logic [7:0] grant_beside;
-  logic [7:0] grant;
-  logic       credit;
-  logic       issue;
-  logic       take;
-
   function automatic logic [7:0] arbitrate(input logic [7:0] eligible, input logic [7:0] starving_threads,
                                            input logic [7:0] above, input logic [2:0] last);
     logic [7:0] candidates;
@@ -155,6 +89,89 @@ module lmq_drain #(
     return pick_after(candidates, last);
   endfunction
 
+  // THREAD STATE
+  logic [COUNT_WIDTH-1:0] unread [THREADS];           // in the buffer and not yet read for draining
+  logic [INDEX_WIDTH-1:0] read_pointer [THREADS];
+  logic [7:0]             held;                       // oldest unpresented store held back by a miss entry
+  logic [INDEX_WIDTH-1:0] held_index [THREADS];
+  logic [7:0]             in_flight;                  // a store read and not yet presented
+  logic [3:0]             lost [THREADS];             // cycles waiting and not picked, up to eight
+  logic [2:0]             last_grant;
+  logic [7:0]             discarding;                 // the thread's stores behind the port are dropped now
+
+  // IN-FLIGHT STORES
+  // Behind the port wait, oldest first, the two skid slots in the order that skid_older gives, then the fetch
+  // stage. Each keeps whether its line is the line of the load in cycle 3, taken a cycle early from the load in
+  // cycle 2.
+  logic                              fetch_valid;
+  logic                              fetch_match;
+  logic [SLOTS-1:0]                  skid_valid;
+  logic                              skid_older;        // slot holding the older store when both are in use
+  logic [SLOTS-1:0][2:0]             skid_thread;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] skid_index;
+  logic [SLOTS-1:0][39:3]            skid_address;
+  logic [SLOTS-1:0][7:0]             skid_byte_enable;
+  logic [SLOTS-1:0][63:0]            skid_data;
+  logic [SLOTS-1:0]                  skid_poison;
+  logic [SLOTS-1:0]                  skid_corrected;
+  logic [SLOTS-1:0]                  skid_match;
+  logic [2:0]                        port_thread;
+  logic [7:0]                        port_onehot;
+  logic [INDEX_WIDTH-1:0]            port_index;
+  logic                              port_corrected;
+  logic                              port_match;
+  logic                              port_new;          // loaded at the end of the previous cycle
+
+  // NEXT STORE OF EACH THREAD
+  logic [7:0] next_held;
+  logic [7:0] next_line_match;
+  logic [7:0] next_line_match_early;
+  logic [7:0] held_line_match;
+
+  for (genvar thread = 0; thread < THREADS; thread++) begin : g_next
+    assign next_held[thread] = store_held[thread][read_pointer[thread]];
+    assign next_line_match[thread] = store_line_match[thread][read_pointer[thread]];
+    assign next_line_match_early[thread] = store_line_match_early[thread][read_pointer[thread]];
+    assign held_line_match[thread] = held[thread] && store_line_match[thread][held_index[thread]];
+  end
+
+  // ORDER BEHIND THE PORT
+  // Stores of a discarding thread no longer count. These selects come from registers alone.
+  logic [SLOTS-1:0] skid_live;
+  logic             fetch_live;
+  logic             any_skid;
+  logic             oldest_slot;
+  logic [SLOTS-1:0] from_skid;                        // the oldest live store, which goes to the port next
+  logic             from_fetch;
+  logic             any_live;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_live
+    assign skid_live[slot] = skid_valid[slot] && !discarding[skid_thread[slot]];
+    assign from_skid[slot] = any_skid && oldest_slot == slot;
+  end
+
+  assign fetch_live = fetch_valid && !discarding[fetch_thread];
+  assign any_skid = skid_live[0] || skid_live[1];
+  assign oldest_slot = skid_live[0] && skid_live[1] ? skid_older : skid_live[1];
+  assign from_fetch = !any_skid && fetch_live;
+  assign any_live = any_skid || fetch_live;
+
+  // ARBITER
+  // A pick needs room behind the port for the case that nothing is accepted until it lands, counted from registers
+  // alone. With the port and two skid slots, one store per cycle still drains while drain_ready stays high.
+  logic [7:0] waiting;
+  logic [7:0] starving;
+  logic [7:0] above_watermark;
+  logic [7:0] load_onehot;
+  logic [7:0] ready;
+  logic [7:0] ready_beside;
+  logic [7:0] grant_alone;
+  logic [7:0] grant_beside;
+  logic [7:0] grant;
+  logic       credit;
+  logic       issue;
+  logic [2:0] grant_index;
+
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       waiting[thread] = unread[thread] != '0 && !next_held[thread];
@@ -163,49 +180,90 @@ module lmq_drain #(
     end
   end
 
-  // A pick must find room at the port or in the skid register when it lands, with no acceptance in between.
-  // drain_ready reaches the macro read address through this term.
-  assign take = drain_valid && drain_ready;
-  assign credit = 2'(drain_valid) + 2'(skid_valid) + 2'(fetch_valid) - 2'(take) <= 2'd1;
+  assign credit = 3'(drain_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(fetch_valid) <= 3'd2;
 
   // The load's thread is left out, so forward and drain reads never meet on one macro pair, unless it has waited
   // eight cycles. A thread that presents a load in every cycle would otherwise never drain.
   assign load_onehot = load_valid ? 8'd1 << load_thread : 8'd0;
-  assign ready = waiting & (~load_onehot | starving);
-  assign ready_beside = ready & ~(next_line_match & ~(held & ~in_flight));
+  assign ready = credit ? waiting & ~discarding & (~load_onehot | starving) : 8'd0;
 
+  // A thread whose next store shares its line with the load allocating in this cycle takes no part, so a new pick
+  // never meets a miss to its line. The pick is formed both ways and the allocation, the latest input, selects at
+  // the end.
+  assign ready_beside = ready & ~next_line_match;
   assign grant_alone = arbitrate(ready, starving, above_watermark, last_grant);
   assign grant_beside = arbitrate(ready_beside, starving, above_watermark, last_grant);
-  assign grant = !credit ? 8'd0 : allocate_valid ? grant_beside : grant_alone;
+  assign grant = allocate_valid ? grant_beside : grant_alone;
   assign issue = grant != 8'd0;
 
   always_comb begin
-    read_thread = '0;
+    grant_index = '0;
     for (int thread = 0; thread < THREADS; thread++) begin
       if (grant[thread])
-        read_thread = read_thread | 3'(thread);
+        grant_index = grant_index | 3'(thread);
     end
   end
 
-  assign read_valid = issue;
-  assign read_index = read_pointer[read_thread];
-  assign drain_took = issue && load_valid && grant[load_thread];
+  assign read_thread = grant;
+  assign drain_took = load_valid && grant[load_thread];
 
-  // DROP
-  // A load may allocate the line of the skid store while the port is stalled, because that store is not presented
-  // in the next cycle. The store is then dropped and read again once the entry frees, and a pick of its thread in
-  // the same cycle is cancelled. No pick lands behind it, since the stalled port and the skid leave no credit.
-  logic drop_kill;
+  for (genvar thread = 0; thread < THREADS; thread++) begin : g_read
+    assign read_index[thread] = read_pointer[thread];
+  end
 
-  assign drop_kill = skid_drop && read_thread == skid_thread;
+  // DISCARD
+  // A load may allocate the line of a store that is behind the next one to be presented. Every store of that
+  // thread behind the port is then dropped in the next cycle, and the thread reads again from the oldest of them,
+  // which by then waits on the new entry if it is the one that met the load.
+  logic [7:0] behind_match;
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      behind_match[thread] = (skid_live[0] && skid_thread[0] == 3'(thread) && skid_match[0]) ||
+                             (skid_live[1] && skid_thread[1] == 3'(thread) && skid_match[1]) ||
+                             (fetch_live && fetch_thread == 3'(thread) && fetch_match);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      discarding <= '0;
+    else
+      discarding <= allocate_valid ? behind_match : 8'd0;
+  end
 
   // THREAD UPDATE
+  logic [7:0] hold_start;
+
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
-    logic written;
-    logic dropped;
+    logic                   written;
+    logic                   own_skid_0;
+    logic                   own_skid_1;
+    logic                   own_fetch;
+    logic [INDEX_WIDTH-1:0] oldest_index;
+    logic [1:0]             behind_count;
+    logic [COUNT_WIDTH-1:0] unread_written;
 
     assign written = write_valid && write_thread == thread;
-    assign dropped = skid_drop && skid_thread == thread;
+    assign own_skid_0 = skid_valid[0] && skid_thread[0] == thread;
+    assign own_skid_1 = skid_valid[1] && skid_thread[1] == thread;
+    assign own_fetch = fetch_valid && fetch_thread == thread;
+    assign in_flight[thread] = own_skid_0 || own_skid_1 || own_fetch;
+
+    always_comb begin
+      if (own_skid_0 && own_skid_1)
+        oldest_index = skid_index[skid_older];
+      else if (own_skid_0 || own_skid_1)
+        oldest_index = skid_index[own_skid_1];
+      else
+        oldest_index = fetch_index;
+    end
+
+    assign behind_count = 2'(own_skid_0) + 2'(own_skid_1) + 2'(own_fetch);
+    assign unread_written = unread[thread] + COUNT_WIDTH'(written);
+
+    assign hold_start[thread] = unread[thread] != '0 && next_held[thread] && !in_flight[thread] &&
+                                !discarding[thread];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -214,19 +272,22 @@ module lmq_drain #(
         held[thread] <= 1'b0;
         lost[thread] <= '0;
       end else begin
-        if (dropped) begin
-          unread[thread] <= unread[thread] + COUNT_WIDTH'(written) + COUNT_WIDTH'(1);
-          read_pointer[thread] <= skid_index;
+        // The grant comes late and only selects.
+        if (discarding[thread]) begin
+          unread[thread] <= unread_written + COUNT_WIDTH'(behind_count);
+          read_pointer[thread] <= oldest_index;
+        end else if (grant[thread]) begin
+          unread[thread] <= unread_written - 1'b1;
+          read_pointer[thread] <= next_index(read_pointer[thread]);
         end else begin
-          unread[thread] <= unread[thread] + COUNT_WIDTH'(written) - COUNT_WIDTH'(grant[thread]);
-          if (grant[thread])
-            read_pointer[thread] <= next_index(read_pointer[thread]);
+          unread[thread] <= unread_written;
         end
 
-        // Held from the first cycle its oldest unpresented store waits on a miss entry until that store is presented
-        if (unread[thread] != '0 && next_held[thread] && !in_flight[thread])
+        // Held from the first cycle its oldest unpresented store waits on a miss entry until that store is on the
+        // port. The port match covers its first cycle there.
+        if (hold_start[thread])
           held[thread] <= 1'b1;
-        else if (move && moved_thread == thread)
+        else if (port_new && port_onehot[thread])
           held[thread] <= 1'b0;
 
         // A store that only shares its line with the deciding load still counts as waiting.
@@ -236,13 +297,18 @@ module lmq_drain #(
           lost[thread] <= lost[thread] + 4'd1;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (hold_start[thread])
+        held_index[thread] <= read_pointer[thread];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       last_grant <= '0;
     else if (issue)
-      last_grant <= read_thread;
+      last_grant <= grant_index;
   end
 
   // FETCH STAGE
@@ -252,7 +318,7 @@ module lmq_drain #(
     if (reset)
       fetch_valid <= 1'b0;
     else
-      fetch_valid <= issue && !drop_kill;
+      fetch_valid <= issue;
   end
 
   lmq_clock_gate u_fetch_gate (
@@ -263,105 +329,114 @@ module lmq_drain #(
   );
 
   always_ff @(posedge fetch_clock) begin
-    fetch_thread <= read_thread;
-    fetch_index <= read_index;
+    fetch_thread <= grant_index;
+    fetch_index <= read_pointer[grant_index];
   end
 
-  // PORT AND SKID
-  // The skid store goes to the port ahead of the fetched one. A fetched store that finds the port busy waits in the
-  // skid register, which is then free because at most two drains are in flight.
-  logic move_skid;
-  logic skid_load;
+  // LINE MATCHES
+  // Each store in flight compares its line with the load now in cycle 2, which is in cycle 3 when the compare is
+  // used, so the compares follow the stores to where they will be in the next cycle.
+  logic [SLOTS-1:0] skid_early;
+  logic             fetch_early;
+  logic             port_early;
+  logic             moved_early;
 
-  assign skid_live = skid_valid && !skid_drop;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_early
+    assign skid_early[slot] = store_line_match_early[skid_thread[slot]][skid_index[slot]];
+  end
+
+  assign fetch_early = store_line_match_early[fetch_thread][fetch_index];
+  assign port_early = store_line_match_early[port_thread][port_index];
+  assign moved_early = any_skid ? skid_early[oldest_slot] : fetch_early;
+
+  // SKID
+  // The fetched store parks in a free slot unless it goes straight to the port. drain_ready only enables the
+  // slots, and a slot whose store leaves for the port in this cycle is free for the fetched one.
+  logic             take;
+  logic             port_free;
+  logic             move;
+  logic [SLOTS-1:0] staying;
+  logic             parking;
+  logic [SLOTS-1:0] park;
+
+  assign take = drain_valid && drain_ready;
   assign port_free = !drain_valid || drain_ready;
-  assign move = port_free && (skid_live || fetch_valid);
-  assign move_skid = skid_live;
-  assign moved_thread = move_skid ? skid_thread : fetch_thread;
-  assign skid_load = fetch_valid && (port_free ? skid_live : !skid_live);
+  assign move = port_free && any_live;
+  assign parking = fetch_live && !(port_free && from_fetch);
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_skid
+    logic skid_clock;
+
+    assign staying[slot] = skid_live[slot] && !(port_free && from_skid[slot]);
+
+    lmq_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (park[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_thread[slot] <= fetch_thread;
+      skid_index[slot] <= fetch_index;
+      skid_address[slot] <= fetch_address;
+      skid_byte_enable[slot] <= fetch_byte_enable;
+      skid_data[slot] <= fetch_data;
+      skid_poison[slot] <= fetch_uncorrectable;
+      skid_corrected[slot] <= fetch_corrected;
+    end
+
+    always_ff @(posedge clk) begin
+      skid_match[slot] <= park[slot] ? fetch_early : skid_early[slot];
+    end
+  end
+
+  assign park[0] = parking && !staying[0];
+  assign park[1] = parking && staying[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_valid <= 1'b0;
-      skid_drop <= 1'b0;
+      skid_valid <= '0;
+      skid_older <= 1'b0;
     end else begin
-      skid_valid <= skid_load || (skid_live && !port_free);
-      skid_drop <= allocate_valid && drain_valid && !drain_ready && (skid_match || fetch_match);
+      skid_valid <= staying | park;
+      if (park != '0)
+        skid_older <= park[0];
     end
   end
 
-  logic skid_clock;
-
-  lmq_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_thread <= fetch_thread;
-    skid_index <= fetch_index;
-    skid_address <= fetch_address;
-    skid_byte_enable <= fetch_byte_enable;
-    skid_data <= fetch_data;
-    skid_poison <= fetch_uncorrectable;
-    skid_corrected <= fetch_corrected;
+  always_ff @(posedge clk) begin
+    port_match <= move ? moved_early : port_early;
   end
 
   // ALLOCATION CONFLICT
-  // A load may not allocate the line of the drain presented in its cycle 3 or in the next cycle, nor the line of a
-  // held-back store, which would otherwise wait for as long as loads keep missing on its line. Every such store is
-  // still in the buffer, so its line match with the load comes from the buffer entry.
-  logic [7:0] held_conflict;
+  // A load may not allocate the line of the drain on the port or of the one presented after it, whether or not
+  // the port is taken in this cycle, nor the line of a held-back store, which would otherwise wait for as long as
+  // loads keep missing on its line.
+  logic next_match;
 
-  always_comb begin
-    for (int thread = 0; thread < THREADS; thread++) begin
-      in_flight[thread] = (skid_valid && skid_thread == 3'(thread)) || (fetch_valid && fetch_thread == 3'(thread));
-      if (skid_valid && skid_thread == 3'(thread))
-        oldest_line_match[thread] = skid_line_match;
-      else if (fetch_valid && fetch_thread == 3'(thread))
-        oldest_line_match[thread] = fetch_line_match;
-      else
-        oldest_line_match[thread] = next_line_match[thread];
-    end
-  end
-
-  assign port_match = drain_valid && port_line_match;
-  assign skid_match = skid_live && skid_line_match;
-  assign fetch_match = fetch_valid && fetch_line_match;
-
-  // Each drain in flight compares its line with the load now in cycle 2, which is in cycle 3 when the compare is
-  // used, so the compares of the next cycle follow the drains to where they will be.
-  logic fetch_early;
-  logic skid_early;
-  logic port_early;
-
-  assign fetch_early = line_match_early[fetch_thread][fetch_index];
-  assign skid_early = line_match_early[skid_thread][skid_index];
-  assign port_early = line_match_early[release_thread][port_index];
+  assign next_match = any_skid ? skid_match[oldest_slot] : fetch_live && fetch_match;
+  assign allocate_conflict = (drain_valid && port_match) || next_match || held_line_match != 8'd0;
 
   always_ff @(posedge clk) begin
-    fetch_line_match <= (grant & next_line_match_early) != 8'd0;
-    skid_line_match <= skid_load ? fetch_early : skid_early;
-    port_line_match <= move ? (move_skid ? skid_early : fetch_early) : port_early;
+    fetch_match <= (grant & next_line_match_early) != 8'd0;
   end
-
-  assign held_conflict = held & oldest_line_match;
-
-  assign allocate_conflict = port_match || (port_free && (skid_live ? skid_match : fetch_match)) ||
-                             held_conflict != 8'd0;
 
   // DRAIN PORT
+  // The payload follows from registers. drain_ready only enables the port register, which then loads zero when
+  // nothing moves.
   logic output_clock;
-  logic move_poison;
-  logic move_corrected;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       drain_valid <= 1'b0;
-    else
+      port_new <= 1'b0;
+      released_thread <= '0;
+    end else begin
       drain_valid <= move || (drain_valid && !drain_ready);
+      port_new <= move;
+      released_thread <= release_thread;
+    end
   end
 
   lmq_clock_gate u_output_gate (
@@ -372,45 +447,48 @@ module lmq_drain #(
   );
 
   always_ff @(posedge output_clock) begin
-    if (move && !reset) begin
-      release_thread <= moved_thread;
-      port_index <= move_skid ? skid_index : fetch_index;
-      drain_addr <= move_skid ? skid_address : fetch_address;
-      drain_be <= move_skid ? skid_byte_enable : fetch_byte_enable;
-      drain_data <= move_skid ? skid_data : fetch_data;
-      drain_poison <= move_skid ? skid_poison : fetch_uncorrectable;
+    if (any_live && !reset) begin
+      port_thread <= any_skid ? skid_thread[oldest_slot] : fetch_thread;
+      port_onehot <= 8'd1 << (any_skid ? skid_thread[oldest_slot] : fetch_thread);
+      port_index <= any_skid ? skid_index[oldest_slot] : fetch_index;
+      drain_addr <= any_skid ? skid_address[oldest_slot] : fetch_address;
+      drain_be <= any_skid ? skid_byte_enable[oldest_slot] : fetch_byte_enable;
+      drain_data <= any_skid ? skid_data[oldest_slot] : fetch_data;
+      drain_poison <= any_skid ? skid_poison[oldest_slot] : fetch_uncorrectable;
+      port_corrected <= any_skid ? skid_corrected[oldest_slot] : fetch_corrected;
     end else begin
-      release_thread <= '0;
+      port_thread <= '0;
+      port_onehot <= '0;
       port_index <= '0;
       drain_addr <= '0;
       drain_be <= '0;
       drain_data <= '0;
       drain_poison <= 1'b0;
+      port_corrected <= 1'b0;
     end
   end
 
-  assign release_valid = take;
+  // The thread of the port store is kept one-hot, so drain_ready meets the release in a single AND.
+  assign release_thread = drain_ready ? port_onehot : 8'd0;
 
   // ECC COUNT
-  // Each store counts once, when it moves to the port, so a read of a dropped store does not count.
-  assign move_poison = move_skid ? skid_poison : fetch_uncorrectable;
-  assign move_corrected = move_skid ? skid_corrected : fetch_corrected;
-
+  // Each store counts once, in the cycle after it reaches the port, so a read of a dropped store does not count.
   always_ff @(posedge clk) begin
     if (reset) begin
       count_corrected <= 1'b0;
       count_uncorrectable <= 1'b0;
     end else begin
-      count_corrected <= move && move_corrected && !move_poison;
-      count_uncorrectable <= move && move_poison;
+      count_corrected <= port_new && port_corrected && !drain_poison;
+      count_uncorrectable <= port_new && drain_poison;
     end
   end
 
   // CHECKS
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!(fetch_valid && skid_live && !port_free));
-      assert (!(issue && !drop_kill && unread[read_thread] == '0));
+      assert (!(parking && staying[0] && staying[1]));
+      assert (!(issue && unread[grant_index] == '0));
+      assert (!(allocate_valid && (grant & next_line_match) != 8'd0));
     end
   end
 

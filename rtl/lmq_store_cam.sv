@@ -23,9 +23,9 @@ module lmq_store_cam #(
   input  logic [7:0]                  write_byte_enable,
   output logic [INDEX_WIDTH-1:0]      write_index,
 
-  // drain acceptance
-  input  logic                        release_valid,
-  input  logic [2:0]                  release_thread,
+  // drain acceptance, one-hot: in this cycle and in the previous one
+  input  logic [7:0]                  release_thread,
+  input  logic [7:0]                  released_thread,
 
   // load match, cycle 1 of a load
   input  logic                        lookup_valid,
@@ -86,9 +86,12 @@ module lmq_store_cam #(
   logic [STORE_ENTRIES-1:0] entry_valid [THREADS];
   logic [39:3]              entry_address [THREADS][STORE_ENTRIES];
   logic [7:0]               entry_byte_enable [THREADS][STORE_ENTRIES];
-  logic [INDEX_WIDTH-1:0]   head [THREADS];
+  logic [STORE_ENTRIES-1:0] head [THREADS];            // one-hot
+  logic [STORE_ENTRIES-1:0] head_next [THREADS];
   logic [INDEX_WIDTH-1:0]   tail [THREADS];
-  logic [COUNT_WIDTH-1:0]   booked [THREADS];          // accepted and not yet drained
+  logic [COUNT_WIDTH-1:0]   booked [THREADS];          // accepted, less the drains accepted before this cycle
+  logic [COUNT_WIDTH-1:0]   occupied [THREADS];        // accepted and not yet drained
+  logic [STORE_ENTRIES-1:0] entry_live [THREADS];
 
   logic [STORE_ENTRIES-1:0] entry_write [THREADS];
   logic [STORE_ENTRIES-1:0] entry_release [THREADS];
@@ -121,7 +124,10 @@ module lmq_store_cam #(
     .gated_clk   (match_clock_3)
   );
 
-  // ADMISSION
+  // ADMISSION AND RELEASE
+  // A drain accepted in this cycle removes its store from the buffer at the end of the cycle, but the entry
+  // valid bit, the head and the count follow one cycle later, and the entry is masked out of the match meanwhile.
+  // drain_ready, late from the bottom edge, then reaches only st_ready of each thread.
   assign store_accept = st_valid && st_ready[st_thread];
 
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
@@ -132,11 +138,14 @@ module lmq_store_cam #(
     logic room_next;
 
     assign accepted = store_accept && st_thread == thread;
-    assign released = release_valid && release_thread == thread;
-    assign room_now = booked[thread] < COUNT_WIDTH'(STORE_ENTRIES);
-    assign room_after_accept = booked[thread] < COUNT_WIDTH'(STORE_ENTRIES - 1);
+    assign released = release_thread[thread];
+    assign occupied[thread] = booked[thread] - COUNT_WIDTH'(released_thread[thread]);
+    assign room_now = occupied[thread] < COUNT_WIDTH'(STORE_ENTRIES);
+    assign room_after_accept = occupied[thread] < COUNT_WIDTH'(STORE_ENTRIES - 1);
+    assign head_next[thread] = released_thread[thread] ?
+                               {head[thread][STORE_ENTRIES-2:0], head[thread][STORE_ENTRIES-1]} : head[thread];
 
-    // The late port signals only select among conditions formed from registers.
+    // The late port signals only select among values formed from registers.
     always_comb begin
       if (released)
         room_next = accepted ? room_now : 1'b1;
@@ -148,19 +157,18 @@ module lmq_store_cam #(
       if (reset) begin
         st_ready[thread] <= 1'b0;
         booked[thread] <= '0;
-        head[thread] <= '0;
+        head[thread] <= STORE_ENTRIES'(1);
         tail[thread] <= '0;
       end else begin
         st_ready[thread] <= config_ready && thread_enable[thread] && room_next;
-        booked[thread] <= booked[thread] + COUNT_WIDTH'(accepted) - COUNT_WIDTH'(released);
-        if (released)
-          head[thread] <= next_index(head[thread]);
+        booked[thread] <= accepted ? occupied[thread] + 1'b1 : occupied[thread];
+        head[thread] <= head_next[thread];
         if (write_valid && write_thread == thread)
           tail[thread] <= next_index(tail[thread]);
       end
     end
 
-    assign store_count[thread] = booked[thread];
+    assign store_count[thread] = occupied[thread];
 
     // ENTRIES
     for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_entry
@@ -180,7 +188,7 @@ module lmq_store_cam #(
       logic        allocating;
 
       assign entry_write[thread][entry] = write_valid && write_thread == thread && tail[thread] == entry;
-      assign entry_release[thread][entry] = released && head[thread] == entry;
+      assign entry_release[thread][entry] = released_thread[thread] && head[thread][entry];
 
       lmq_clock_gate u_entry_gate (
         .clk         (clk),
@@ -199,7 +207,7 @@ module lmq_store_cam #(
 
       // Entry comparator
       assign line_equal = address[39:6] == lookup_address[39:6];
-      assign entry_match[thread][entry] = entry_valid[thread][entry] && line_equal &&
+      assign entry_match[thread][entry] = entry_live[thread][entry] && line_equal &&
                                           address[5:3] == lookup_address[5:3] && (byte_enable & lookup_mask) != 8'd0;
 
       always_ff @(posedge match_clock_2) begin
@@ -249,11 +257,13 @@ module lmq_store_cam #(
       end
     end
 
+    assign entry_live[thread] = entry_valid[thread] & ~entry_release[thread];
+
     always_ff @(posedge clk) begin
       if (reset)
         entry_valid[thread] <= '0;
       else
-        entry_valid[thread] <= (entry_valid[thread] | entry_write[thread]) & ~entry_release[thread];
+        entry_valid[thread] <= entry_live[thread] | entry_write[thread];
     end
   end
 
@@ -320,8 +330,12 @@ module lmq_store_cam #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(write_valid && entry_valid[write_thread][tail[write_thread]]));
-      assert (!(release_valid && !entry_valid[release_thread][head[release_thread]]));
-      assert (!(store_accept && booked[st_thread] >= COUNT_WIDTH'(STORE_ENTRIES)));
+      for (int thread = 0; thread < THREADS; thread++) begin
+        assert (!(released_thread[thread] && (entry_valid[thread] & head[thread]) == '0));
+        assert (!(release_thread[thread] && (entry_live[thread] & head_next[thread]) == '0));
+        assert ((entry_write[thread] & entry_release[thread]) == '0);
+      end
+      assert (!(store_accept && occupied[st_thread] >= COUNT_WIDTH'(STORE_ENTRIES)));
     end
   end
 

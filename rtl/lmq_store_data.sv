@@ -3,45 +3,44 @@ module lmq_store_data #(
   parameter  int STORE_ENTRIES = 12,
   localparam int INDEX_WIDTH = $clog2(STORE_ENTRIES)
 ) (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic                   scan_en,
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
 
   // store port, cycle 0
-  input  logic                   store_accept,
-  input  logic [2:0]             st_thread,
-  input  logic [39:3]            st_addr,
-  input  logic [7:0]             st_be,
-  input  logic [63:0]            st_data,
+  input  logic                        store_accept,
+  input  logic [2:0]                  st_thread,
+  input  logic [39:3]                 st_addr,
+  input  logic [7:0]                  st_be,
+  input  logic [63:0]                 st_data,
 
   // commit write, cycle 1
-  output logic                   write_valid,
-  output logic [2:0]             write_thread,
-  output logic [39:3]            write_address,
-  output logic [7:0]             write_byte_enable,
-  input  logic [INDEX_WIDTH-1:0] write_index,
+  output logic                        write_valid,
+  output logic [2:0]                  write_thread,
+  output logic [39:3]                 write_address,
+  output logic [7:0]                  write_byte_enable,
+  input  logic [INDEX_WIDTH-1:0]      write_index,
 
   // error injection
-  input  logic                   inject_armed,
-  input  logic [6:0]             inject_position_a,
-  input  logic                   inject_flip_a,
-  input  logic [6:0]             inject_position_b,
-  input  logic                   inject_flip_b,
-  output logic                   inject_used,
+  input  logic                        inject_armed,
+  input  logic [6:0]                  inject_position_a,
+  input  logic                        inject_flip_a,
+  input  logic [6:0]                  inject_position_b,
+  input  logic                        inject_flip_b,
+  output logic                        inject_used,
 
   // forward read, issued in cycle 1 of a load, codewords in cycle 2
-  input  logic                   forward_read,
-  input  logic [2:0]             forward_thread,
-  input  logic [INDEX_WIDTH-1:0] forward_index,
-  output logic [77:0]            forward_codeword,
+  input  logic                        forward_read,
+  input  logic [2:0]                  forward_thread,
+  input  logic [INDEX_WIDTH-1:0]      forward_index,
+  output logic [77:0]                 forward_codeword,
 
   // drain read, corrected data in the cycle after the read
-  input  logic                   drain_read,
-  input  logic [2:0]             drain_thread,
-  input  logic [INDEX_WIDTH-1:0] drain_index,
-  output logic [63:0]            drain_data,
-  output logic                   drain_corrected,
-  output logic                   drain_uncorrectable
+  input  logic [7:0]                  drain_read,     // one-hot thread
+  input  logic [7:0][INDEX_WIDTH-1:0] drain_index,    // per thread
+  output logic [63:0]                 drain_data,
+  output logic                        drain_corrected,
+  output logic                        drain_uncorrectable
 );
 
   localparam int THREADS = 8;
@@ -110,9 +109,9 @@ module lmq_store_data #(
     logic [45:0] high_word;
 
     assign write_here = write_valid && write_thread == thread;
-    assign drain_here = drain_read && drain_thread == thread;
+    assign drain_here = drain_read[thread];
     assign read_here = drain_here || (forward_read && forward_thread == thread);
-    assign read_address = drain_here ? 5'(drain_index) : 5'(forward_index);
+    assign read_address = drain_here ? 5'(drain_index[thread]) : 5'(forward_index);
 
     lmq_sram_32x46 u_bank_low (
       .clk           (clk),
@@ -141,7 +140,7 @@ module lmq_store_data #(
 
   // READ MULTIPLEXERS
   logic [2:0]  forward_thread_read;
-  logic [2:0]  drain_thread_read;
+  logic [7:0]  drain_thread_read;
   logic [77:0] drain_codeword;
   logic        corrected_low;
   logic        corrected_high;
@@ -150,11 +149,18 @@ module lmq_store_data #(
 
   always_ff @(posedge clk) begin
     forward_thread_read <= forward_thread;
-    drain_thread_read <= drain_thread;
+    drain_thread_read <= drain_read;
   end
 
   assign forward_codeword = read_word[forward_thread_read];
-  assign drain_codeword = read_word[drain_thread_read];
+
+  always_comb begin
+    drain_codeword = '0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (drain_thread_read[thread])
+        drain_codeword = drain_codeword | read_word[thread];
+    end
+  end
 
   // DRAIN CORRECTION
   lmq_secded_dec u_decode_low (
