@@ -311,6 +311,7 @@ module lmq_miss_table (
   logic [4:0] queue_read;
   logic [4:0] queue_write;
   logic [5:0] queue_count;
+  logic [5:0] queue_count_next;
   logic       load_request;
   logic       take;
   logic [4:0] head_id;
@@ -350,8 +351,16 @@ module lmq_miss_table (
         queue_write <= queue_write + 5'd1;
       if (load_request)
         queue_read <= queue_read + 5'd1;
-      queue_count <= queue_count + 6'(allocate) - 6'(load_request);
+      queue_count <= queue_count_next;
     end
+  end
+
+  // miss_ready and the allocation only select among counts formed from registers.
+  always_comb begin
+    if (load_request)
+      queue_count_next = allocate ? queue_count : queue_count - 6'd1;
+    else
+      queue_count_next = allocate ? queue_count + 6'd1 : queue_count;
   end
 
   // MISS PORT
