@@ -61,10 +61,11 @@ module lmq_fill (
 
   // BEAT COUNT
   // The four beats of a line come in consecutive cycles and lines never interleave, so a count of beats marks the
-  // first and the last of each line whatever the order of their beat numbers.
-  assign beat_first = beat_valid && beat_count == 2'd0;
-  assign beat_last = beat_valid && beat_count == 2'd3;
-  assign beat_next_last = beat_valid && beat_count == 2'd2;
+  // first and the last of each line whatever the order of their beat numbers. The marks are registered with the
+  // beat, from the count that it will find, because they fan out to every miss entry and store entry.
+  logic [1:0] count_next;
+
+  assign count_next = beat_count + 2'(beat_valid);
   assign seen_before = beat_first ? 4'd0 : seen;
 
   always_ff @(posedge clk) begin
@@ -72,8 +73,20 @@ module lmq_fill (
       beat_count <= '0;
       seen <= '0;
     end else if (beat_valid) begin
-      beat_count <= beat_count + 2'd1;
+      beat_count <= count_next;
       seen <= seen_before | 4'(1 << port_beat);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_first <= 1'b0;
+      beat_next_last <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_first <= fill_valid && count_next == 2'd0;
+      beat_next_last <= fill_valid && count_next == 2'd2;
+      beat_last <= fill_valid && count_next == 2'd3;
     end
   end
 

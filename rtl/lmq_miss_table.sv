@@ -89,7 +89,15 @@ module lmq_miss_table (
 
   assign fill_onehot = 32'd1 << fill_entry;
   assign closing = fill_first ? fill_onehot : 32'd0;
-  assign entry_freeing = fill_last ? fill_onehot : 32'd0;
+
+  // The fourth beat of a line follows its third in the next cycle, so the entry that it frees is registered from
+  // the third beat and reaches the allocation and the load pipeline without a decoder.
+  always_ff @(posedge clk) begin
+    if (reset)
+      entry_freeing <= '0;
+    else
+      entry_freeing <= fill_next_last ? fill_onehot : 32'd0;
+  end
 
   // LOAD MATCH
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
@@ -206,24 +214,29 @@ module lmq_miss_table (
   end
 
   // COUNTS AND PERMISSION
-  // The registers hold the counts without the entry that frees in this cycle, so the counts in force are formed
-  // here. U, the reservations still unused by all threads, is kept for each R and stepped at every allocation and
-  // free rather than summed anew. The permission of the next cycle is formed both with and without this cycle's
-  // allocation, so that the late decision only selects between two register values. It counts the free of the next
-  // cycle already, whose entry is the one of this beat, because the beats of a line come in consecutive cycles.
+  // The registers hold the counts in force, and U, the reservations still unused by all threads, is kept for each
+  // R and stepped at every allocation and free rather than summed anew. The next state is formed both with and
+  // without this cycle's allocation, so that the late decision only selects between two register values. It takes
+  // out the free of the next cycle already, whose entry is the one of this beat, because the beats of a line come
+  // in consecutive cycles.
+  typedef struct packed {
+    logic [7:0][5:0] used;
+    logic [5:0]      free;
+    logic [3:1][4:0] unused;
+    logic [1:0]      reservation;
+    logic [7:0]      permission;
+  } count_state;
+
   logic [2:0]      beat_owner;
-  logic [3:1][4:0] unused;                  // U at each R, for the registered counts
-  logic [7:0][5:0] current_used;
-  logic [5:0]      current_free;
-  logic [3:0][4:0] current_unused;
+  logic [3:1][4:0] unused;                  // U at each R
   logic [7:0][5:0] after_used;              // with this cycle's allocation
   logic [5:0]      after_free;
-  logic [3:0][4:0] after_unused;
-  logic [9:0]      current_rule;
-  logic [9:0]      after_rule;
+  logic [3:1][4:0] after_unused;
+  count_state      state_kept;
+  count_state      state_allocated;
 
   // The owner of the line being filled is taken at its first beat, which keeps the entry multiplexer off the path
-  // to the permission registers. The third and fourth beats use it.
+  // to the permission registers. The third beat uses it.
   logic owner_clock;
 
   lmq_clock_gate u_owner_gate (
@@ -237,53 +250,41 @@ module lmq_miss_table (
     beat_owner <= entry_owner[fill_entry];
   end
 
-  // Counts in force
+  // Allocation of this cycle
   always_comb begin
-    for (int thread = 0; thread < THREADS; thread++) begin
-      current_used[thread] = used[thread] - 6'(fill_last && beat_owner == 3'(thread));
-      after_used[thread] = current_used[thread] + 6'(request_thread == 3'(thread));
-    end
-    current_unused[0] = '0;
-    after_unused[0] = '0;
-    for (int reservation = 1; reservation <= 3; reservation++) begin
-      current_unused[reservation] = unused[reservation] +
-                                    5'(fill_last && used[beat_owner] <= 6'(reservation));
-      after_unused[reservation] = current_unused[reservation] -
-                                  5'(current_used[request_thread] < 6'(reservation));
-    end
+    for (int thread = 0; thread < THREADS; thread++)
+      after_used[thread] = used[thread] + 6'(request_thread == 3'(thread));
+    for (int level = 1; level <= 3; level++)
+      after_unused[level] = unused[level] - 5'(used[request_thread] < 6'(level));
   end
 
-  assign current_free = free_count + 6'(fill_last);
-  assign after_free = current_free - 6'd1;
+  assign after_free = free_count - 6'd1;
 
-  // Rule of the next cycle
-  // From the counts after this cycle: the free of the next one, the applied R with a pending raise, and each
-  // thread's permission under it
-  function automatic logic [9:0] next_permission(input logic [7:0][5:0] counts, input logic [5:0] free,
-                                                 input logic [3:0][4:0] unused_at);
-    logic [7:0][5:0] next_counts;
-    logic [5:0]      next_free;
-    logic [3:0][4:0] next_unused;
-    logic [1:0]      reservation;
-    logic [7:0]      allowed;
+  // Next cycle: its free, the applied R with a pending raise, and each thread's permission under it
+  function automatic count_state advance(input logic [7:0][5:0] counts, input logic [5:0] free,
+                                         input logic [3:1][4:0] unused_at);
+    count_state      next;
+    logic [3:0][4:0] unused_by_level;
     for (int thread = 0; thread < THREADS; thread++)
-      next_counts[thread] = counts[thread] - 6'(fill_next_last && beat_owner == 3'(thread));
-    next_free = free + 6'(fill_next_last);
-    next_unused[0] = '0;
-    for (int level = 1; level <= 3; level++)
-      next_unused[level] = unused_at[level] + 5'(fill_next_last && counts[beat_owner] <= 6'(level));
-    if (reservation_count <= reservation_applied || next_free >= 6'(next_unused[reservation_count]))
-      reservation = reservation_count;
+      next.used[thread] = counts[thread] - 6'(fill_next_last && beat_owner == 3'(thread));
+    next.free = free + 6'(fill_next_last);
+    unused_by_level[0] = '0;
+    for (int level = 1; level <= 3; level++) begin
+      next.unused[level] = unused_at[level] + 5'(fill_next_last && counts[beat_owner] <= 6'(level));
+      unused_by_level[level] = next.unused[level];
+    end
+    if (reservation_count <= reservation_applied || next.free >= 6'(unused_by_level[reservation_count]))
+      next.reservation = reservation_count;
     else
-      reservation = reservation_applied;
+      next.reservation = reservation_applied;
     for (int thread = 0; thread < THREADS; thread++)
-      allowed[thread] = (next_free != '0 && next_counts[thread] < 6'(reservation)) ||
-                        next_free > 6'(next_unused[reservation]);
-    return {reservation, allowed};
+      next.permission[thread] = (next.free != '0 && next.used[thread] < 6'(next.reservation)) ||
+                                next.free > 6'(unused_by_level[next.reservation]);
+    return next;
   endfunction
 
-  assign current_rule = next_permission(current_used, current_free, current_unused);
-  assign after_rule = next_permission(after_used, after_free, after_unused);
+  assign state_kept = advance(used, free_count, unused);
+  assign state_allocated = advance(after_used, after_free, after_unused);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -293,15 +294,9 @@ module lmq_miss_table (
       reservation_applied <= 2'd1;
       permission <= 8'hff;
     end else if (allocate) begin
-      used <= after_used;
-      free_count <= after_free;
-      unused <= after_unused[3:1];
-      {reservation_applied, permission} <= after_rule;
+      {used, free_count, unused, reservation_applied, permission} <= state_allocated;
     end else begin
-      used <= current_used;
-      free_count <= current_free;
-      unused <= current_unused[3:1];
-      {reservation_applied, permission} <= current_rule;
+      {used, free_count, unused, reservation_applied, permission} <= state_kept;
     end
   end
 
@@ -398,6 +393,7 @@ module lmq_miss_table (
       assert (!(allocate && free_onehot == 32'd0));
       assert (!(fill_first && !entry_valid[fill_entry]));
       assert (!(fill_last && !entry_valid[fill_entry]));
+      assert (entry_freeing == (fill_last ? fill_onehot : 32'd0));
       assert (!(fill_next_last && !entry_valid[fill_entry]));
       assert (!(allocate && queue_count == 6'(ENTRIES)));
       assert (unused[1] == unused_reservations(used, 2'd1));

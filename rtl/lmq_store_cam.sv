@@ -252,8 +252,12 @@ module lmq_store_cam #(
         blocker <= blocker_next;
       end
 
+      // A newly allocated entry cannot free in the next cycle, so only an existing blocker is compared.
       always_ff @(posedge clk) begin
-        frees_soon <= free_next && (blocker_load ? blocker_next : blocker) == free_entry;
+        if (blocker_load)
+          frees_soon <= free_next && entry_write[thread][entry] && write_line_hit && write_line_entry == free_entry;
+        else
+          frees_soon <= free_next && blocker == free_entry;
       end
     end
 
