@@ -7,8 +7,9 @@ mode changes, and the budgets. Each read worked concrete cases through the desig
 and reported only faults that it could show with a failing case. The plan was then fixed, and the Antbird-LMQ
 specification carries every fix below. Later work that changes the architecture is reviewed the same way.
 
-The last column names the testbench run, model or flow run that covers each finding, as they are named today. None of
-them has run yet, and the table gains each result as its test lands.
+The last column names what covers each finding: a run of the testbench (`+test=` name, with the case it holds where the
+run has several), the Murphi models of `make model`, or a flow run with its record in runs/. Where the covering run has
+not been made, the entry says so.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,8 @@ them has run yet, and the table gains each result as its test lands.
      - serious
      - A drain is not presented while its line has an outstanding miss entry, and a load that would allocate the line of
        a drain on its way to the port replays. This replaces the earlier rule that closed an entry to merges on a drain.
-     - `review_r1_drain_miss` (this sequence with `miss_ready` held low), the Murphi message model (`make model`)
+     - `review_ordering` (cases `r1_load_store_same_cycle`, with `miss_ready` held low, and `drain_meets_allocation`),
+       `protocol_counterexamples` (`model_drain_pick`), the Murphi message and pipeline models (`make model`)
    * - R2
      - Forward reads took the read slot of the drain. Drain capacity equals the commit rate, and each lost drain read
        leaves one more store behind for good. With a quarter of the loads forwarding, the 128 entries fill after about
@@ -34,20 +36,22 @@ them has run yet, and the table gains each result as its test lands.
      - serious
      - The drain arbiter does not pick the thread of the load in its match stage. The eight-cycle rule remains for a
        thread that is the only one with stores.
-     - `workload`, whose `bench_commits_per_kcycle` must reach 1000 with forwarding loads in the mix, and `forwarding`
+     - `workload`, whose `commits_per_kcycle` reads 1000 with forwarding loads in the mix, and `review_drain_priority`
+       (`drain_single_thread`, the eight-cycle rule for a thread alone with stores)
    * - R3
      - Load L matches entry 5 (line X) in cycle 1. Entry 5 is freed, load K one cycle ahead allocates it for line Y, and
        L merges into it in cycle 3 and receives the bytes of line Y.
      - serious
      - A match taken in cycle 1 is dropped when its entry is freed or allocated before the load's cycle 3.
-     - the Murphi pipeline model with entry free and reuse, `review_r3_entry_reuse`, `miss_merge`
+     - the Murphi pipeline model with entry free and reuse, `review_ordering` (`r3_reused_entry`),
+       `protocol_counterexamples` (`model_free_reuse`), `miss_merging`
    * - R4
      - With the watermark at 2, thread 0 commits and drains one store per cycle and wins the drain port in every cycle.
        Thread 1 holds a single store below the watermark, and a load waiting on that store replays without end.
      - serious
      - A thread that has lost the drain port for eight cycles wins it next, whatever the watermark.
-     - `review_r4_drain_starvation` (this traffic, with a bound on the replay count), the deadlock check of the Murphi
-       message model
+     - `review_drain_priority` (`r4_drain_starvation`, with a bound on the replay count), the progress check of the
+       Murphi message model
    * - R5
      - With R = 1, thread 0 holds 25 entries and threads 1 to 7 one each, and R is written to 3. Seven threads are below
        R with no entry free, and the rule that such a thread always allocates could only be kept by taking a busy entry.
@@ -56,8 +60,8 @@ them has run yet, and the table gains each result as its test lands.
      - Each allocation needs a free entry. A larger R takes effect once the free entries cover the unused reservations
        at the new value, and writes outside 1 to 3 are ignored. Both models run at two threads, four entries and two
        slots, with R moving between 1 and 2.
-     - both Murphi models, `review_r5_reservation` (R raised under full load, after which each thread allocates),
-       `stress`
+     - both Murphi models, `review_reservation` (`r5_reservation_raise`, R raised under full load, after which each
+       thread allocates, and `reservation_full_table`), `stress` and `stress_hot_lines`
    * - R6
      - Injection flipped one bit of the next commit. ERROR, `drain_poison` and the uncorrectable count could not be
        reached from the ports, and their mutants would survive. Injection and clears also rode a handshake that delivers
@@ -65,29 +69,31 @@ them has run yet, and the table gains each result as its test lands.
      - serious
      - Injection takes two bit positions and an arm bit that clears when used. The handshake carries the address of the
        written register, and injection and clears act once.
-     - `ecc` (single and double errors on forward and drain), mutants on the ERROR and poison logic in CI
+     - `review_ecc` (single and double errors on forward and drain, every injection position), the mutants of the ERROR
+       and poison logic in `make test`
    * - R7
      - Software writes enables 0x0F and R = 3 and then pulses `rst_n` alone. The core returns to 0xFF and R = 1 while
        register 0 still reads 0x0F, and a load of thread 6 is accepted in the first cycle.
      - serious
      - When either domain leaves reset a full transfer is forced, and `ld_ready` and `st_ready` stay low until it has
        been applied.
-     - `resets` (each reset alone in mid-traffic, with an access in the first cycle after each reset ends),
-       `thread_enables`
+     - `review_resets` (`r7_core_reset_alone` and `r7_register_reset_alone`, each reset alone in mid-traffic with an
+       access in the first cycle after it ends), `thread_enables`
    * - R8
      - The M2 rails repeat at 0.270 um and the reserved M6 tracks at 0.320 um. Joining the rails straight to the M8 and
        M9 mesh lands the via stacks of 80 to 94 rails on reserved tracks.
      - serious
      - M5 straps cross the whole block and meet the rails through V2 to V4 stacks. M5 to M8 stacks stand only where
        their M6 and M7 landings fall between reserved tracks.
-     - the grid check (the manufacturability check run on the grid before routing), `signoff` grid and ir
+     - the floorplan check of the grid against the reserved tracks (record Power grid against the reserved tracks, on a
+       trial netlist); open: needs routing and signoff grid and ir
    * - R9
      - A store entry is 45 scan flops, about 20 fF of clock pins. One ICGx1 driving it gives 135 to 177 ps of clock
        transition at TT against the 60 ps limit, and takes 122 to 152 ps of the 350 ps insertion at SS.
      - serious
      - The clock tree builder places buffers below every gate, and the net from a gate to its buffers routes as a trunk
        on M5 to M7.
-     - the first clock-tree run (clock slew in `signoff` timing, skew and insertion from the project's clock script)
+     - open: needs the clock-tree run
    * - R10
      - Nothing stated when the L1 holds a drained store. A load presented in the cycle its store is accepted on the
        drain port no longer finds the store in the buffer.
@@ -95,30 +101,33 @@ them has run yet, and the table gains each result as its test lands.
      - The interface specification states that the core writes the L1 from the drain channel in the acceptance cycle,
        and that L2 orders a miss request after each drain it accepted earlier.
      - Antbird-LMQ interface specification, section L1 and L2 contracts, the L1 and L2 models of the testbench,
-       `forwarding`
+       `review_ordering` (`r10_load_at_drain`)
    * - R11
      - `scan_mode` had no use. It would be an unread input, and its case analysis would match nothing.
      - minor
      - With `scan_mode` high the reset pins bypass their synchronizers.
-     - shift-mode timing in `signoff run --early`, the scan shift simulation
+     - `review_resets` (`r11_scan_mode_reset`), the shift-mode constraint check in CI (record Shift mode and clock gates
+       held open); the scan shift simulation has not run
    * - R12
      - The corrected-error count counts reads, not stored errors. One flipped bit read by a load, its three replays and
        a drain counts five.
      - minor
      - The specification defines the counts as corrected and uncorrectable reads.
-     - `ecc`
+     - `review_ecc`
    * - R13
      - The estimate of cell area was low. At least 8,564 flops at 0.3645 um2 each, with the comparators, leave the other
        cells four sites on average.
      - minor
      - The plan takes about 7,000 um2 of cells and a 194 x 121 um box until RTL freeze, when the first synthesis sets
        the outline.
-     - the first synthesis and placement record in runs/
+     - runs synth-12, synth-16, synth-20 and place-12 (record Store entries per thread), place-12-pins-inner (record
+       Placement timing at twelve store entries)
    * - R14
      - The CAM region would run at 65 to 75% density while the block averages 50%.
      - minor
      - The CAM takes the whole left side, and the store-data bank moves under the notch.
-     - the density and congestion maps of the first placement record in runs/
+     - the trial global route of place-12-pins-inner, without overflow (record Placement timing at twelve store
+       entries); the density map of the CAM column is not recorded yet
    * - R15
      - The register-port budget pattern `reg_*` also matched `reg_clk` and `reg_rst_n`.
      - minor
@@ -129,10 +138,11 @@ them has run yet, and the table gains each result as its test lands.
      - not changed
      - The planned size is an estimate that synthesis settings alone move by half, and the locked value is a ceiling at
        twice the estimate. The project reports the placed count against 50,000 itself.
-     - the first synthesis and placement record in runs/
+     - the placed counts of place-12 and place-12-pins-inner against 50,000 (records Store entries per thread and
+       Placement timing at twelve store entries)
    * - R17
      - Skew (80 ps) and insertion delay (350 ps) are not goals in the locked limits.
      - not changed
      - The clock figures of the sign-off command count the registers of one level and leave out the macro clock pins.
        The project's clock script measures both over every sink, and both stand in the table of targets of the README.
-     - the first clock-tree run, measured by the project's clock script
+     - open: needs the clock-tree run

@@ -74,11 +74,11 @@ Units
      - top level, unit instances and wiring
    * - `lmq_store_cam`
      - 8 x `STORE_ENTRIES` entries of address bits 39:3 and byte mask in flops with a comparator each, byte overlap,
-       youngest-older select per thread, head, tail and drain-read pointers, the store port register for address and
-       byte enables
+       youngest-older select per thread, head and tail per thread, `st_ready`, and for each entry whether a miss entry
+       holds it back from draining
    * - `lmq_store_data`
-     - SEC-DED encode and error injection at commit, the 16 store-data macro wrappers, forward and drain read
-       multiplexers, SEC-DED correction on both read paths
+     - the store port register, SEC-DED encode and error injection at commit, the 16 store-data macro wrappers,
+       forward and drain read multiplexers, SEC-DED correction on both read paths
    * - `lmq_lookup`
      - load port register, the match-stage control, the decision (DATA, MISS, REPLAY, ERROR), byte merge with the L1
        data and alignment, the `fwd_*` register
@@ -86,12 +86,13 @@ Units
      - 32 line-address entries with comparators, allocation under the per-thread reservation, request queue and `miss_*`
        port, fill-ID decode, entry state
    * - `lmq_merge_list`
-     - two macro wrappers, slot valid bits in flops, slot write at merge, list read at each fill beat
+     - two macro wrappers, slot valid bits in flops, slot write at merge, list read at the first fill beat of a line
    * - `lmq_fill`
-     - fill port register, byte extraction per slot, the eight-entry writeback queue, `wb_*` and `wake_vector`
+     - fill port register, the slots of the line kept from its first beat, byte extraction per slot, the eight-entry
+       writeback queue, `wb_*` and `wake_vector`
    * - `lmq_drain`
-     - per-thread in-order drain, thread arbiter with the watermark and eight-cycle rules, check against outstanding
-       misses, drain queue and `drain_*` port
+     - per-thread in-order drain, thread arbiter with the watermark and eight-cycle rules, fetch stage, two-slot skid
+       and `drain_*` port
    * - `lmq_regs`
      - register port and registers on `reg_clk`, the transfer to `clk` and the status return, the core's copy of the
        registers, the ECC counts
@@ -108,9 +109,9 @@ Units
    * - `lmq_secded_dec`
      - (39,32) syndrome, correction and error flags for one half
 
-`STORE_ENTRIES` is the sizing parameter. It is planned at 16, may take any value from 12 to 20, and is set after the
-first synthesis to the value that comes nearest 50,000 placed cells. `lmq_store_cam` is the densest and most critical
-unit, and it is written first.
+`STORE_ENTRIES` is the sizing parameter. The plan put it at 16 and accepted any value from 12 to 20, to be set by the
+first synthesis to the value that comes nearest 50,000 placed cells. That synthesis chose 12 (see Size), and 12 is the
+default of the RTL and the value of the flow. `lmq_store_cam` is the densest and most critical unit.
 
 Memories
 --------
@@ -199,7 +200,7 @@ Load lookup
    * - 0
      - `ld_*` on the ports, captured in the load port register
    * - 1
-     - address compared with all 128 store entries under the thread mask, and the line with the 32 miss entries. Byte
+     - address compared with all 96 store entries under the thread mask, and the line with the 32 miss entries. Byte
        overlap, youngest older store, and the OR of the other older stores' masks. Line compared with the two loads in
        cycles 2 and 3. Read address of the youngest older store driven to the thread's macro pair.
    * - 2
@@ -227,8 +228,9 @@ Store commit
    * - 2
      - entry valid. Loads accepted from cycle 1 on match it in their cycle 1. Earliest drain pick.
 
-The term for a store accepted this cycle reaches the `st_ready` registers from input pins 560 ps into the cycle. The
-per-thread counts therefore sit beside the left-edge pins.
+The term for a store accepted this cycle reaches the `st_ready` registers from input pins 560 ps into the cycle, and the
+release of a drain from `drain_ready` at 680 ps. Both only select among counts formed from registers, and the
+per-thread counts sit beside the left-edge pins.
 
 Fill beat
 ~~~~~~~~~
@@ -242,12 +244,13 @@ Fill beat
    * - 0
      - `fill_*` on the ports, captured in the fill port register
    * - 1
-     - fill ID decoded to its entry and the beat counted. The first beat closes the entry to merges, and the fourth
-       frees it at the end of the cycle. Merge-list read address driven, slot valid bits copied.
+     - fill ID decoded to its entry and the beat counted. The first beat closes the entry to merges at the end of the
+       cycle and drives the merge-list read address, and the slot valid bits are copied. The entry of the fourth beat
+       no longer exists in this cycle and can be allocated again.
    * - 2
-     - slots out of the list macros. For each valid slot whose bytes lie in this beat, bytes extracted, right-aligned
-       and zero-extended, and the slot marked when it is its thread's last writeback from the line. Pushed into the
-       writeback queue at the end of the cycle.
+     - slots out of the list macros at the first beat, and out of the copy in `lmq_fill` at the other three. For each
+       valid slot whose bytes lie in this beat, bytes extracted, right-aligned and zero-extended, and the slot marked
+       when it is its thread's last writeback from the line. Pushed into the writeback queue at the end of the cycle.
    * - 3
      - writeback queue. Its head moves to the `wb_*` register.
    * - 4
@@ -256,7 +259,8 @@ Fill beat
 Drain
 ~~~~~
 
-Drain cycles are counted from the pick, D1, which coincides with cycle 1 of the load then in the match stage.
+The drain path is a pick, one fetch stage, a skid of two slots and the port register. Drain cycles are counted from the
+pick, D1, which coincides with cycle 1 of the load then in the match stage.
 
 .. list-table::
    :header-rows: 1
@@ -267,22 +271,25 @@ Drain cycles are counted from the pick, D1, which coincides with cycle 1 of the 
    * - D1
      - arbiter picks a thread, read address of that thread's next unread store driven to its macro pair
    * - D2
-     - macro read, drain thread multiplexer and SEC-DED correction. Address and byte enables taken from the CAM entry.
-       Into the three-entry drain queue at the end of the cycle.
+     - fetch stage. Macro read, drain thread multiplexer and SEC-DED correction, address and byte enables taken from
+       the CAM entry. At the end of the cycle the store moves to the port register if the port is free or being taken,
+       and otherwise parks in a skid slot.
    * - D3
-     - earliest cycle at the head of the queue. Line compared with the 32 miss entries for as long as the drain waits
-       there. Without a match it moves to the port register when the port is empty or being taken, and counts in the ECC
-       status. With a match it is dropped.
-   * - D4
      - `drain_*` on the ports at the earliest, held until `drain_ready`. The store leaves the buffer at the end of the
        cycle in which its drain is accepted.
 
-A store accepted in cycle s is picked in s+2 at the earliest and presented in s+5. Each thread keeps a drain-read
-pointer and a count of unread stores beside its head, and several of its stores can be in flight at once.
+A store accepted in cycle s is written at the end of s+1, picked in s+2 at the earliest and presented in s+4. Each
+thread keeps a drain-read pointer and a count of unread stores, and several of its stores can be in flight at once.
+Stores behind the port leave in the order they were picked, the older skid slot first and the fetch stage last.
 
-The arbiter picks only while D2 and the queue together hold fewer than three drains. The count comes from registers and
-leaves `drain_ready` out, which keeps the port off the path to the macro address. With `drain_ready` high one drain
-leaves the queue and one is picked per cycle, and a low `drain_ready` stalls the arbiter without losing a read.
+The arbiter picks only while the port, the skid and the fetch stage together hold at most two stores, counted from
+registers alone. A pick then still has room if nothing is accepted until it lands. With `drain_ready` held high one
+store leaves and one is picked in every cycle, and a low `drain_ready` stalls the picks without losing a read.
+
+`drain_ready` arrives 680 ps into the cycle, and it only enables registers: the port register, the skid slots, and the
+`st_ready` of the released thread. The port keeps its thread one-hot, so the release is a single AND. The CAM masks the
+released entry out of the match at once and updates its valid bit, head and count one cycle later. The drain's ECC
+count is taken from the port register one cycle after the store reaches it.
 
 Hazards and how they are met
 ----------------------------
@@ -297,10 +304,11 @@ load, and no age compare beyond the valid bit is needed.
 Forwarding from the youngest older store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In cycle 1 each comparator checks address bits 39:3 and the overlap of its byte mask with the load's mask, gated by the
-load's thread. Among the matches of that thread a 16-way select, rotated by the thread's tail pointer, picks the
-youngest (Y). The OR of the other matches' masks is kept as well. In cycle 3 the decision takes the rules of the
-interface specification, section The decision, in their order. With an older store present they come down to the
+In cycle 1 each comparator checks address bits 39:3 and the overlap of its byte mask with the load's mask. Every entry
+of every thread has its own comparator, and the load's thread is selected from the results, which keeps the thread
+select off the address compare. Among the matches of that thread a 12-way select, rotated by the thread's tail pointer,
+picks the youngest (Y). The OR of the other matches' masks is kept as well. In cycle 3 the decision takes the rules of
+the interface specification, section The decision, in their order. With an older store present they come down to the
 following:
 
 - the load's thread is disabled: REPLAY
@@ -324,42 +332,62 @@ never holds two entries.
 Merge closure at the first fill beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat of a line reads the merge list, and all four beats must see the same slots. An entry takes merges until its
-first beat is captured. The closed bit is set at the end of the beat's cycle 1, one cycle after the capture. A load in
-cycle 3 therefore also compares its entry with the ID in the fill port register and treats a hit as closed. A load that
-does merge writes its slot at the end of its cycle 3, at the latest the cycle in which the first beat is on the port,
-and the beat reads the list at the end of its cycle 1, one edge later. Later loads to the line replay.
+An entry takes merges until its first beat is captured, and all four beats must serve the same slots. The closed bit is
+set at the end of the first beat's cycle 1, and a load deciding in that same cycle already treats the entry as closed.
+A load that does merge writes its slot at the end of its cycle 3, at the latest the cycle in which the first beat is on
+the port, and the beat reads the list at the end of its cycle 1, one edge later. Later loads to the line replay.
+
+The list is read once per line, at the first beat, and `lmq_fill` keeps the four slots and their valid bits for the
+other three beats. We do not read it at every beat because the entry of the fourth beat is gone in that beat's cycle 1,
+and a load deciding in that cycle may allocate the entry again and write slot 0 of the word that the beat would read.
+The macro model does not define a read and a write of one word at one edge, and the fourth beat would then write back
+the new load while the old one never wakes. The protocol model found this case (see Protocol models), and
+`lmq_merge_list` asserts that no slot write meets its read.
 
 Clearing a stale cycle-1 match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A miss-entry match travels down the pipeline as an entry ID with a valid bit. At the end of cycles 1 and 2 the valid bit
-is cleared if the miss table frees or allocates that ID in the same cycle. At most one entry frees and one is allocated
-per cycle, and this costs two 5-bit compares per stage. The load then goes on as if nothing had matched, allocating anew
-if the rules allow, and cannot merge into a reused entry.
+A miss-entry match travels down the pipeline as a one-hot vector of the 32 entries. The miss table gives the entry that
+is gone in the present cycle and the entry allocated at the end of the previous one, both one-hot, so clearing a match
+is an AND per stage and no ID is decoded. In cycles 2 and 3 the bit of a freed entry is masked off. An entry can only be
+allocated once it is gone, so a match on a reused entry is cleared at its free. The load then goes on as if nothing had
+matched, allocating anew if the rules allow, and cannot merge into a reused entry. The entry allocated by the load two
+ahead joins the match in cycle 2, and that of the load one ahead in cycle 3.
 
 Drain held off an outstanding miss line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain at the head of the queue compares its line with the 32 miss entries each cycle. On a match the thread's drains
-in the queue and in D2 are dropped, its read pointer returns to the dropped store, and the thread is blocked on the
-matching entry until that entry is freed.
+A store whose line has a miss entry is held back at the pick, so it is not read until the entry is gone. Each CAM
+entry keeps a busy bit and the ID of the miss entry that holds it (its blocker). The bit is set at commit when an
+entry exists for the store's line, or when a load allocates that line, and it is cleared when the blocker is freed. The
+third beat of a line announces the free one cycle ahead, which keeps the blocker compares off the arbiter. The arbiter
+does not pick a thread whose next store is busy.
 
-A load that would allocate in cycle 3 compares its line with the drain on the port, with the head of the queue when it
-moves to the port at the end of the cycle, and with the blocked lines described below. A match replays the load
-(interface specification, section The miss path, rule 2). Together the two checks close all cases:
+A store picked in the cycle in which a load allocates its line would be in none of these checks, because the arbiter
+sees the entries as they stand at the start of the cycle. The arbiter therefore forms two picks, one with every ready
+thread and one without the threads whose next store shares its line with the load in cycle 3, and the allocation selects
+between them at the end of the cycle. Each CAM entry keeps its line match with the loads in cycles 2 and 3 from the
+cycle-1 compare, so these bits come from registers. The protocol model found this case.
 
-- an entry that exists while a drain waits at the head of the queue stops that drain
-- an entry allocated at the end of a cycle in which the head does not move is seen by the head's compare one cycle later
-- a drain that moves to the port, or stands on it, makes the allocating load replay
+A load that would allocate in cycle 3 replays (interface specification, section The miss path, rule 2) when its line is
+the line of:
 
-A miss and a drain to one line are therefore never in flight together. Because L2 orders a miss request after the drains
-it accepted earlier, an older load cannot receive a younger store's bytes through a fill.
+- the drain on the port, whether or not it is taken in this cycle
+- the store presented after it, which is the oldest store in the skid or, with the skid empty, the one in the fetch
+  stage
+- a held-back store of any thread
 
-A blocked thread also keeps the line of its dropped store, and allocating loads compare with it until that store moves
-to the port. Without it, a load that allocates the line again in the two cycles between the free of the entry and the
-return of the store to the head of the queue blocks the drain once more. A thread that spins on a flag in a line that
-misses the L1, waiting for another thread's store to that line, would then hold the store off for good.
+The line compares of the stores in flight are taken a cycle early against the load in cycle 2 and follow each store
+into the skid or the port. A load may also allocate the line of a store further back, in the second skid slot or the
+fetch stage. All stores of that thread behind the port are then dropped in the next cycle and read again, and the first
+of them is by then busy on the new entry. A miss and a drain to one line are therefore never in flight together.
+Because L2 orders a miss request after the drains it accepted earlier, an older load cannot receive a younger store's
+bytes through a fill.
+
+A thread is held back from the first cycle in which its oldest unpresented store waits on a miss entry until that store
+is on the port, and allocating loads compare with that store's line until then. Without it, a load that allocates the
+line again between the free of the entry and the pick blocks the store once more. A thread that spins on a flag in a
+line that misses the L1, waiting for another thread's store to that line, would then hold the store off for good.
 
 Forward against drain
 ~~~~~~~~~~~~~~~~~~~~~
@@ -370,13 +398,14 @@ at the start of the cycle. While another thread has a store to drain, no drain r
 commit per cycle with forwarding loads in the mix.
 
 When the load's thread is the only one with a store to drain, the forward wins and the drain gives up the cycle. The
-thread counts the cycle as lost, and once it has lost eight the drain takes the read. The load then replays if it has an
-overlapping older store (interface specification, rule 2b) and its read is not counted in the ECC status.
+thread counts the cycle as lost, and once it has lost eight the drain takes the read, ahead of the load of its own
+thread. The load then replays if it has an overlapping older store (interface specification, rule 2b) and its read is
+not counted in the ECC status.
 
 Drain starvation and the watermark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A thread is ready to drain when it has an unread store and is not blocked. The arbiter ranks the ready threads in three
+A thread is ready to drain when its next unread store is not busy. The arbiter ranks the ready threads in three
 classes and picks round robin within the highest class that has a member:
 
 #. threads that have lost eight cycles
@@ -385,9 +414,11 @@ classes and picks round robin within the highest class that has a member:
 
 The thread of the load in cycle 1 is skipped in the second and third classes only. A thread that has lost eight cycles
 is picked even when its load is in cycle 1, because a thread that presents a load in every cycle would otherwise never
-drain while other threads have stores. That load then replays under rule 2b if it has an overlapping older store. A
-cycle counts as lost for a ready thread when the arbiter has a credit and picks another thread or none. A thread's count
-restarts when it is picked.
+drain while other threads have stores. That load then replays under rule 2b if it has an overlapping older store.
+
+A cycle counts as lost for a thread that has a store that could drain (its next unread store is not busy) and is not
+picked, whatever the reason: another thread won, its load was in cycle 1, the skid had no room, or its next
+store shares its line with the allocating load. The count restarts when the thread is picked or has no such store.
 
 With `drain_ready` high, a thread waits at most 15 cycles for a pick. It loses at most eight, and by then at most seven
 other threads can stand ahead of it in the first class. A load that replays on an older store of its thread (rules 2a
@@ -415,7 +446,8 @@ The slot list of a line is frozen from its first beat. In cycle 2 of each beat t
 the beats already received, and which slots lie in the present beat. A slot is marked as its thread's last writeback
 from the line when no other slot of that thread lies in a beat still to come or later in the same beat. The mark travels
 with the queue entry, and `wake_vector[t]` is raised for one cycle after the marked writeback has been on the port.
-Marks of different threads may fall in one cycle and raise several bits together.
+Writebacks leave one per cycle, so in this design wakeups of two threads never share a cycle, although the interface
+allows it and the testbench must accept it.
 
 Allocation and replay
 ---------------------
@@ -457,6 +489,23 @@ that hold many entries for a time, and their entries free as their fills return.
 An entry takes at most four loads, and a fifth load to its line replays. A load that finds its entry closed replays too
 and allocates anew once the entry is freed.
 
+Miss table
+~~~~~~~~~~
+
+An entry holds its line, its owner thread, a valid bit and an open bit. It has no requested bit. The IDs of allocated
+entries wait in a 32-deep queue in allocation order until the miss port takes them, which gives the order of the
+requests. An entry is gone in the cycle after its fourth beat is on the fill port, so it no longer counts as used in
+that cycle, a load to its line finds no entry, and a new allocation may take it.
+
+The allocation decision comes late in cycle 3, so nothing that depends on it may pass through an adder. The permission
+of each thread is therefore registered a cycle ahead, formed both with and without the allocation of the present cycle,
+and the decision only selects between the two. U is not summed over the threads every cycle. It is kept in registers for
+each value of `R` from 1 to 3 and stepped by one at each allocation and free, and an assertion holds the kept values to
+the sum. The free of the next cycle is already known from the third beat, and the owner of the line being filled is
+registered at its first beat, which keeps the entry multiplexer off the path to the permission registers. The
+miss-request count is formed the same way, so `miss_ready` and the allocation only select among values from registers.
+The entry IDs that fan out from the table (allocated, freed, the load's target) are kept one-hot.
+
 Registers
 ---------
 
@@ -478,19 +527,20 @@ and of the injection positions, the pending raise of `R`, the armed injection an
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-Values cross to `clk` as messages over a two-phase handshake. The register side toggles its request and waits until the
-core's applied toggle returns through `lmq_sync`. The registers themselves are the held data of the message and change
-only when a message is sent, together with the toggle, so the core samples stable data.
+Two toggle handshakes cross between the domains, one carrying messages to the core and one returning the status. For
+the first, the register side toggles its request and waits until the core's applied toggle returns through `lmq_sync`.
+The registers themselves are the held data of the message and change only when a message is sent, together with the
+toggle, so the core samples stable data.
 
-- A message carries registers 0 to 2 and the positions and flips of register 4, with flags taken from the written
-  address: inject (register 4 written), arm, and the clears of register 3. The flags are set for one message only, and
-  injection and clears act once.
+- A message carries the whole configuration (registers 0 to 2 and the positions and flips of register 4) with the
+  action of the write that sent it: inject (register 4 written), arm, and the clears of register 3. The action is set
+  for one message only, so injection and clears act once, and any message can serve as a full transfer.
 - The core applies a message in one cycle when its synchronized request toggle differs from its applied toggle. Enables
   and watermark take effect at once, and `R` follows the raise rule.
 - A write is acknowledged on `reg_ack` one cycle after its applied toggle returns. A write that met a core reset is sent
   again, because a core in reset follows the toggle without applying it.
-- Without a write, a message is sent as a full transfer when the register side leaves reset or when the core asks for
-  one after its own reset.
+- Without a write, a message is sent as a full transfer when either domain leaves reset. After a core reset the core
+  asks for it through `lmq_sync`.
 
 The ECC status and the arm bit return over a second two-phase handshake. The core copies them into a hold register and
 toggles, and takes the next copy once the register side has acknowledged the last. The register side keeps the latest
@@ -507,13 +557,14 @@ The outcome at the ports of each reset alone is given in the interface specifica
 it as follows.
 
 - A reset of the core domain alone empties the store entries, miss entries, merged loads and writebacks, clears the ECC
-  counts and the armed injection, and asks for a full transfer through `lmq_sync`. `ld_ready` and `st_ready` stay low
-  from the reset until the first message after it has been applied. The status copy of the register side reads zero
-  while the core is in reset or waiting. The L2 interface must be reset with the core.
+  counts and the armed injection, and asks for a full transfer through `lmq_sync`. `config_ready` stays low from the
+  reset until the first message after it has been applied, and `ld_ready` and `st_ready` with it. The status copy of the
+  register side reads zero while the core is in reset or waiting. The L2 interface must be reset with the core.
 - A reset of the register domain alone returns registers 0 to 4 to their reset values, clears the status copy, drops a
   request in progress without `reg_ack` and marks a full transfer as due. The mark reaches the core through `lmq_sync`
-  at least one `reg_clk` cycle ahead of the transfer, and its rising edge drops `ld_ready` and `st_ready` until the
-  transfer has been applied. Loads and stores already in the core use the old values until then.
+  at least one `reg_clk` cycle ahead of the transfer, and its rising edge drops `config_ready`, and with it `ld_ready`
+  and `st_ready`, until the transfer has been applied. Loads and stores already in the core use the old values until
+  then.
 
 In both cases the core works only with values that the register port holds from the first access it accepts.
 
@@ -535,10 +586,10 @@ raises `drain_poison` and the half is sent with its stored data bits uncorrected
 
 The counts record reads, not stored errors. One flipped bit read several times counts several times. A load read counts
 in its cycle 3 when the load had an overlapping older store in cycle 1, whatever its status, except when the drain took
-the read. A drain counts once, when it moves to the port register, and a read dropped against a miss entry does not
-count. A read with either half uncorrectable counts as uncorrectable, and otherwise as corrected when either half was
-corrected. Both counts are 12 bits, saturate, and may step by two in a cycle with a load read and a drain read together.
-The flags are sticky and are cleared with their counts by a write to register 3.
+the read. A drain counts once, in the cycle after it reaches the port register, and the read of a store dropped behind
+the port does not count. A read with either half uncorrectable counts as uncorrectable, and otherwise as corrected when
+either half was corrected. Both counts are 12 bits, saturate, and may step by two in a cycle with a load read and a
+drain read together. The flags are sticky and are cleared with their counts by a write to register 3.
 
 Clock gating
 ------------
@@ -546,14 +597,15 @@ Clock gating
 Every register group with an enable is clocked through `lmq_clock_gate`, an ICGx1 whose test enable is `scan_en`. The
 gated groups are:
 
-- each store entry (128) and each miss entry (32)
-- each writeback queue entry (8), each drain queue entry (3) and the drain port register
-- the lookup stage registers of cycles 2 and 3, the fill stage register of cycle 1 and the drain stage registers
+- each store entry (96) and each miss entry (32), and the hold state of each store entry
+- each request queue slot (32), each writeback queue entry (8)
+- the load, store and fill port registers, enabled by the transfer, with their valid bits on the free clock
+- the lookup stage registers of cycles 2 and 3, the fill stage register of cycle 1, the drain fetch stage and skid slots
+- the `drain_*` and `wb_*` registers, enabled when a new payload or zero must be loaded
 - the register file on `reg_clk` and the core's copy of it
 
-Port registers are not gated. Their enables would come straight from input pins. They capture in each cycle and a valid
-bit qualifies the rest. Output registers load in each cycle as well, because their payload must read zero while the
-valid is low.
+The enable of a port register's gate comes from the input pins (`ld_valid` at 500 ps, `st_valid` at 560 ps and
+`fill_valid` at 680 ps) and is timed as an input path to the gate.
 
 The clock tree builder places buffers below every gate. A store entry is 45 scan flops, about 20 fF of clock pins, and
 one ICGx1 driving it directly gives 135 to 177 ps of clock transition at TT against the 60 ps limit, and uses 122 to 152
@@ -565,8 +617,8 @@ Scan
 
 Synthesis maps to ordinary flops, and each flop is then replaced by SDFHx1 with its scan enable on `scan_en`. Chains are
 stitched by placement into 16 chains, 15 on `clk` and one on `reg_clk`, from `scan_in` to `scan_out` on the right edge
-of the lower band. At about 10,400 flops the `clk` chains hold about 680 flops each and the `reg_clk` chain the register
-side of `lmq_regs`.
+of the lower band. At the 9,409 flops of run place-12-pins-inner the `clk` chains hold about 620 flops each and the
+`reg_clk` chain the register side of `lmq_regs`.
 
 No chain ends on the first stage of a synchronizer. The last flop of a chain also drives the `scan_out` wire, and a
 first stage must drive only its second stage so that it has the whole period to settle.
@@ -579,17 +631,40 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 1.6:1 rectangle with its upper-right quarter removed for the L1 data-cache tag array. It is sized at
-RTL freeze for 50% starting utilization, using the cell area of the first synthesis, and joins the locked limits then.
-Until then we use the first estimate below.
+The outline is a 1.6:1 rectangle with its upper-right quarter removed for the L1 data-cache tag array. The floorplan
+script sizes it from the synthesized netlist for 50% starting utilization of cells and macros, with a 2.16 um margin
+between outline and core, and keeps width and height to a 1.08 um grid so that the notch corner falls on the row and
+site grids. The outline joins the locked limits at RTL freeze (`OUTLINE_HEIGHT` in the flow configuration is empty until
+then).
 
-- Cells: about 7,000 um2 (see Size)
-- Macros: 18 x 6.08 x 16.8 um = 1,840 um2
-- Core area at 50%: (7,000 + 1,840) / 0.5 = 17,700 um2
-- Bounding box: the L is three quarters of it, 23,600 um2, about 194 x 121 um at 1.6:1
-- Notch: about 97 x 61 um
+For the RTL of commit 83b4473 at 12 entries it comes to the following:
 
-The notch holds no cell, wire, pin or power shape of the block.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - bounding box
+     - 204.12 x 127.44 um
+   * - notch
+     - 102.06 x 63.72 um
+   * - area of the L
+     - 19,510 um2
+   * - core area inside the margin
+     - 18,096 um2
+   * - macros, 18 x 6.08 x 16.8 um
+     - 1,839 um2
+
+The first estimate was a 194 x 121 um box for about 7,000 um2 of cells. The box is larger because the margin comes
+out of the L and the synthesized cell area of the later RTL lies somewhat above the estimate. Until RTL freeze the
+outline follows each synthesis.
+
+The notch holds no cell, wire, pin or power shape of the block. The die is the L-shaped polygon, so no row is made in
+the notch, and an obstruction over the notch on every routing layer keeps the router and the power grid out of it.
+
+Placement runs at 50% at the floorplan and reaches 57.1% with tap cells (run place-12-pins-inner), because the scan
+flops, tie cells and repair buffers come after the outline is sized.
 
 Unit placement
 ~~~~~~~~~~~~~~
@@ -607,55 +682,68 @@ Unit placement
 Macros
 ~~~~~~
 
-The store-data bank is four pairs wide and two high. Each thread's pair faces one pin channel, with macro 0 flipped to
-FN on the left of the channel and macro 1 at N on its right. Both pin edges open into it. A pair puts about 210 signals
-into its channel (46 read data, 46 write data, 10 address and 2 enable pins per macro), and taking them out vertically
-on M3 and M5 at half the tracks needs a channel of about 9 um. The bank is then about 4 x (2 x 6.08 + 9) = 85 um wide
-and 2 x 16.8 = 34 um high, which fits the 97 x 61 um band under the notch with room for the read multiplexers above it.
+The macros are found by instance name and placed FIRM on a grid of sites horizontally and of 2.16 um rows vertically,
+so that their M4 pins meet the tracks. Each keeps a 1.08 um halo.
 
-The two merge-list macros stand the same way, macro 0 at FN and macro 1 at N, their pins facing each other across one
-channel.
+The store-data bank is four pairs wide and two high. Each thread's pair faces one 8.64 um pin channel, with macro 0
+mirrored (MY, or FN) on the left of the channel and macro 1 at R0 (N) on its right. A pair puts about 210 signals into
+its channel (46 read data, 46 write data, 10 address and 2 enable pins per macro). With 2.16 um between pairs and
+between the two rows, the bank is 4 x (2 x 6.08 + 8.64) + 3 x 2.16 = 89.7 um wide and 2 x 16.8 + 2.16 = 35.8 um high. It
+stands 4.32 um from the right end of the lower band and is centred in the band's height, under the notch.
+
+The two merge-list macros stand the same way on the bottom edge of the core, left of the bank with one pair's width and
+a channel between them and the bank, their pins facing each other across one channel.
 
 Pins
 ~~~~
 
+Pins sit on M4 on the vertical edges and on M5 on the horizontal ones, in bus order, spread evenly over the stretch of
+edge given below on a multiple of the 0.048 um track pitch.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 10 10 10
+   :widths: 22 44 10 14 10
 
    * - edge
      - interfaces
      - pins
-     - length (um)
+     - stretch (um)
      - pitch (um)
    * - left
-     - load lookup, store commit, forwarded data
+     - load lookup at the top, store commit, forwarded data at the bottom
      - 262
-     - 121
-     - 0.46
-   * - notch
-     - L1 result
+     - 123.1
+     - 0.432
+   * - notch, both edges
+     - L1 result, half on each edge within 12 um of the inner corner
      - 65
-     - 158
-     - 2.4
-   * - bottom
-     - miss request, fill return, store drain
-     - 289
-     - 194
-     - 0.67
+     - 2 x 12
+     - 0.336
+   * - bottom, left of the bank
+     - fill return and miss request, beside the merge-list macros
+     - 177
+     - 75.3
+     - 0.384
+   * - bottom, under the bank
+     - store drain
+     - 112
+     - 94.0
+     - 0.816
    * - top
-     - wakeup and writeback, register port, clocks and resets
+     - wakeup and writeback, clocks and resets in the middle, register port
      - 163
-     - 97
-     - 0.60
+     - 97.7
+     - 0.576
    * - right of the lower band
      - scan
      - 34
-     - 61
-     - 1.8
+     - 59.4
+     - 1.728
 
 The scan pins use the only edge without a functional interface. The `clk` pin stands on the top edge above the centroid
-of the flops.
+of the flops. The valid and ready pins of the miss and drain ports sit at the inner ends of their groups, nearest the
+logic that answers them, because `drain_ready` at the far end of its group arrived 107 ps after the pin (see Results of
+the first runs). Every port has a buffer.
 
 Power grid
 ----------
@@ -666,10 +754,38 @@ Power grid
 - an M8 and M9 mesh, joined to the M5 straps by M5 to M8 stacks
 
 M6 and M7 carry no power. An M5 to M8 stack lands on both, and stacks are therefore placed only where their M6 and M7
-landings fall between reserved tracks. The grid script places each M5 strap on a column whose M7 landing misses the
-reserved M7 tracks and each M8 strap on a row whose M6 landing misses the reserved M6 tracks. Stacks go only where two
-such straps cross. Joining the rails directly to the mesh is not possible. The M2 rails repeat at 0.270 um and the
-reserved M6 tracks at 0.320 um, and about one rail in five would land its stack on a reserved track.
+landings fall between reserved tracks. Joining the rails directly to the mesh is not possible. The M2 rails repeat at
+0.270 um and the reserved M6 tracks at 0.320 um, and about one rail in five would land its stack on a reserved track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - placement
+   * - M1, M2
+     - 0.018
+     - 0.54 per net
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.12
+     - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M7 tracks
+   * - M8
+     - 1.6
+     - 12.8
+     - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks
+   * - M9
+     - 1.6
+     - 12.8
+     - mesh
+
+The VDD and VSS straps of a pair stand a whole number of 0.32 um periods apart. Each M5 to M8 stack is one column by
+two rows of cuts at a 0.08 um pitch, so its landings are about 0.05 by 0.11 um and stay inside one gap between reserved
+tracks. The reserved-track obstructions are added after the grid is built, because the grid generator tests a stack
+against obstructions at the full size of the strap crossing before it cuts the stack down.
 
 The grid is clipped to the L and leaves the notch empty.
 
@@ -749,8 +865,8 @@ Match stage
 ~~~~~~~~~~~
 
 Cycle 1 of a load holds the critical path of the block. In one cycle it must drive the address from the port register to
-128 store comparators and 32 miss comparators, resolve the 37-bit compares, the thread mask and the byte overlap, select
-the youngest of 16 and drive the read address to the macro pair under the notch. The known risk is wire, not logic. The
+96 store comparators and 32 miss comparators, resolve the 37-bit compares, the thread mask and the byte overlap, select
+the youngest of 12 and drive the read address to the macro pair under the notch. The known risk is wire, not logic. The
 address spreads over the CAM column, the fill ID must reach all 32 entries, and the padding and reserved tracks take the
 very room those wires need. The available time is 1,250 ps less the setup uncertainty, clock-to-output, the derated
 macro setup and OCV.
@@ -773,7 +889,7 @@ Size
 ~~~~
 
 The target is 50,000 placed cells. The locked sign-off limits allow twice that as a ceiling, and we report the placed
-count against 50,000. The flops at `STORE_ENTRIES` = 16 are counted below.
+count against 50,000. The flops at `STORE_ENTRIES` = 12 are counted below from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -783,31 +899,32 @@ count against 50,000. The flops at `STORE_ENTRIES` = 16 are counted below.
      - flops
      - count
    * - `lmq_store_cam`
-     - 128 entries x 45 (address 39:3, byte mask), 128 valid bits, head and tail pointers and a count per thread (8 x
-       13), store port register without data (49)
-     - 6,041
+     - 96 entries x 55 (address 39:3, byte mask, valid, busy, blocker 5, its free one cycle ahead, line matches with the
+       loads in cycles 2 and 3), per thread a one-hot head, tail, two counts and `st_ready` (8 x 25)
+     - 5,480
    * - `lmq_store_data`
-     - store data port register (64), forward read register (2 x 39)
-     - 142
+     - store port register (113), forward read register (2 x 39)
+     - about 190
    * - `lmq_lookup`
-     - load port register (58), stage registers of cycles 2 and 3 (2 x 76), L1 result register (65), `fwd_*` register
-       (82)
-     - 357
+     - load port register (66), stage registers of cycles 2 and 3 with one-hot entry matches (about 2 x 110), L1
+       result register (65), `fwd_*` register (82)
+     - about 430
    * - `lmq_miss_table`
-     - 32 entries x 42 (line 34, valid, requested, closed, beat count 2, thread 3), entries in use per thread (8 x 6),
-       request queue (32 x 5 and 12 pointer bits), `miss_*` register (40), `R` and its pending raise (5)
-     - 1,609
+     - 32 entries x 39 (line 34, owner 3, valid, open), counts, permissions and U per `R` (79), freed and allocated
+       entries one-hot (2 x 32), request queue (32 x 5 and 16 pointer bits), `miss_*` register (40), owner of the line
+       being filled (3)
+     - about 1,610
    * - `lmq_merge_list`
      - slot valid bits (32 x 4)
-     - 128
+     - about 130
    * - `lmq_fill`
-     - fill port register (136), cycle-1 register (136), slot valid and beat masks (8), writeback queue (8 x 80 and 10
-       pointer bits), `wb_*` register (80), `wake_vector` register (8)
-     - 1,018
+     - fill port register (136), beat stage (about 136), slots kept from the first beat (4 x 24), beat count (6),
+       writeback queue (8 x 80 and 10 pointer bits), `wb_*` register (81), `wake_vector` register (8)
+     - about 1,110
    * - `lmq_drain`
-     - drain-read pointers and unread counts (8 x 9), lost-cycle counters (8 x 4), blocks with entry and line (8 x 40),
-       D2 control (8), drain queue (3 x 118), port register (114), arbiter pointer and count strobes (5)
-     - 905
+     - per thread unread count, read pointer, held store, lost-cycle count and discard (8 x 17), fetch stage (9), skid
+       (2 x 119), port register (129), arbiter and count strobes (about 20)
+     - about 530
    * - `lmq_regs`
      - registers, status copy, port and transfer flops on `reg_clk` (about 142), the core's copy, ECC counts and
        synchronizers on `clk` (about 71)
@@ -817,53 +934,205 @@ count against 50,000. The flops at `STORE_ENTRIES` = 16 are counted below.
      - 4
    * - total
      -
-     - 10,417
+     - about 9,700
 
-The entries and port registers alone need at least 8,600 flops (8,685 by this count), and the pipeline registers bring
-the total to about 10,400. At 0.3645 um2 for an SDFHx1 the flops take about 3,800 um2. If the other 39,600 cells average
-five to six sites (0.07 to 0.09 um2), the cells come to 6,700 to 7,200 um2, and we plan with 7,000 um2. Padding adds two
-sites to each flop, clock gate and four-input cell, about 300 um2 for the flops alone.
+The count lies 3% above the 9,409 flops of the netlist of commit 83b4473 (run place-12-pins-inner). At 0.3645 um2 for an
+SDFHx1 those flops take about 3,430 um2, which is 41% of the 8,348 um2 of placed cells. Padding adds two sites to each
+flop, clock gate and four-input cell, about 270 um2 for the flops alone.
 
-Each step of `STORE_ENTRIES` adds or removes eight entries of 46 flops with their comparators. The range of 12 to 20
-moves the block by about 1,500 flops either way. The first synthesis sets the value that comes nearest 50,000 placed
-cells.
+Each step of `STORE_ENTRIES` adds or removes eight CAM entries with their comparators. At commit 30f8bbf the first
+synthesis measured about 1,400 cells and 375 flops per step, so the range of 12 to 20 spans about 11,700 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - `STORE_ENTRIES`
+     - synthesized cells
+     - flops
+     - placed cells
+   * - 12
+     - 48,568
+     - 8,958
+     - 49,658
+   * - 16
+     - 53,840
+     - 10,446
+     - 55,818
+   * - 20
+     - 60,260
+     - 11,946
+     - not placed
+
+Twelve came nearest 50,000 placed cells and was chosen. The later RTL (commit 83b4473) places 53,020 cells at 12, which
+is still nearer 50,000 than any other depth. A smaller value than 12 is outside the accepted range, so the count above
+50,000 is reported rather than met by a shallower buffer.
 
 Results of the first runs
 -------------------------
 
-Nothing has been synthesized, placed or routed yet. The sections below are filled from the first runs, and the run
-records in runs/ hold the reports behind them.
+The block has been synthesized and placed, and nothing has been routed. Each figure below names its run (runs/runs.csv)
+and the RTL commit it was built from, and the run records in runs/ hold the reports behind them. Timing rests on the
+typical-only macro view with a 10% derate, so every slack here is an estimate. Hold was not analysed, because the clock
+tree has not been built.
+
+Testbench
+~~~~~~~~~
+
+The workload run of the sign-off bench, on commit 7f76b56 or later, measures the throughput and latency with
+forwarding loads in the mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure
+     - target
+     - measured
+   * - lookups per 1,000 cycles
+     - 1000
+     - 1000
+   * - commits per 1,000 cycles
+     - 1000
+     - 1000
+   * - fill beats per 1,000 cycles
+     - 1000
+     - 1000
+   * - load request to forwarded data (cycles)
+     - at most 5
+     - 4
 
 Synthesis
 ~~~~~~~~~
 
-The cell and flop counts per unit, the value chosen for `STORE_ENTRIES`, the SLVT share and the slack of the match stage
-come from the first synthesis.
+The first synthesis of the full RTL (commit 30f8bbf) did not finish until FSM recoding was switched off and the RTL's
+assertions were removed after elaboration. The miss table's allocation pointer had a 31-input next state that the FSM
+extraction could not enumerate. Recoding stays off, so every state register keeps its RTL name for the equivalence check
+and the scan stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 18 12 14 14
+
+   * - run
+     - RTL
+     - entries
+     - cells
+     - without buffers and ties
+     - flops
+     - cell area (um2)
+   * - synth-12
+     - 30f8bbf
+     - 12
+     - 48,568
+     - 44,657
+     - 8,958
+     - 6,588
+   * - synth-16
+     - 30f8bbf
+     - 16
+     - 53,840
+     - 49,593
+     - 10,446
+     - 7,511
+   * - synth-20
+     - 30f8bbf
+     - 20
+     - 60,260
+     - 55,363
+     - 11,946
+     - 8,519
 
 Placement
 ~~~~~~~~~
 
-The final outline, the utilization with and without padding, and the density and congestion of the CAM column come from
-the first placement.
+All runs are at the slow corner with 5% OCV and ideal clocks, through detailed placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 11 11 10 12 14
+
+   * - run
+     - RTL
+     - entries
+     - placed cells
+     - utilization (%)
+     - WNS (ps)
+     - TNS (ns)
+     - overflow
+   * - place-16
+     - 30f8bbf
+     - 16
+     - 55,818
+     - 55.4
+     - -153.4
+     - -74.5
+     - 0
+   * - place-12
+     - 30f8bbf
+     - 12
+     - 49,658
+     - 54.4
+     - -143.1
+     - -51.2
+     - 0
+   * - place-12-pins-right
+     - 83b4473
+     - 12
+     - 52,414
+     - 56.9
+     - -194.8
+     - -67.3
+     - 0
+   * - place-12-port-buffers
+     - 83b4473
+     - 12
+     - 53,180
+     - 57.2
+     - -194.8
+     - -67.4
+     - 0
+   * - place-12-pins-inner
+     - 83b4473
+     - 12
+     - 53,020
+     - 57.1
+     - -131.9
+     - -28.4
+     - 0
+
+In place-12-pins-inner every failing endpoint starts at `drain_ready`, which arrives at 680 ps and then steered the
+store-data read address, the drain pointers, the slot valid bits and `fwd_data`. Register-to-register paths have
+positive slack, the match stage included. Moving the valid and ready pins to the inner ends of their groups cut the wire
+from the pin from 107 to 43 ps. The RTL change that leaves `drain_ready` only enabling registers (see Drain) came after
+commit 83b4473 and has not been placed in a recorded run.
+
+The trial global route of place-12-pins-inner overflows nowhere. It uses 28.9% of the M2 to M7 resources (M2 48.4%, M7
+0.3%), its parasitics make the worst slack -149.5 ps, and 20 nets exceed the slew limit. SLVT cells are 9.3% of the
+total against the 32% limit. The density and congestion of the CAM column were not recorded apart from the overflow.
+
+The constraint check of shift mode first found 5,760 unconstrained endpoints on a trial netlist, because the kit's ICG
+arc condition disables the gated clock while `scan_en` holds the gates open. The flow now reads a copy of the
+sequential libraries without that condition, and both modes have no unconstrained endpoint.
 
 Clock tree
 ~~~~~~~~~~
 
-Skew, insertion delay and clock transition below the gates come from the first clock-tree run.
+The clock tree has not been built. Skew, insertion delay and the clock transition below the gates are open.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The logic power, the strap pitches and the static IR drop per rail come from the first power and IR run on the placed
-design.
+The grid was built on a trial netlist of the same outline and macros, before the RTL was complete. With the strap
+offsets and stack shape described under Power grid it has 34 M5 straps per net and no M6 or M7 landing on a reserved
+track, where the first attempt built no M5 to M8 stack at all. The logic power and the static drop have not been
+analysed.
 
 Protocol models
 ---------------
 
-The allocation and reservation rules, the race between merges and fills, and the drain ordering form the protocol of
-this block. They are checked by two Murphi models before the RTL of `lmq_miss_table`, `lmq_merge_list` and `lmq_fill` is
-written. One models the messages (lookup, miss, fill, drain and wakeup), and the other models the load pipeline cycle by
-cycle, with entry free and reuse. Both run at two threads, four entries and two slots, which leaves pool entries beside
-the reservations at R = 1, and a rule moves `R` between 1 and 2 at any time. `make model` runs them outside CI. What
-they check, what had to be decided to write them and what they found is described in the chapter Antbird-LMQ protocol
-models.
+The miss, merge and drain rules are checked by two Murphi models, described in the chapter Miss and drain protocol and
+run by `make model` outside CI. The models were written alongside the RTL rather than before it, and they found two
+holes (a store picked in the cycle a load allocates its line, and a slot write meeting the fourth beat's list read),
+both of which the RTL closes as described under Drain held off an outstanding miss line and Merge closure at the first
+fill beat.
