@@ -359,6 +359,7 @@ module lmq_miss_table (
   end
 
   // MISS PORT
+  // miss_ready only enables the register. When it fires on a take with the queue empty, it loads zero.
   logic miss_clock;
 
   always_ff @(posedge clk) begin
@@ -376,7 +377,7 @@ module lmq_miss_table (
   );
 
   always_ff @(posedge miss_clock) begin
-    if (load_request && !reset) begin
+    if (queue_count != '0 && !reset) begin
       miss_id <= head_id;
       miss_addr <= entry_line[head_id];
     end else begin
