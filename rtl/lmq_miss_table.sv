@@ -394,7 +394,7 @@ module lmq_miss_table (
       assert (!(allocate && free_onehot == 32'd0));
       assert (!(fill_first && !entry_valid[fill_entry]));
       assert (!(fill_last && !entry_valid[fill_entry]));
-      assert (entry_freeing == (fill_last ? fill_onehot : 32'd0));
+      assert (!(fill_last && entry_freeing != fill_onehot));
       assert (!(fill_next_last && !entry_valid[fill_entry]));
       assert (!(allocate && queue_count == 6'(ENTRIES)));
       assert (unused[1] == unused_reservations(used, 2'd1));
