@@ -18,4 +18,5 @@ write_db $::env(LMQ_OUT)
 global_route -allow_congestion -verbose -congestion_report_file $reports/3_4_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 3_4_placed_routed
+report_path_families 3_4_placed_routed
 save_layout $reports/3_4_placed.png

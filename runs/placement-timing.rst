@@ -1,23 +1,24 @@
 Placement timing at twelve store entries
 ========================================
 
-The RTL of commit 83b4473 at twelve entries per thread, synthesized, floorplanned, swapped to scan flops, placed,
-stitched, repaired and legalized by ``make flow-place FLOW_RTL_COMMIT=83b4473``. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% derates on cells and wires, 10% on the macros, 35 ps of setup uncertainty and ideal clocks.
-Hold is not analysed before the clock tree.
+The RTL at twelve entries per thread, synthesized, floorplanned, swapped to scan flops, placed, stitched, repaired and
+legalized by ``make flow-place FLOW_RTL_COMMIT=REV``, first at commit 83b4473 and then at daea541, once the RTL had
+taken ``drain_ready`` off the paths found here. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
+cells and wires, 10% on the macros, 35 ps of setup uncertainty and ideal clocks. Hold is not analysed before the clock
+tree.
 
 .. figure:: placement-timing.png
 
-   The placed block, 204.12 x 127.44 um with the notch cut out. The CAM's flops fill the left side, the store-data bank sits
-   under the notch and the merged-load list stands on the bottom edge.
+   The placed block at daea541, 207.36 x 129.60 um with the notch cut out. The CAM's flops fill the left side, the
+   store-data bank sits under the notch and the merged-load list stands on the bottom edge.
 
 Cause
 -----
 
-Every one of the failing endpoints starts at the input ``drain_ready``, which arrives 680 ps into the cycle. It is
-used in the same cycle to accept the drain, move the drain queue's pointers, pick the next thread and form the
-store-data macros' read address, and it also reaches the slot valid bits, the forwarded data and the store entries'
-busy bits. The worst path has 17 gates after the port buffer::
+At 83b4473 every one of the failing endpoints starts at the input ``drain_ready``, which arrives 680 ps into the
+cycle. It is used in the same cycle to accept the drain, move the drain queue's pointers, pick the next thread and
+form the store-data macros' read address, and it also reaches the slot valid bits, the forwarded data and the store
+entries' busy bits. The worst path has 17 gates after the port buffer::
 
     680.0  680.0 v input external delay
      42.9  722.9 v drain_ready (in)
@@ -116,11 +117,84 @@ pointers in the cycle it arrives. In ``lmq_drain`` the acceptance ``take = drain
 pick. Registering ``drain_ready`` with a one-entry skid on the drain port (or picking the next drain from the state
 before acceptance) takes it off these paths, as the specification asks of every port.
 
+After the RTL fix
+-----------------
+
+Commit f2dde0a takes ``drain_ready`` off the allocation, the drain pick and the store buffer bookkeeping. At daea541
+the placed design meets the clock at placement. With the wires of a trial global route, 29 endpoints miss by up to
+57.4 ps, inside the -60 ps that placement may leave to the clock tree and routing stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed cells
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - WNS after trial route (ps)
+     - failing after trial route
+     - overflow
+   * - 83b4473, pins moved
+     - 53,020
+     - -131.9
+     - -28.4
+     - 528
+     - -149.5
+     - 690
+     - 0
+   * - daea541
+     - 53,427
+     - 7.0
+     - 0
+     - 0
+     - -57.4
+     - 29
+     - 0
+
+The paths that fail on the trial route's wires (``reports/3_4_placed_routed.families.rpt``) are the load lookup's
+match stage and the drain read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst (ps)
+     - paths
+     - start
+     - end
+   * - -57.4
+     - 26
+     - ``lookup_address``
+     - store-data macros, ``raddr_in``
+   * - -19.5
+     - 2
+     - ``drain_read_index``
+     - store-data macros, ``ren_in``
+   * - -8.4
+     - 1
+     - ``drain_read_index``
+     - ``drain_read_index``
+
+The first is the known risk of the plan. ``lookup_address`` reaches its comparators through a BUFx3 and a BUFx10 that
+drives 25 loads, the XNOR of the address compare alone takes 158 ps on its 8.4 fF, and an AND4 tree, the
+youngest-older select and the read address multiplexer follow before the macro's 50 ps setup::
+
+      0.0    0.0 ^ lookup_address[11]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    121.0  121.0 ^ lookup_address[11]_reg/QN (SDFHx1_ASAP7_75t_L)
+     35.5  212.0 ^ place7719/Y (BUFx10_ASAP7_75t_L)
+    157.9  369.9 ^ _62090_/Y (XNOR2x2_ASAP7_75t_R)
+    ...
+      6.3 1222.4 v u_store_data.g_thread[7].u_bank_high.u_sram/raddr_in[2] (fakeregfile_32x46)
+          -57.4   slack (VIOLATED)
+
+If the clock tree and routing do not recover it, the RTL should drive the compares from several copies of the address
+register, one for each group of entries, so that no single flop drives all 96 store and 32 miss comparators.
+
 Congestion and what was not checked
 -----------------------------------
 
-The trial global route overflows nowhere: 28.9% of the M2 to M7 resources are used, M2 most (48.4%) and M7 least
-(0.3%), for 703,170 um of wire. With its parasitics the worst slack is 18 ps worse (-149.5 ps) and 20 nets exceed the
-slew limit. Utilization is 57.1% with taps, against 50% at the floorplan, because scan flops and tie cells come after
-the outline is sized. SLVT is 9.3% of cells. The clock tree, hold, routing and the static drop are later stages and
-were not run.
+The trial global route at daea541 overflows nowhere: 27.7% of the M2 to M7 resources are used, M2 most (48.2%) and M7
+least (0.4%), for 699,697 um of wire. Utilization is 54.8% with taps, against 50% at the floorplan, because scan flops
+and tie cells come after the outline is sized. SLVT is 10.4% of cells. ``make flow-check`` and ``signoff run
+--early`` pass on these databases. The clock tree, hold, routing and the static drop are later stages and were not
+run.
