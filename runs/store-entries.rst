@@ -35,9 +35,9 @@ detailed placement.
      - not placed
      -
 
-Each entry added to every thread (eight in all) costs about 1,300 synthesized cells and 375 flops. Placement adds the tie cells that repair
-splits out (one for each macro mask and spare data bit) and the repair buffers, about 2% in both runs, and taps are
-not counted.
+Each entry added to every thread (eight in all) costs about 1,300 synthesized cells and 375 flops. Placement adds
+the tie cells that repair splits out (one for each macro mask and spare data bit) and the repair buffers, about 2% in
+both runs, and taps are not counted.
 
 Decision
 --------

@@ -20,8 +20,10 @@ set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZAT
 set margin 2.16
 set grid 2.16
 set outline_grid 1.08
-proc core_area_of {height} {
-    set width [expr {$::env(ASPECT_RATIO) * $height}]
+proc core_area_of {height {width ""}} {
+    if {$width eq ""} {
+        set width [expr {$::env(ASPECT_RATIO) * $height}]
+    }
     set m $::margin
     return [expr {($width - 2 * $m) * ($height / 2 - 2 * $m) + ($width / 2 - 2 * $m) * $height / 2}]
 }
@@ -56,7 +58,7 @@ set outline [open $reports/outline.txt w]
 puts $outline [format "cell_area_um2 %.1f" $cell_area]
 puts $outline [format "macro_area_um2 %.1f" $macro_area]
 puts $outline [format "core_target_um2 %.1f" $core_target]
-puts $outline [format "core_area_um2 %.1f" [core_area_of $height]]
+puts $outline [format "core_area_um2 %.1f" [core_area_of $height $width]]
 puts $outline [format "die_um %.2f %.2f" $width $height]
 puts $outline [format "notch_um %.2f %.2f" [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
 close $outline
