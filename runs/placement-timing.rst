@@ -9,7 +9,7 @@ tree.
 
 .. figure:: placement-timing.png
 
-   The placed block at daea541, 207.36 x 129.60 um with the notch cut out. The CAM's flops fill the left side, the
+   The placed block at a30e454, 205.20 x 128.52 um with the notch cut out. The CAM's flops fill the left side, the
    store-data bank sits under the notch and the merged-load list stands on the bottom edge.
 
 Cause
@@ -150,6 +150,14 @@ the placed design meets the clock at placement. With the wires of a trial global
      - 0
      - -57.4
      - 29
+     - 0
+   * - a30e454
+     - 52,511
+     - 43.4
+     - 0
+     - 0
+     - 2.6
+     - 0
      - 0
 
 The paths that fail on the trial route's wires (``reports/3_4_placed_routed.families.rpt``) are the load lookup's

@@ -8,3 +8,4 @@ place-12-pins-right,83b4473,12,detailed placement,52414,46899,9409,8313,56.9,-19
 place-12-port-buffers,83b4473,12,detailed placement,53180,46899,9409,8368,57.2,-194.8,-67355,not timed,0,not routed,placement-timing.rst
 place-12-pins-inner,83b4473,12,detailed placement,53020,46899,9409,8348,57.1,-131.9,-28418,not timed,0,not routed,placement-timing.rst
 place-12-drain-ready-registered,daea541,12,detailed placement,53427,48854,9656,8283,54.8,7.0,0,not timed,0,not routed,placement-timing.rst
+place-12-final,a30e454,12,detailed placement,52511,47463,9691,8367,56.4,43.4,0,not timed,0,not routed,placement-timing.rst
