@@ -22,10 +22,10 @@ are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which t
 | commits per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, cc8db0a |
 | fill beats per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, cc8db0a |
 | load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, cc8db0a |
-| setup at 1.25 ns, SS, 5% OCV, placed | WNS about -60 ps or better | +7.0 ps, TNS 0 (-57.4 ps on the trial global route's wires) | `place-12-drain-ready-registered`, RTL daea541 |
-| placed cells | about 50,000 | 53,427 (48,854 without buffers and ties), 12 store entries per thread | `place-12-drain-ready-registered`, RTL daea541 |
-| starting utilization | 50% | 54.8% placed (cells, taps and macros over the L-shaped core) | `place-12-drain-ready-registered`, RTL daea541 |
-| SLVT share of cells | at most 32% | 10.4% | `place-12-drain-ready-registered`, RTL daea541 |
+| setup at 1.25 ns, SS, 5% OCV, placed | WNS about -60 ps or better | +43.4 ps, TNS 0 (+2.6 ps on the trial global route's wires) | `place-12-final`, RTL a30e454 |
+| placed cells | about 50,000 | 52,511 (47,463 without buffers and ties), 12 store entries per thread | `place-12-final`, RTL a30e454 |
+| starting utilization | 50% | 56.4% placed (cells, taps and macros over the L-shaped core) | `place-12-final`, RTL a30e454 |
+| SLVT share of cells | at most 32% | 9.5% | `place-12-final`, RTL a30e454 |
 | port budgets and uncertainty in the SDC | as specified | held | `signoff run --early` on the CI placement, a8f8c2f |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | signoff coverage, cc8db0a |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | signoff mutants, cc8db0a |
@@ -49,9 +49,7 @@ Closed in this revision:
   repair and detailed placement.
 
 Open:
-- The RTL commits after daea541 (05db058, d9515b3, 236f962: miss port and fill-beat bookkeeping moved a cycle
-  early) are timed only on a synthesized netlist without wires; CI places them through global placement.
-- Hold is not analysed before the clock tree, and the starting utilization is 54.8% against the 50% of the plan; the
+- Hold is not analysed before the clock tree, and the starting utilization is 56.4% against the 50% of the plan; the
   outline follows each synthesis until RTL freeze.
 - Clock tree, routing, antenna repair, fill, GDS and the hand-off views.
 - The full `make signoff` run, the scan shift simulation, the four-state reset simulation, the routed check of the
