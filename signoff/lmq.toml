@@ -2,9 +2,9 @@ include = "signoff/lmq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/lmq/results/1_synth.v"
-odb = "build/flow/lmq/results/6_final.odb"
-gds = "build/flow/lmq/results/6_final.gds"
+synth = "build/flow/main/1_synth/synth.v"
+odb = "build/flow/main/6_final.odb"
+gds = "build/flow/main/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

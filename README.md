@@ -71,6 +71,10 @@ Known weaknesses:
 - The register crossing relies on `clk` being several times faster than `reg_clk`. A write applied just before a core
   reset can be acknowledged while the core is in reset, and its effect is then lost; a register-domain reset leaves an
   armed injection in the core.
+- CI takes about 40 minutes (the flow through global placement alone about 27), over the 20 minutes it aims at;
+  synthesis is about 8 of them.
+- On the trial global route's wires 22 nets exceed the slew limit, which placement repair does not see, and the
+  load-address compare into the store-data read address has only +2.6 ps there.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
 
 ## Building
