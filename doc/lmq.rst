@@ -820,8 +820,7 @@ landings fall between reserved tracks. Joining the rails directly to the mesh is
 
 The VDD and VSS straps of a pair stand a whole number of 0.32 um periods apart. Each M5 to M8 stack is one column by
 two rows of cuts at a 0.08 um pitch, so its landings are about 0.05 by 0.11 um and stay inside one gap between reserved
-tracks. The reserved-track obstructions are added after the grid is built, because the grid generator tests a stack
-against obstructions at the full size of the strap crossing before it cuts the stack down.
+tracks. The reserved tracks are then taken out of the routing grid of M6 and M7, as the table of rules below says.
 
 The grid is clipped to the L and leaves the notch empty.
 
@@ -851,9 +850,15 @@ runs on the grid before routing.
        synthesis get it too
      - no cell other than a filler occupies the site on either side of such a cell
    * - one track in five on M6 and M7 is reserved across the block
-     - routing blockages cover the reserved tracks, and the grid avoids them. The track offset is one setting of the
-       floorplan script.
-     - no wire, via or power shape of the block lies on a reserved track
+     - every fifth track of the kit's M6 and M7 grid, from the first, is taken out of the block's routing grid, so
+       the routers plan and route on the other four, and the power grid avoids them
+     - no wire, via, pin or power shape of the block comes nearer a reserved track than half a wire width plus the
+       layer spacing, and the routing grid offers none of them
+
+We first covered the reserved tracks with routing obstructions one wire wide. The layers' end-of-line rule reaches
+0.04 um while the gap to the next track is 0.032 um, so the detailed router could end no wire on either neighbouring
+track, and the global router counted the covered tracks as free. The tracks are now left out of the grid, so both
+routers see four tracks in five, and the integrator's router finds the fifth free.
 
 Budgets
 -------

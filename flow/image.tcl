@@ -1,5 +1,5 @@
-# The picture leaves out the power grid and the reserved-track obstructions, which would hide the placement. They
-# are removed from this session only, so this runs after the database has been written.
+# The picture leaves out the power grid and the narrow obstructions, which would hide the placement. They are
+# removed from this session only, so this runs after the database has been written.
 proc save_layout {file} {
     foreach net [$::block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {

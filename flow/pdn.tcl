@@ -2,8 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow/$::env(DESIGN_NAME)/pdn.tcl
 pdngen
 
-# The reserved tracks are obstructed only now. pdngen would test each M5 to M8 stack against them at its full
-# size before cutting it down, and refuse them all. The strap positions keep every landing clear.
+# The strap positions keep every M6 and M7 landing clear of the reserved tracks.
 source $flow/reserved_tracks.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -2,46 +2,14 @@ set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source $flow/padding.tcl
 source $flow/report.tcl
-
-# GLOBAL ROUTE
-# The clock layer range binds the clock nets above the leaves, which the tree's leaf buffers and the clock gates
-# drive from M5 to M7. Leaf nets take the signal layers.
-# Without resistance-aware layer assignment, long nets stayed on M2 and M3 at 36 to 46 ohm/um while M7 carried 1% of
-# its capacity. A 435 um net there took 630 ps, and WNS fell from +3 ps after the tree to -928 ps.
-# The router's capacity ignores the reserved-track obstructions, which are as wide as a wire: it counted all of M6 and M7
-# and left 105,775 detailed-route violations, most of them shorts, spacing and end-of-line keepouts. One track in five
-# comes off those layers here.
-set_global_routing_layer_adjustment M6-M7 0.2
-global_route -verbose -resistance_aware -congestion_report_file $reports/5_1_congestion.rpt
-estimate_parasitics -global_routing
-report_stage 5_1_global_route
-
-# REPAIR ON THE ROUTE'S WIRES
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_congestion_repaired.rpt
-estimate_parasitics -global_routing
-check_placement -verbose
-report_stage 5_1_repaired
-report_path_families 5_1_repaired
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/5_1_repaired.hold.rpt
+source $flow/fill.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 # FILL
-# Fillers go in after routing: they have no pins, and the padding sites beside flops and wide gates take them too.
-set fillers {}
-foreach vt $vt_tags {
-    foreach name {FILLERxp5 FILLER} {
-        lappend fillers ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
+place_fillers
 check_placement -verbose
 global_connect
 write_db $::env(LMQ_OUT)

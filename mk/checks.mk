@@ -79,7 +79,7 @@ check-rules:
 # A damaged copy of the database, and the placed database, which has no routing yet.
 CHECK_RULES_DAMAGED = LMQ_IN=$(CHECK_DIR)/rules_test/damaged.odb $(CHECK_OPENROAD) scripts/check_rules.tcl
 CHECK_RULES_UNROUTED = LMQ_IN=$(CHECK_PLACED_ODB) $(CHECK_OPENROAD) scripts/check_rules.tcl
-CHECK_RULES_REASONS = 'reserved M6 or M7 tracks' 'padding violations' 'clock trunk shapes on M1 to M4'
+CHECK_RULES_REASONS = 'reserved M6 or M7 tracks' 'left in the routing grid' 'padding violations' 'clock trunk shapes on M1 to M4'
 check-rules-test:
 	@mkdir -p $(CHECK_DIR)/rules_test
 	LMQ_IN=$(CHECK_ODB) LMQ_OUT=$(CHECK_DIR)/rules_test/damaged.odb $(CHECK_OPENROAD) tests/cases/rules_damage.tcl

@@ -134,11 +134,20 @@ $(FLOW_CTS_ODB): $(FLOW_DIR)/keys/cts $(FLOW_TREE_ODB)
 flow-cts: $(FLOW_CTS_ODB)
 
 # ROUTING
-$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/cts flow-force
+# Ideas are judged on the global route. Detailed routing starts only from a global route without overflow.
+FLOW_GRT_ODB := $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/keys/grt: $(FLOW_DIR)/keys/cts flow-force
+	@$(call FLOW_KEY,) $< flow/global_route.tcl flow/report.tcl flow/padding.tcl
+$(FLOW_GRT_ODB): $(FLOW_DIR)/keys/grt $(FLOW_CTS_ODB)
+	LMQ_IN=$(FLOW_CTS_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/global_route.tcl > $(FLOW_DIR)/5_1_grt.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/5_1_grt.log; exit 1; }
+flow-grt: $(FLOW_GRT_ODB)
+
+$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/grt flow-force
 	@$(call FLOW_KEY,DETAILED_ROUTE_ITERATIONS) $< flow/route.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
-$(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_CTS_ODB)
-	LMQ_IN=$(FLOW_CTS_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/5_route.log; exit 1; }
+$(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_GRT_ODB)
+	LMQ_IN=$(FLOW_GRT_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/5_2_route.log; exit 1; }
 flow-route: $(FLOW_ROUTE_ODB)
 
 # ECO
@@ -176,7 +185,7 @@ $(FLOW_FINAL_GDS): $(FLOW_FINAL_ODB) $(FLOW_DIR)/klayout.lyt
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-.PHONY: flow-cts flow-route flow-eco flow-final
+.PHONY: flow-cts flow-grt flow-route flow-eco flow-final
 flow-final: $(FLOW_FINAL_ODB) $(FLOW_FINAL_GDS) $(FLOW_FINAL_LIBS)
 
 # CHECKS
@@ -202,6 +211,7 @@ check-floorplan-test:
 	grep -q "FAIL .*u_bank_low.* at R0" $(FLOW_DIR)/damaged.log
 	grep -q "FAIL .*reach into the notch" $(FLOW_DIR)/damaged.log
 	grep -q "FAIL chain" $(FLOW_DIR)/damaged.log
+	grep -q "FAIL M6 routing grid" $(FLOW_DIR)/damaged.log
 	@echo "check-floorplan-test: every damage was found"
 
 # CI: the flow through global placement and scan stitching from a clean folder, then the gates. The top level

@@ -166,27 +166,21 @@ if {$crowded} {
 }
 
 # RESERVED TRACKS
+# Every fifth track of the kit's grid is out of the routing grid, every other track is in it, and no power shape
+# comes within a spacing of a reserved track.
+source [file dirname [info script]]/reserved_tracks.tcl
 foreach layer_name $::env(RESERVED_LAYERS) {
     set layer [$tech findLayer $layer_name]
+    lassign [kit_tracks $layer_name] horizontal positions
+    set reserved [kit_reserved_tracks $layer_name]
     set grid [$block findTrackGrid $layer]
-    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set positions [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
-    set covered {}
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] ne $layer} continue
-        if {$horizontal && [$box getDX] >= $width} {
-            dict set covered [expr {([$box yMin] + [$box yMax]) / 2}] 1
-        } elseif {!$horizontal && [$box getDY] >= $height} {
-            dict set covered [expr {([$box xMin] + [$box xMax]) / 2}] 1
-        }
-    }
-    set missing 0
-    set reserved {}
-    for {set index 0} {$index < [llength $positions]} {incr index $::env(RESERVED_TRACK_PERIOD)} {
-        lappend reserved [lindex $positions $index]
-        if {![dict exists $covered [lindex $positions $index]]} {
-            incr missing
+    set offered [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+    set wrong 0
+    foreach position $positions {
+        set is_reserved [expr {[lsearch -integer -sorted $reserved $position] >= 0}]
+        set is_offered [expr {[lsearch -integer -sorted $offered $position] >= 0}]
+        if {$is_reserved == $is_offered} {
+            incr wrong
         }
     }
     set keep_out [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
@@ -208,14 +202,14 @@ foreach layer_name $::env(RESERVED_LAYERS) {
             }
         }
     }
-    if {$missing} {
-        fail "$missing of [llength $reserved] reserved $layer_name tracks have no obstruction"
+    if {$wrong || [llength $offered] != [llength $positions] - [llength $reserved]} {
+        fail "$layer_name routing grid: $wrong of [llength $positions] kit tracks wrongly offered or withheld, [llength $offered] offered"
     }
     if {$landed} {
         fail "$landed power shapes on $layer_name come within a spacing of a reserved track"
     }
-    if {!$missing && !$landed} {
-        pass "[llength $reserved] reserved $layer_name tracks obstructed and free of power shapes"
+    if {!$wrong && !$landed && [llength $offered] == [llength $positions] - [llength $reserved]} {
+        pass "[llength $reserved] reserved $layer_name tracks out of the routing grid and free of power shapes"
     }
 }
 

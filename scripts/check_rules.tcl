@@ -200,19 +200,27 @@ if {[llength $crowded]} {
 }
 
 # RESERVED TRACKS
-# Every fifth track of M6 and M7 from the first of the grid. A shape blocks the track when it comes nearer to
-# the track's centre line than half a wire width plus the layer spacing, so that a wire of the core fits there.
+# Every fifth track of M6 and M7 from the first of the kit's grid. A shape blocks the track when it comes nearer to
+# the track's centre line than half a wire width plus the layer spacing, so that a wire of the core fits there. The
+# block's routing grid must not offer the track either.
+source [file dirname [info script]]/reserved_tracks.tcl
 foreach layer_name {M6 M7} {
     set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set positions [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
-    set reserved {}
-    for {set index 0} {$index < [llength $positions]} {incr index 5} {
-        lappend reserved [lindex $positions $index]
-    }
+    set reserved [kit_reserved_tracks $layer_name]
     dict set reserved_by_layer $layer_name [list $horizontal $reserved [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]]
     puts "reserved_tracks_$layer_name [llength $reserved]"
+    set grid [$block findTrackGrid $layer]
+    set offered 0
+    foreach position [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}] {
+        if {[lsearch -integer -sorted $reserved $position] >= 0} {
+            incr offered
+        }
+    }
+    puts "reserved_tracks_in_routing_grid_$layer_name $offered"
+    if {$offered} {
+        lappend problems "$offered reserved $layer_name tracks left in the routing grid"
+    }
 }
 set on_reserved {}
 proc check_reserved {what shape} {

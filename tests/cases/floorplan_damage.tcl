@@ -29,6 +29,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# RESERVED TRACK OFFERED
+# The first reserved M6 track goes back into the routing grid.
+source scripts/reserved_tracks.tcl
+set track [lindex [kit_reserved_tracks M6] 0]
+[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] addGridPatternY $track 1 [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
+
 # SCAN LINK CUT
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SI]

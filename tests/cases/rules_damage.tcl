@@ -18,13 +18,19 @@ proc add_segment {net layer_name x0 y0 x1 y1} {
 
 # WIRE ON A RESERVED TRACK
 # Five microns of M6 on the reserved track nearest y = 20 um, on the first signal net with a wire.
-set positions [lsort -integer -unique [[$block findTrackGrid [$tech findLayer M6]] getGridY]]
-set track [lindex $positions [expr {5 * round(20.0 * $dbu / 320)}]]
+source scripts/reserved_tracks.tcl
+set track [lindex [kit_reserved_tracks M6] [expr {round(20.0 / 0.32)}]]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} break
 }
 add_segment $net M6 [expr {30 * $dbu}] $track [expr {35 * $dbu}] $track
 puts "M6 wire of [$net getName] on the track at y [expr {double($track) / $dbu}] um"
+
+# RESERVED TRACK IN THE ROUTING GRID
+# The first reserved M7 track is offered to the router again.
+set track [lindex [kit_reserved_tracks M7] 0]
+[$block findTrackGrid [$tech findLayer M7]] addGridPatternX $track 1 [expr {round(0.064 * $dbu)}]
+puts "M7 track at x [expr {double($track) / $dbu}] um back in the routing grid"
 
 # TRUNK ON A LOW LAYER
 # The clock port's own net runs from the top edge to the root buffer. It gets M3 near the bottom edge.
