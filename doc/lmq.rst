@@ -656,6 +656,11 @@ stitched by placement into 16 chains, 15 on `clk` and one on `reg_clk`, from `sc
 of the lower band. At the 9,409 flops of run place-12-pins-inner the `clk` chains hold about 620 flops each and the
 `reg_clk` chain the register side of `lmq_regs`.
 
+Within a chain the flops behind one clock gate follow one another, and the groups and the ungated flops are ordered by
+placement. The tree clocks different gated branches up to 60 ps apart, so a scan link between two branches usually
+needs hold buffers. Stitched by placement alone, the tree of RTL 97bbe72 had 3,753 hold endpoints and took 3,572 hold
+buffers; ordered by gate, it had 806 and took 618, for 6% more wire at placement (run gate-order-97bbe72).
+
 No chain ends on the first stage of a synchronizer. The last flop of a chain also drives the `scan_out` wire, and a
 first stage must drive only its second stage so that it has the whole period to settle.
 

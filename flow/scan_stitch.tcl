@@ -92,32 +92,15 @@ if {![dict size $followers]} {
     error "no synchronizer first stage found under [join $synchronizer_paths {, }]"
 }
 
-# ORDER BY PLACEMENT
-# Flops are taken in a serpentine over horizontal bands of 8.64 um, and the core clock's list is cut into equal
-# runs. A synchronizer pair counts as one place, its first stage ahead.
+# ORDER BY CLOCK GATE AND PLACEMENT
+# The flops behind one clock gate follow one another in a chain, because the tree clocks different gated branches
+# up to 60 ps apart and every scan link between two branches then needs hold buffers. Gated groups and ungated flops
+# are taken in a serpentine over horizontal bands of 8.64 um by their centre, and the flops of a group in a serpentine
+# of their own. A synchronizer pair counts as one place, its first stage ahead.
 set band [expr {round(8.64 * $dbu)}]
-set domains {clk {} reg_clk {}}
-dict for {name inst} $flops {
-    if {[dict exists $second_stage $name]} continue
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
-    if {![dict exists $domains $domain]} {
-        error "flop $name is clocked from '$domain', neither clk nor reg_clk"
-    }
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend domains $domain [list $row $key $name]
-}
-
-proc serpentine {entries} {
-    set order {}
-    foreach entry [lsort -command compare_places $entries] {
-        lappend order [lindex $entry 2]
-        if {[dict exists $::followers [lindex $entry 2]]} {
-            lappend order [dict get $::followers [lindex $entry 2]]
-        }
-    }
-    return $order
+proc place_key {x y} {
+    set row [expr {int($y) / $::band}]
+    return [list $row [expr {$row % 2 ? -int($x) : int($x)}]]
 }
 proc compare_places {a b} {
     set by_band [expr {[lindex $a 0] - [lindex $b 0]}]
@@ -125,6 +108,53 @@ proc compare_places {a b} {
         return $by_band
     }
     return [expr {[lindex $a 1] - [lindex $b 1]}]
+}
+
+set groups {}
+dict for {name inst} $flops {
+    if {[dict exists $second_stage $name]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [clock_root $clock_net]
+    if {$domain ni {clk reg_clk}} {
+        error "flop $name is clocked from '$domain', neither clk nor reg_clk"
+    }
+    set group $name
+    set driver [$clock_net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set group [$clock_net getName]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend groups [list $domain $group] [list $x $y $name]
+}
+
+set domains {clk {} reg_clk {}}
+dict for {id members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set places {}
+    foreach member $members {
+        lassign $member x y name
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend places [list {*}[place_key $x $y] $name]
+    }
+    set count [llength $members]
+    set centre [place_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    dict lappend domains [lindex $id 0] [list {*}$centre [lsort -command compare_places $places]]
+}
+
+proc serpentine {groups} {
+    set order {}
+    foreach group [lsort -command compare_places $groups] {
+        foreach place [lindex $group 2] {
+            set name [lindex $place 2]
+            lappend order $name
+            if {[dict exists $::followers $name]} {
+                lappend order [dict get $::followers $name]
+            }
+        }
+    }
+    return $order
 }
 
 set core_order [serpentine [dict get $domains clk]]

@@ -19,3 +19,6 @@ cts-9a765f2,9a765f2,12,clock tree and repair,59327,47932,9709,9243,61.1,4.6,0,5.
 grt-9a765f2,9a765f2,12,global route and repair,60036,47932,9709,9300,61.5,-0.9,-0.9,5.0,0,not routed,first-pass.rst
 route-9a765f2,9a765f2,12,detailed route iteration 0 (stopped),60036,47932,9709,9300,61.5,,,,0,105775,first-pass.rst
 trial2-density-hold-cells,9a765f2,12,clock tree and repair,58125,,9709,,61.2,2.8,0,5.0,,not routed,first-pass.rst
+cts-97bbe72,97bbe72,12,clock tree and repair,57856,47916,9709,9239,61.1,-0.8,-1.4,-3.0,,not routed,second-pass.rst
+gate-order-97bbe72,97bbe72,12,clock tree and repair,54928,47912,9709,8940,59.5,3.2,0,2.5,,not routed,second-pass.rst
+grt-gate-order-97bbe72,97bbe72,12,global route and repair,55084,47912,9709,8962,59.6,-30.5,-288.5,-15.4,0,not routed,second-pass.rst
