@@ -656,10 +656,34 @@ stitched by placement into 16 chains, 15 on `clk` and one on `reg_clk`, from `sc
 of the lower band. At the 9,409 flops of run place-12-pins-inner the `clk` chains hold about 620 flops each and the
 `reg_clk` chain the register side of `lmq_regs`.
 
-Within a chain the flops behind one clock gate follow one another, and the groups and the ungated flops are ordered by
-placement. The tree clocks different gated branches up to 60 ps apart, so a scan link between two branches usually
-needs hold buffers. Stitched by placement alone, the tree of RTL 97bbe72 had 3,753 hold endpoints and took 3,572 hold
-buffers; ordered by gate, it had 806 and took 618, for 6% more wire at placement (run gate-order-97bbe72).
+Within a chain the flops behind one clock gate follow one another. The groups and the ungated flops are taken in a
+serpentine by their centre, and within a group each link goes to the nearest flop not yet taken. The tree clocks
+different gated branches up to 60 ps apart, so a scan link between two branches usually needs hold buffers. On RTL
+97bbe72 the three orders compare as follows (runs cts-97bbe72, gate-order-97bbe72 and nn-order-97bbe72):
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - scan links, mm
+     - hold endpoints after the tree
+     - hold buffers
+     - global route wire, mm
+   * - placement alone
+     - 27.7
+     - 3,753
+     - 3,572
+     - 762
+   * - by gate, serpentine in a group
+     - 74.2
+     - 806
+     - 618
+     - 819
+   * - by gate, nearest flop in a group
+     - 51.3
+     - 842
+     - 652
+     - 791
 
 No chain ends on the first stage of a synchronizer. The last flop of a chain also drives the `scan_out` wire, and a
 first stage must drive only its second stage so that it has the whole period to settle.

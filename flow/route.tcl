@@ -5,7 +5,7 @@ source $flow/report.tcl
 source $flow/fill.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 # FILL

@@ -95,13 +95,9 @@ if {![dict size $followers]} {
 # ORDER BY CLOCK GATE AND PLACEMENT
 # The flops behind one clock gate follow one another in a chain, because the tree clocks different gated branches
 # up to 60 ps apart and every scan link between two branches then needs hold buffers. Gated groups and ungated flops
-# are taken in a serpentine over horizontal bands of 8.64 um by their centre, and the flops of a group in a serpentine
-# of their own. A synchronizer pair counts as one place, its first stage ahead.
+# are taken in a serpentine over horizontal bands of 8.64 um by their centre. Within a group each link goes to the
+# nearest flop not yet taken. A synchronizer pair counts as one place, its first stage ahead.
 set band [expr {round(8.64 * $dbu)}]
-proc place_key {x y} {
-    set row [expr {int($y) / $::band}]
-    return [list $row [expr {$row % 2 ? -int($x) : int($x)}]]
-}
 proc compare_places {a b} {
     set by_band [expr {[lindex $a 0] - [lindex $b 0]}]
     if {$by_band != 0} {
@@ -131,23 +127,35 @@ set domains {clk {} reg_clk {}}
 dict for {id members} $groups {
     set sum_x 0.0
     set sum_y 0.0
-    set places {}
     foreach member $members {
-        lassign $member x y name
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend places [list {*}[place_key $x $y] $name]
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
     }
-    set count [llength $members]
-    set centre [place_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    dict lappend domains [lindex $id 0] [list {*}$centre [lsort -command compare_places $places]]
+    set x [expr {int($sum_x / [llength $members])}]
+    set row [expr {int($sum_y / [llength $members]) / $band}]
+    dict lappend domains [lindex $id 0] [list $row [expr {$row % 2 ? -$x : $x}] $members]
 }
 
 proc serpentine {groups} {
     set order {}
+    set last_x 0
+    set last_y 0
     foreach group [lsort -command compare_places $groups] {
-        foreach place [lindex $group 2] {
-            set name [lindex $place 2]
+        set left [lindex $group 2]
+        while {[llength $left]} {
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach member $left {
+                set distance [expr {abs([lindex $member 0] - $last_x) + abs([lindex $member 1] - $last_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $left $best] last_x last_y name
+            set left [lreplace $left $best $best]
             lappend order $name
             if {[dict exists $::followers $name]} {
                 lappend order [dict get $::followers $name]

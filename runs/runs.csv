@@ -22,3 +22,5 @@ trial2-density-hold-cells,9a765f2,12,clock tree and repair,58125,,9709,,61.2,2.8
 cts-97bbe72,97bbe72,12,clock tree and repair,57856,47916,9709,9239,61.1,-0.8,-1.4,-3.0,,not routed,second-pass.rst
 gate-order-97bbe72,97bbe72,12,clock tree and repair,54928,47912,9709,8940,59.5,3.2,0,2.5,,not routed,second-pass.rst
 grt-gate-order-97bbe72,97bbe72,12,global route and repair,55084,47912,9709,8962,59.6,-30.5,-288.5,-15.4,0,not routed,second-pass.rst
+nn-order-97bbe72,97bbe72,12,clock tree and repair,54953,47917,9709,8943,59.5,5.7,0,2.5,,not routed,second-pass.rst
+grt-nn-order-97bbe72,97bbe72,12,global route and repair,55088,47917,9709,8960,59.6,-49.0,-613.3,-77.1,0,not routed,second-pass.rst
