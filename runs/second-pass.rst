@@ -1,0 +1,149 @@
+Second pass of RTL 9a765f2 to the routed block
+==============================================
+
+The first pass (record First pass of RTL 9a765f2) ended in a detailed route that did not converge. This pass takes
+the same RTL (flow commits c2e7ba0 to de53854, RTL files unchanged since 9a765f2), twelve store entries and the L
+outline of 205.20 x 128.52 um through three changes of the flow and on to the first whole sign-off run. The stages up
+to global route ran at four to eight threads, detailed routing at thirteen.
+
+Reserved tracks in the routing grid
+-----------------------------------
+
+The first pass covered every fifth M6 and M7 track with a routing obstruction one wire wide. The global router did not
+count those tracks as taken, and the detailed router could end no wire on either neighbouring track, because the
+layers' end-of-line rule (0.04 um) reaches further than the gap to the next track (0.032 um). The tracks are now left
+out of the block's track grid. The global router then plans both layers at the average pitch of the remaining tracks:
+
+::
+
+    [INFO GRT-0088] Layer M6      Track-Pitch = 0.0800  line-2-Via Pitch: 0.0640
+    [INFO GRT-0088] Layer M7      Track-Pitch = 0.0800  line-2-Via Pitch: 0.0640
+
+The floorplan check and the rule check test that the grid offers none of the 402 reserved M6 tracks and 642 reserved
+M7 tracks, and their damage tests add one back.
+
+Scan order and hold buffers
+---------------------------
+
+Hold repair after the tree inserted 3,572 buffers when the chains were stitched by placement alone. Nearly all the
+violating endpoints were scan inputs of links between flops of different gated branches, which the tree clocks up to
+60 ps apart. The chains now keep the flops of one clock gate together, linking each to the nearest flop of the group
+not yet taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - order
+     - scan links, mm
+     - hold buffers after the tree
+     - cells after the tree
+     - utilization, %
+     - global route wire, mm
+     - extra global-route iterations
+   * - cts-97bbe72
+     - placement
+     - 27.7
+     - 3,572
+     - 57,856
+     - 61.1
+     - 762
+     - 13
+   * - gate-order-97bbe72
+     - gate, serpentine in a group
+     - 74.2
+     - 618
+     - 54,928
+     - 59.5
+     - 819
+     - 19
+   * - nn-order-97bbe72
+     - gate, nearest flop in a group
+     - 51.3
+     - 652
+     - 54,953
+     - 59.5
+     - 791
+     - 16
+
+Global route
+------------
+
+Every global route of this pass cleared overflow with the layers at full capacity. The route of run nn-order-97bbe72
+after its repair:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              618484        309296           50.01%             0 /  0 /  0
+    M3              829988        341697           41.17%             0 /  0 /  0
+    M4              642801        234903           36.54%             0 /  0 /  0
+    M5              644602         71858           11.15%             0 /  0 /  0
+    M6              431520        157337           36.46%             0 /  0 /  0
+    M7              430079         49562           11.52%             0 /  0 /  0
+
+The platform keeps a quarter of each layer back for pin access and vias (adjustment 0.25). A trial global route of
+the gate-order tree with 0.25 on M2 to M5, and M6 and M7 at their reduced pitch, had not cleared overflow after 50
+extra iterations, dropped the non-default rule of the CAM entries' clock nets, and was stopped in its second round:
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_store_cam.g_thread\[6\].g_entry\[6\].entry_clock
+
+The block at 50% starting utilization (59.6% after the tree and repair) leaves the detailed router less room than the
+platform plans for. The incremental route after repair left one overflowed edge in run nn-order-97bbe72 and five in run
+gate-order-97bbe72, all in the CAM column under the top edge (x from 33 to 69 um, y from 85 to 97 um).
+
+Timing after global route and repair, run nn-order-97bbe72:
+
+::
+
+     worst_ps  paths  pins  start                                              end
+        -49.0     11    72  u_store_cam.entry_address[*]_reg                   u_store_data.g_thread[*].u_bank_low.u_sram/raddr_in[*]
+        -48.9     11    72  u_store_cam.entry_address[*]_reg                   u_store_data.g_thread[*].u_bank_high.u_sram/raddr_in[*]
+         -2.9      1    12  drain_ready                                        u_drain.u_output_gate.u_icg
+
+The match path launches from a CAM entry flop whose gated branch arrives about 60 ps after the macros' clock pins
+(428 ps against 369 ps in the gate-order run), so the known risk of the match stage now meets the tree's depth below
+the entry clock gates. Hold repair left -77 ps on two CAM entry address inputs.
+
+Detailed route
+--------------
+
+Detailed routing of run nn-order-97bbe72 ran at thirteen threads with its iterations capped
+(`DETAILED_ROUTE_ITERATIONS=1`, which the router counts as iterations 0 and 1), so that the pass reaches sign-off
+within the session. The first pass over the block took 2 h 14 min, against 3 h 25 min at eight threads in the first
+pass, and ended with as many violations:
+
+::
+
+    Completing 20% with 0 violations.      elapsed time = 00:08:06
+    Completing 30% with 34011 violations.  elapsed time = 00:12:14
+    Completing 60% with 65487 violations.  elapsed time = 01:08:35
+    Completing 80% with 86342 violations.  elapsed time = 01:26:56
+    Completing 100% with 102717 violations. elapsed time = 02:13:35
+    [INFO DRT-0199]   Number of violations = 110897.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   2613      0   2811      0   1471      0   1744      0
+    EOL                  0   2626      0    995      0   2431      0   1097      0    769      0    254
+    Metal Spacing      231   1523      0   2754      0   3071      0   2049      0   3335      0   1214
+    Recheck             11   2665      0   2057      0   1507      0   1190      0    618      0    132
+    Short                0   6355    236   1838     96   8582    346   2383    206   6269    389   2060
+    eolKeepOut           0  11613      0   3454      0  14966      0   6623      0   5260      0   1052
+
+Taking the reserved tracks out of the grid, and 2,900 fewer hold buffers, left the first pass's count where it was
+(105,775 then). The violations are spread over every layer, with end-of-line keepouts and shorts on M2, M4 and M6 the
+largest classes, which points at too little room overall rather than at one rule or one structure.
+
+A map of cell area in 10 um tiles of the routed database shows why. The placer filled every tile of the logic to
+about its target density of 0.62, and the CAM column and the lower band left of the bank hold 55 to 83% cell area and
+1,200 to 1,700 signal pins per 100 um2. Only the tiles of the macro bank are lighter, because the macros take their
+area.
+
+::
+
+    y\x    0  10  20  30  40  50  60  70  80  90     (cell area %, logic half of the L)
+     90   59  62  71  76  67  76  71  72  69  63
+     80   54  70  78  79  81  83  78  71  70  43
+     70   44  61  63  73  62  55  59  50  50  63
+     40   49  65  75  72  72  73  68  65  70  65
