@@ -697,12 +697,17 @@ Outline
 ~~~~~~~
 
 The outline is a 1.6:1 rectangle with its upper-right quarter removed for the L1 data-cache tag array. The floorplan
-script sizes it from the synthesized netlist for 50% starting utilization of cells and macros, with a 2.16 um margin
-between outline and core, and keeps width and height to a 1.08 um grid so that the notch corner falls on the row and
-site grids. The outline joins the locked limits at RTL freeze (`OUTLINE_HEIGHT` in the flow configuration is empty until
-then).
+script sized it from the synthesized netlist for 50% starting utilization of cells and macros, with a 2.16 um margin
+between outline and core, keeping width and height to a 1.08 um grid so that the notch corner falls on the row and
+site grids.
 
-For the RTL of commit 83b4473 at 12 entries it comes to the following:
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9a765f2 (the RTL files are unchanged since), with `STORE_ENTRIES` = 12. Its synthesis
+gives 7,369 um2 of cells and 1,839 um2 of macros, and 50% starting utilization then fixes the outline below. The flow
+configuration sets `OUTLINE_HEIGHT` = 128.52 from here on, so the outline no longer follows the synthesized area.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -711,19 +716,20 @@ For the RTL of commit 83b4473 at 12 entries it comes to the following:
    * - quantity
      - value
    * - bounding box
-     - 204.12 x 127.44 um
-   * - notch
-     - 102.06 x 63.72 um
+     - 205.20 x 128.52 um
+   * - die area of the bounding box
+     - 26,372 um2
+   * - notch (upper-right quarter)
+     - 102.60 x 64.26 um
    * - area of the L
-     - 19,510 um2
+     - 19,779 um2
    * - core area inside the margin
-     - 18,096 um2
+     - 18,356 um2
    * - macros, 18 x 6.08 x 16.8 um
      - 1,839 um2
 
 The first estimate was a 194 x 121 um box for about 7,000 um2 of cells. The box is larger because the margin comes
-out of the L and the synthesized cell area of the later RTL lies somewhat above the estimate. Until RTL freeze the
-outline follows each synthesis.
+out of the L and the synthesized cell area lies somewhat above the estimate.
 
 The notch holds no cell, wire, pin or power shape of the block. The die is the L-shaped polygon, so no row is made in
 the notch, and an obstruction over the notch on every routing layer keeps the router and the power grid out of it.

@@ -18,8 +18,8 @@ export STORE_ENTRIES ?= 12
 export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 50
 export ASPECT_RATIO = 1.6
-# Empty until RTL freeze: the outline is then sized from the synthesized area.
-export OUTLINE_HEIGHT =
+# Fixed at RTL freeze (RTL 9a765f2, twelve store entries), where 50% starting utilization gave this height.
+export OUTLINE_HEIGHT = 128.52
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export SCAN_FLOP = SDFHx1
 export SCAN_CHAINS = 16
