@@ -8,8 +8,9 @@ quarter to the core's L1 tag array.
 
 ![lmq after the clock tree, RTL 9a765f2](runs/first-pass-cts.png)
 
-The block is not signed off. This revision carries the design through the clock tree and a first detailed route, which
-does not converge yet. The final database, the hand-off views and the first whole sign-off run are open (see Status).
+The block is not signed off. The RTL is frozen (commit 9a765f2, twelve store entries per thread) and the L outline is
+fixed at 205.20 x 128.52 um. The second pass carries the design to a detailed route that does not converge: its first
+pass over the block leaves 110,897 violations (see Status).
 
 ## Targets and results
 
@@ -24,20 +25,20 @@ are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which t
 | load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, 8769c97 |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | signoff coverage, 8769c97 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, 8769c97 |
-| placed cells | about 50,000 | 51,904 (47,415 without buffers and ties), 12 store entries per thread | `place-12-9a765f2` |
-| starting utilization | 50% | 50.2% at the floorplan, 55.4% placed, 61.5% after the tree and hold repair | `place-12-9a765f2`, `grt-9a765f2` |
-| SLVT share of cells | at most 32% | 11.2% after global route | `grt-9a765f2` |
-| setup at 1.25 ns, SS, 5% OCV | no violation | -0.9 ps, one endpoint, on global-route wires after repair | `grt-9a765f2` |
-| hold, SS and FF | no violation | +5.0 ps after repair on global-route wires | `grt-9a765f2` |
+| placed cells | about 50,000 | 52,020 (47,415 without buffers and ties), 12 store entries per thread | `nn-order-97bbe72` |
+| starting utilization | 50% | 50.2% at the floorplan, 55.4% placed, 59.6% after the tree and repair | `nn-order-97bbe72`, `grt-nn-order-97bbe72` |
+| SLVT share of cells | at most 32% | 12.3% after global route | `grt-nn-order-97bbe72` |
+| setup at 1.25 ns, SS, 5% OCV | no violation | -49.0 ps, 23 endpoints (CAM entry to store-data read address), on global-route wires after repair | `grt-nn-order-97bbe72` |
+| hold, SS and FF | no violation | -77.1 ps on two CAM entry address inputs, on global-route wires after repair | `grt-nn-order-97bbe72` |
 | clock skew over every sink | 80 ps | 63 ps (placement parasitics, RTL a30e454), 65.5 ps on the tree of 9a765f2 by `make check-clock` | `cts2` of record Clock tree and global route, `cts-9a765f2` |
 | clock insertion delay | 350 ps | 390 ps (placement parasitics, RTL a30e454), 403.6 ps on the tree of 9a765f2 by `make check-clock`: missed | `cts2` of record Clock tree and global route, `cts-9a765f2` |
 | port budgets and uncertainty in the SDC | as specified | held | `signoff run --early` on the CI placement, a8f8c2f |
-| register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff crossings on the tree database of RTL a30e454 |
-| detailed routing | no violation | 105,775 after the first pass, stopped | `route-9a765f2`: the placement does not fit its routing once the reserved tracks are counted |
-| setup and hold after routing, both modes, SS and FF | no violation | not run | open: needs a routed database |
-| static IR drop | 2.5% per rail | not run yet | open |
-| manufacturability rules in the routed database | zero violations | not run: no routed database | open |
-| DRC, LVS, antennas | clean | not run yet | open |
+| register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff crossings on the global-route database of `grt-nn-order-97bbe72` |
+| detailed routing | no violation | 110,897 after the first pass over the block | `route-nn-order-97bbe72` |
+| setup and hold after routing, both modes, SS and FF | no violation | not run | open |
+| static IR drop | 2.5% per rail | not run | open |
+| manufacturability rules in the routed database | zero violations | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
 
 ## Status
 
@@ -50,24 +51,29 @@ Closed:
   found is a bench case.
 - The full-size RTL with twelve store entries per thread, and a self-checking testbench with a transaction-level
   reference model. All twelve bench runs pass, every drawn mutant is caught, and coverage runs in CI.
+- RTL freeze at commit 9a765f2 with `STORE_ENTRIES` = 12. The outline that 50% starting utilization gives is fixed:
+  a bounding box of 205.20 x 128.52 um (26,372 um2), with a notch of 102.60 x 64.26 um (specification, RTL freeze).
 - Constraints for the `func` and `shift` modes, synthesis, the L-shaped floorplan, macro and pin placement, the power
-  grid, the three manufacturability rules applied at build time, scan swap and stitching of 16 chains, placement,
-  the clock tree with repair at SS and FF, and resistance-aware global routing with repair. The stages after them are
-  written (detailed routing and fill, an ECO stage on the extracted wires, the final database, GDS and the hand-off
-  views of `make views`), and only detailed routing has run so far.
+  grid, the three manufacturability rules applied at build time, scan swap and stitching of 16 chains (ordered by clock
+  gate), placement, the clock tree with repair at SS and FF, and resistance-aware global routing with repair. The
+  reserved tracks are taken out of the M6 and M7 routing grid, so both routers see them as taken.
 - The register port's crossings are listed by scheme in `signoff/lmq.toml`.
 
 Open:
-- Routing. Detailed routing of RTL 9a765f2 ended its first pass with 105,775 violations after 3 h 25 min and was
-  stopped. The global router had counted the reserved tracks of M6 and M7 as free; counted as taken, the placement
-  does not fit its routing, and the CAM column in the upper-left quarter (60 to 88% cell area per 10 um tile) is where
-  it runs out (record First pass of RTL 9a765f2). Until that is solved there is no final database, GDS or hand-off
-  view, no whole sign-off run and no `signoff/pending` list of its misses.
-- The project's own scripts have run on the clock-tree database and its netlist only: scan shift (16 chains, 106 to 641 flops, pass),
-  reset X (on the synthesized netlist, pass), SLVT share (11.2%, pass) and clock (65.5 ps skew, 403.6 ps insertion with
-  placement parasitics, fail). The rule check needs a routed database.
+- Routing. The block at 50% starting utilization is 59.6% full after the tree and repair, with 1,200 to 1,700 signal
+  pins per 100 um2 over the logic. Global routing clears overflow only with the layers at full capacity; with the
+  platform's usual quarter held back on M2 to M5 it does not. Detailed routing leaves 110,897 violations after its
+  first pass over the block, 2 h 14 min at thirteen threads (record Second pass of RTL 9a765f2). More room is needed:
+  fewer cells and pins in the CAM column, or an outline larger than the specification's starting utilization gives,
+  which would then be listed against it.
+- The timing ECO stage, the final database, GDS, the hand-off views and the whole sign-off run on a routed database,
+  and with them the `signoff/pending` list of every miss.
+- The project's own scripts have run on the clock-tree database and its netlist only: scan shift (16 chains, 106 to
+  641 flops, pass), reset X (on the synthesized netlist, pass), SLVT share (11.2%, pass) and clock (65.5 ps skew,
+  403.6 ps insertion with placement parasitics, fail). The rule check needs a routed database.
 - Clock insertion delay: the latest sink arrives at 390 to 404 ps against 350 ps with the tree settings tried so far.
-- RTL freeze and the final outline.
+- Setup on the match path: a CAM entry's gated branch is clocked about 60 ps after the store-data macros, which the
+  path from the entry address through the match to the macro read address does not have to spare.
 
 Known weaknesses:
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
@@ -84,7 +90,6 @@ Known weaknesses:
   reset can be acknowledged while the core is in reset, and its effect is then lost; a register-domain reset leaves an
   armed injection in the core.
 - CI takes about 40 minutes (the flow through global placement alone about 27), over the 20 minutes it aims at.
-- The first pass of detailed routing took 3 h 25 min on eight threads.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
 
 ## Building
