@@ -25,7 +25,7 @@ are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which t
 | load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, 8769c97 |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | signoff coverage, 8769c97 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, 8769c97 |
-| placed cells | about 50,000 | 52,020 (47,415 without buffers and ties), 12 store entries per thread | `nn-order-97bbe72` |
+| placed cells | about 50,000 | 52,009 (47,415 without buffers and ties), 12 store entries per thread | `nn-order-97bbe72` |
 | starting utilization | 50% | 50.2% at the floorplan, 55.4% placed, 59.6% after the tree and repair | `nn-order-97bbe72`, `grt-nn-order-97bbe72` |
 | SLVT share of cells | at most 32% | 12.3% after global route | `grt-nn-order-97bbe72` |
 | setup at 1.25 ns, SS, 5% OCV | no violation | -49.0 ps, 23 endpoints (CAM entry to store-data read address), on global-route wires after repair | `grt-nn-order-97bbe72` |
