@@ -147,3 +147,63 @@ area.
      80   54  70  78  79  81  83  78  71  70  43
      70   44  61  63  73  62  55  59  50  50  63
      40   49  65  75  72  72  73  68  65  70  65
+
+The second iteration, which reroutes every region that holds a violation, had reached 10% after 46 minutes with all
+110,897 violations still standing, and was stopped; at that rate it would have needed about seven hours. No routed
+database came out of the pass, so the timing ECO, the final database, GDS, the hand-off views and the whole sign-off
+run did not run. The router wrote no violation report either: `-drc_report_iter_step` writes after an iteration that
+the run completes, and the run was stopped in the second.
+
+Checks on the global-route database
+-----------------------------------
+
+While the router ran, `signoff run` took the global-route database of run nn-order-97bbe72 in place of the final
+one, for the checks that need no routed wires:
+
+::
+
+    PASS  placement    4 of 4 items passed, 31 s
+    FAIL  grid         6 of 7 items passed, 56 s
+            fail pins: 272 supply pins are on no net of their kind (global_connect ties cells that were added late): rebuffer10654/VDD, ...
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  macros       7 of 7 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  crossings    6 of 6 items passed, 105 s
+
+The global-route stage wrote its database without connecting the supplies of the repair's new cells (the detailed
+routing stage does it before its own database). It now connects them before writing (commit ff4d1d9).
+
+What the pass shows
+-------------------
+
+- The reserved tracks, the hold buffers of the scan links and the global router's view of M6 and M7 are not what
+  keeps the block from routing: with all three mended, the first pass over the block ends with as many violations as
+  before.
+- The block has no routing margin at 50% starting utilization. The global route fits only with every layer at full
+  capacity, and the detailed router then meets end-of-line keepouts, spacing and shorts on every layer.
+- The next attempt has to give the router room: fewer cells and pins in the CAM column, a larger outline (which the
+  specification's starting utilization does not allow, so it would be listed against it), or both. Each is judged by
+  a global route with the platform's quarter of every layer held back, which this placement does not pass.
+
+The project's own scripts ran on the same database and its netlist, with wires estimated from placement where a SPEF
+is wanted:
+
+::
+
+    scan_flops 9709
+    scan_flops_on_chains 9709
+    bits_checked 21008
+    PASS check_scan
+
+    clk_insertion_ps 428.0
+    clk_skew_ps 55.1
+    reg_clk_insertion_ps 168.5
+    FAIL check_clock: clk insertion 428.0 ps over 350 ps
+
+    slvt_pct 12.04
+    utilization_pct 59.60
+    PASS check_cells
+
+The scan shift simulation passes on the chains in their new order. The rule check needs a routed database and did not
+run.

@@ -27,11 +27,11 @@ are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which t
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, 8769c97 |
 | placed cells | about 50,000 | 52,009 (47,415 without buffers and ties), 12 store entries per thread | `nn-order-97bbe72` |
 | starting utilization | 50% | 50.2% at the floorplan, 55.4% placed, 59.6% after the tree and repair | `nn-order-97bbe72`, `grt-nn-order-97bbe72` |
-| SLVT share of cells | at most 32% | 12.3% after global route | `grt-nn-order-97bbe72` |
+| SLVT share of cells | at most 32% | 12.0% after global route, by `make check-cells` | `grt-nn-order-97bbe72` |
 | setup at 1.25 ns, SS, 5% OCV | no violation | -49.0 ps, 23 endpoints (CAM entry to store-data read address), on global-route wires after repair | `grt-nn-order-97bbe72` |
 | hold, SS and FF | no violation | -77.1 ps on two CAM entry address inputs, on global-route wires after repair | `grt-nn-order-97bbe72` |
-| clock skew over every sink | 80 ps | 63 ps (placement parasitics, RTL a30e454), 65.5 ps on the tree of 9a765f2 by `make check-clock` | `cts2` of record Clock tree and global route, `cts-9a765f2` |
-| clock insertion delay | 350 ps | 390 ps (placement parasitics, RTL a30e454), 403.6 ps on the tree of 9a765f2 by `make check-clock`: missed | `cts2` of record Clock tree and global route, `cts-9a765f2` |
+| clock skew over every sink | 80 ps | 55.1 ps by `make check-clock`, wires estimated from placement | `grt-nn-order-97bbe72` |
+| clock insertion delay | 350 ps | 428.0 ps by `make check-clock`, wires estimated from placement: missed | `grt-nn-order-97bbe72` |
 | port budgets and uncertainty in the SDC | as specified | held | `signoff run --early` on the CI placement, a8f8c2f |
 | register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff crossings on the global-route database of `grt-nn-order-97bbe72` |
 | detailed routing | no violation | 110,897 after the first pass over the block | `route-nn-order-97bbe72` |
@@ -68,10 +68,11 @@ Open:
   which would then be listed against it.
 - The timing ECO stage, the final database, GDS, the hand-off views and the whole sign-off run on a routed database,
   and with them the `signoff/pending` list of every miss.
-- The project's own scripts have run on the clock-tree database and its netlist only: scan shift (16 chains, 106 to
-  641 flops, pass), reset X (on the synthesized netlist, pass), SLVT share (11.2%, pass) and clock (65.5 ps skew,
-  403.6 ps insertion with placement parasitics, fail). The rule check needs a routed database.
-- Clock insertion delay: the latest sink arrives at 390 to 404 ps against 350 ps with the tree settings tried so far.
+- The project's own scripts have run on the global-route database and its netlist only: scan shift (16 chains, 106
+  to 641 flops, 9,709 flops and 21,008 bits checked, pass), SLVT share (12.0%, pass), utilization of the L (59.6%)
+  and clock (55.1 ps skew, 428.0 ps insertion with wires estimated from placement, fail). Reset X last ran on the
+  synthesized netlist of RTL 9a765f2 (pass). The rule check needs a routed database.
+- Clock insertion delay: the latest sink arrives at 390 to 428 ps against 350 ps with the tree settings tried so far.
 - Setup on the match path: a CAM entry's gated branch is clocked about 60 ps after the store-data macros, which the
   path from the entry address through the match to the macro read address does not have to spare.
 
