@@ -1,5 +1,5 @@
-# The picture leaves out the power grid and the narrow obstructions, which would hide the placement. They are
-# removed from this session only, so this runs after the database has been written.
+# The picture leaves out the power grid, which would hide the placement. It is removed from this session only, so
+# this runs after the database has been written.
 proc save_layout {file} {
     foreach net [$::block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -11,12 +11,6 @@ proc save_layout {file} {
                     odb::dbBPin_destroy $pin
                 }
             }
-        }
-    }
-    foreach obstruction [$::block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getDX] < 1000 || [$box getDY] < 1000} {
-            odb::dbObstruction_destroy $obstruction
         }
     }
     save_image -resolution 0.25 $file

@@ -6,6 +6,11 @@ the same RTL (flow commits c2e7ba0 to de53854, RTL files unchanged since 9a765f2
 outline of 205.20 x 128.52 um through three changes of the flow and on to the first whole sign-off run. The stages up
 to global route ran at four to eight threads, detailed routing at thirteen.
 
+.. image:: second-pass-cts.png
+
+The picture shows the block of run nn-order-97bbe72 after the clock tree and its repair, without the power grid.
+The logic fills the L evenly, and the macro bank stands in the lower band under the notch.
+
 Reserved tracks in the routing grid
 -----------------------------------
 

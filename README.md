@@ -6,7 +6,7 @@ of eight threads until they drain to L2, forwards store bytes to younger loads o
 It is hardened as one flat block, `lmq`, on ASAP7 at 800 MHz, inside an L-shaped outline that leaves the upper-right
 quarter to the core's L1 tag array.
 
-![lmq after the clock tree, RTL 9a765f2](runs/first-pass-cts.png)
+![lmq after the clock tree and its repair, run nn-order-97bbe72](runs/second-pass-cts.png)
 
 The block is not signed off. The RTL is frozen (commit 9a765f2, twelve store entries per thread) and the L outline is
 fixed at 205.20 x 128.52 um. The second pass carries the design to a detailed route that does not converge: its first
