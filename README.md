@@ -105,7 +105,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make sim-all`, `make sim TEST=name` | the bench runs with Verilator, outside sign-off |
 | `make model` | both Murphi models, four configurations, outside CI |
 | `make flow-synth`, `make flow-place` | synthesis, and the flow through detailed placement (`build/flow/main`) |
-| `make flow-cts`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, routing, the timing ECO on the routed database, the final database with GDS and views |
+| `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, global route with repair, detailed route and fill, the timing ECO on the routed database, the final database with GDS and views |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make checks`, `make checks-test` | the project's own sign-off scripts on the final database, and each on its bad input |
 | `make signoff` | the whole flow, `signoff run signoff/lmq.toml`, then the project's own scripts |
