@@ -25,3 +25,4 @@ grt-gate-order-97bbe72,97bbe72,12,global route and repair,55084,47912,9709,8962,
 nn-order-97bbe72,97bbe72,12,clock tree and repair,54953,47917,9709,8943,59.5,5.7,0,2.5,,not routed,second-pass.rst
 grt-nn-order-97bbe72,97bbe72,12,global route and repair,55088,47917,9709,8960,59.6,-49.0,-613.3,-77.1,0,not routed,second-pass.rst
 route-nn-order-97bbe72,97bbe72,12,detailed route iteration 0,55088,47917,9709,8960,59.6,,,,0,110897,second-pass.rst
+u45-97bbe72,97bbe72,12,clock tree and repair (45% starting utilization trial),55374,47913,9709,,54.7,3.6,0,,overflow with adjustment 0.25,not routed,second-pass.rst

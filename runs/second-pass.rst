@@ -212,3 +212,10 @@ is wanted:
 
 The scan shift simulation passes on the chains in their new order. The rule check needs a routed database and did not
 run.
+
+A trial at 45% starting utilization (`build/flow/u45`, outline 216.00 x 135.00 um, 54.7% after the tree and repair,
+not a candidate under the specification) tested whether a larger outline alone gives that margin. Its global route
+with the platform's 0.25 on M2 to M5 had not cleared overflow after 50 extra iterations either, and dropped the
+non-default rule of nine CAM entry clock nets, as at 50%. The shortage is local to the CAM column rather than spread
+over the block, so the next attempt starts there: the pins and wires of the 96 store-entry comparators and their
+clock-gate nets, which the tree routes on M5 to M7 with a non-default rule through the same column.
