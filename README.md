@@ -63,9 +63,10 @@ Open:
 - Routing. The block at 50% starting utilization is 59.6% full after the tree and repair, with 1,200 to 1,700 signal
   pins per 100 um2 over the logic. Global routing clears overflow only with the layers at full capacity; with the
   platform's usual quarter held back on M2 to M5 it does not. Detailed routing leaves 110,897 violations after its
-  first pass over the block, 2 h 14 min at thirteen threads (record Second pass of RTL 9a765f2). More room is needed:
-  fewer cells and pins in the CAM column, or an outline larger than the specification's starting utilization gives,
-  which would then be listed against it.
+  first pass over the block, 2 h 14 min at thirteen threads (record Second pass of RTL 9a765f2). A trial at 45% starting
+  utilization fails the same global route with the platform's margin, so the shortage is local to the CAM column (its
+  96 entry comparators and the clock-gate nets that the tree routes through it on M5 to M7), and that is where the
+  next attempt starts.
 - The timing ECO stage, the final database, GDS, the hand-off views and the whole sign-off run on a routed database,
   and with them the `signoff/pending` list of every miss.
 - The project's own scripts have run on the global-route database and its netlist only: scan shift (16 chains, 106
