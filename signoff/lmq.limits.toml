@@ -11,7 +11,8 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeregfile_32x46 = 2.5
+# No macro power is added: the kit's view of fakeregfile_32x46 already draws about 4.4 mW a macro at the
+# workload's clock, above the 2.5 mW that the IR target takes, and the command adds any figure given here to it.
 
 [timing]
 max_delay_ns = 1.25             # crossings and asynchronous inputs: one core clock period
@@ -118,3 +119,9 @@ min = 1000
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 5
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"         # bounding box of the L outline, 205.20 x 128.52 um
+max = 26372.4
