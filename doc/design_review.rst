@@ -87,7 +87,7 @@ not been made, the entry says so.
        their M6 and M7 landings fall between reserved tracks.
      - the floorplan check of the grid against the reserved tracks (record Power grid against the reserved tracks, on a
        trial netlist), and on the routed block the rule check (no shape on a reserved track) and `signoff` grid
-       (pass); `signoff` ir fails with 19.1% at the store-data macros, whose two-cut M5 to M8 stacks carry each
+       (pass); `signoff` ir fails with 12.3% at the store-data macros, whose two-cut M5 to M8 stacks carry each
        macro's current (record Third pass of RTL 9a765f2)
    * - R9
      - A store entry is 45 scan flops, about 20 fF of clock pins. One ICGx1 driving it gives 135 to 177 ps of clock

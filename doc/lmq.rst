@@ -1228,10 +1228,10 @@ The grid was built on a trial netlist of the same outline and macros, before the
 offsets and stack shape described under Power grid it has 34 M5 straps per net and no M6 or M7 landing on a reserved
 track, where the first attempt built no M5 to M8 stack at all.
 
-On the routed block the workload draws 139.5 mW at SS. The macros account for 124.9 mW of it, because the sign-off
-command adds the specification's 2.5 mW to the 4.4 mW that the kit's view of each macro already gives, so each macro
-draws 6.9 mW where the specification takes 2.5 mW. The drop averages 6 mV (1.0%) over
-the grid, but reaches 120 mV (19.1%) on VDD and 124 mV (19.7%) on VSS at the store-data macros, against 15.75 mV. Each
+On the routed block of the third pass the workload drew 139.5 mW at SS, with each macro at 6.9 mW, because the
+sign-off limits of that pass added 2.5 mW to the 4.4 mW that the kit's view of each macro already gives. The limits now
+take each macro at the view's own power, which is above the 2.5 mW of the budget. At that power the drop on the same
+database reaches 77.3 mV (12.3%) on VDD and 79.8 mV (12.7%) on VSS at the store-data macros, against 15.75 mV. Each
 macro meets the grid only through the one or two 0.12 um M5 straps of each net that cross it, so the macro grid needs more
 straps over the bank and more M5 to M8 stacks beside it.
 

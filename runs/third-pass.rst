@@ -334,6 +334,16 @@ eleven M4 to M5 vias each, and two VDD and one VSS M5 to M8 stacks of two cuts a
 At about 11 ohm through such a stack, 11 mA drops the 120 mV that sign-off reports. At the specification's 2.5 mW
 (4 mA) the same path would still drop about 43 mV (6.9%), so the grid misses the limit either way.
 
+The locked limits of commit 34c66e9 no longer add a macro power, so sign-off takes each macro at the kit view's own
+figure, about 4.4 mW, which is above the specification's 2.5 mW. `signoff run --only ir` on the same database with
+those limits (`signoff ir-kit-power`, 771 s) reads:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 771 s
+            fail drop/VDD: 12.265 % (at most 2.5), 77.3 mV at u_store_data.g_thread[5].u_bank_high.u_sram (149.758, 43.104)
+            fail drop/VSS: 12.67 % (at most 2.5), 79.8 mV at u_store_data.g_thread[5].u_bank_high.u_sram (149.758, 42.336)
+
 The project's own scripts (`make checks`) on the same database:
 
 ::

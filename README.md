@@ -17,6 +17,7 @@ routed database has shorts, and timing, clock and the rule check miss (see Statu
 
 Figures come from the run named in the last column. Runs `third-pass-*` are the flow of commit a0db83e (RTL 9a765f2)
 in `build/flow/main`, and `signoff third-pass` is `signoff run signoff/lmq.toml` on its final database and GDS.
+`signoff ir-kit-power` is `signoff run signoff/lmq.toml --only ir` on the same database with the limits of 34c66e9.
 Figures that rest on the macros' model are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which
 the timer derates by 10%.
 
@@ -41,7 +42,7 @@ the timer derates by 10%.
 | slew, capacitance and fanout | Liberty limits | 236 pins over the slew limit at SS (worst 0.465 ns) | signoff third-pass |
 | detailed routing | no violation | 30,141 violations after two router iterations; 507 shorts in LVS | `third-pass-route`, signoff third-pass |
 | manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 1,580 clock trunk shapes on M1 to M4: missed | `make check-rules` on `third-pass-final` |
-| static IR drop | 2.5% per rail | 19.1% on VDD and 19.7% on VSS at a store-data macro (average 1.0%), each macro taken at 6.9 mW (see Status): missed | signoff third-pass |
+| static IR drop | 2.5% per rail | 12.3% on VDD and 12.7% on VSS at a store-data macro, each macro at the kit view's own power (see Status): missed | signoff ir-kit-power |
 | DRC, LVS, antennas | clean | DRC 3,305 in 19 rules; LVS 507 shorts; antennas not judged (the kit has no antenna rules) | signoff third-pass |
 
 ## Status
@@ -84,10 +85,10 @@ Open:
 - The project's own scripts on the final database: scan shift (16 chains, 9,709 flops, 21,008 bits, pass), reset X
   on the synthesized netlist (pass), SLVT share and utilization (12.15% and 58.2%, pass), clock and rules (fail, as
   above).
-- Static IR drop: 19.1% on VDD and 19.7% on VSS at the store-data macros against 2.5%, with an average of 1.0%. Each
-  macro meets the mesh through one or two two-cut M5 to M8 stacks a net. The sign-off command adds the locked
-  2.5 mW per macro to the 4.4 mW of the kit's macro view, so each macro draws 6.9 mW where the requirements take
-  2.5 mW; at 2.5 mW the same path would still drop about 6.9%. A trial with four times the M8 straps cut the worst
+- Static IR drop: 12.3% on VDD and 12.7% on VSS at the store-data macros against 2.5% (`signoff ir-kit-power`:
+  `signoff run --only ir` on the third-pass database with the limits of commit 34c66e9, which take each macro at the
+  kit view's own power, about 4.4 mW, above the specification's 2.5 mW). The third-pass run, which added 2.5 mW to
+  each macro, read 19.1% and 19.7%. Each macro meets the mesh through one or two two-cut M5 to M8 stacks a net. A trial with four times the M8 straps cut the worst
   drop by 2.6 times, and more M5 straps over the macros need the macros aligned to the reserved-track period (record
   Third pass of RTL 9a765f2).
 - The sign-off run (`signoff third-pass`): 21 checks pass (among them bench, coverage, mutants, gatesim on the
