@@ -428,14 +428,22 @@ Forward against drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 A thread's macro pair has one read port, used by the forward read in a load's cycle 1 and by the drain in D1, which is
-the same cycle. The arbiter skips the thread of the load in cycle 1, whose thread is already in the load port register
-at the start of the cycle. While another thread has a store to drain, no drain read is lost, and the buffer sustains one
-commit per cycle with forwarding loads in the mix.
+the same cycle. The arbiter sees the load of cycle 1 in the load port register (its valid bit and thread) at the start
+of the cycle, before the match stage has found out whether the load needs the read. It therefore decides from the
+other threads alone:
 
-When the load's thread is the only one with a store to drain, the forward wins and the drain gives up the cycle. The
-thread counts the cycle as lost, and once it has lost eight the drain takes the read, ahead of the load of its own
-thread. The load then replays if it has an overlapping older store (interface specification, rule 2b) and its read is
-not counted in the ECC status.
+- While another thread can be picked in the cycle, the load's thread is left out, unless it has lost eight cycles. No
+  drain read is lost, and the forward keeps its read.
+- When no other thread can be picked, the load's thread is picked as usual and the drain takes the read.
+
+A thread can be picked when the port, skid and fetch stage hold at most two stores, its next unread store is not busy,
+its stores are not being discarded and, in a cycle in which a load allocates, its next store's line is not the line of
+that load. These are the inputs of the pick itself, so the rule adds no logic after the match result.
+
+A load whose read the drain took replays only if it has an overlapping older store of its thread (interface
+specification, rule 2b), and that read is not counted in the ECC status. Any other load goes on as if the drain had not
+read, because it does not use the macro data. A thread that loads and stores in every cycle with no other thread active
+thus drains one store per cycle, where leaving it out until it had lost eight cycles drained one store in nine.
 
 Drain starvation and the watermark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,9 +455,10 @@ classes and picks round robin within the highest class that has a member:
 #. threads whose store count is at or above the watermark (register 1)
 #. the other ready threads
 
-The thread of the load in cycle 1 is skipped in the second and third classes only. A thread that has lost eight cycles
-is picked even when its load is in cycle 1, because a thread that presents a load in every cycle would otherwise never
-drain while other threads have stores. That load then replays under rule 2b if it has an overlapping older store.
+The thread of the load in cycle 1 is left out of the second and third classes while another thread can be picked (see
+Forward against drain). A thread that has lost eight cycles is picked even when its load is in cycle 1, because a
+thread that presents a load in every cycle would otherwise never drain while other threads have stores. That load then
+replays under rule 2b if it has an overlapping older store.
 
 A cycle counts as lost for a thread that has a store that could drain (its next unread store is not busy) and is not
 picked, whatever the reason: another thread won, its load was in cycle 1, the skid had no room, or its next

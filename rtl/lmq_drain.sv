@@ -170,6 +170,8 @@ module lmq_drain #(
   logic [7:0] starving;
   logic [7:0] above_watermark;
   logic [7:0] load_onehot;
+  logic [7:0] eligible;
+  logic [7:0] eligible_beside;
   logic [7:0] ready;
   logic [7:0] ready_beside;
   logic [7:0] grant_alone;
@@ -189,15 +191,19 @@ module lmq_drain #(
 
   assign credit = 3'(drain_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(fetch_valid) <= 3'd2;
 
-  // The load's thread is left out, so forward and drain reads never meet on one macro pair, unless it has waited
-  // eight cycles. A thread that presents a load in every cycle would otherwise never drain.
-  assign load_onehot = load_valid ? 8'd1 << load_thread : 8'd0;
-  assign ready = credit ? waiting & ~discarding & (~load_onehot | starving) : 8'd0;
-
   // A thread whose next store shares its line with the load allocating in this cycle takes no part, so a new pick
   // never meets a miss to its line. The pick is formed both ways and the allocation, the latest input, selects at
   // the end.
-  assign ready_beside = ready & ~next_line_match;
+  assign eligible = credit ? waiting & ~discarding : 8'd0;
+  assign eligible_beside = eligible & ~next_line_match;
+
+  // The thread of the load in its match stage steps aside while another thread can be picked, unless it has lost
+  // eight cycles, so that the forward keeps its read. Alone, it is picked and the drain takes the read. Only
+  // registers feed this choice, and none of the match result.
+  assign load_onehot = load_valid ? 8'd1 << load_thread : 8'd0;
+  assign ready = (eligible & ~load_onehot) != 8'd0 ? eligible & (~load_onehot | starving) : eligible;
+  assign ready_beside = (eligible_beside & ~load_onehot) != 8'd0 ? eligible_beside & (~load_onehot | starving) :
+                                                                  eligible_beside;
   assign grant_alone = arbitrate(ready, starving, above_watermark, last_grant);
   assign grant_beside = arbitrate(ready_beside, starving, above_watermark, last_grant);
   assign grant = allocate_valid ? grant_beside : grant_alone;
