@@ -580,10 +580,15 @@ toggle, so the core samples stable data.
 - A message carries the whole configuration (registers 0 to 2 and the positions and flips of register 4) with the
   action of the write that sent it: inject (register 4 written), arm, and the clears of register 3. The action is set
   for one message only, so injection and clears act once, and any message can serve as a full transfer.
-- The core applies a message in one cycle when its synchronized request toggle differs from its applied toggle. Enables
-  and watermark take effect at once, and `R` follows the raise rule.
-- A write is acknowledged on `reg_ack` one cycle after its applied toggle returns. A write that met a core reset is sent
-  again, because a core in reset follows the toggle without applying it.
+- The core takes every change of its synchronized request toggle. It applies the message in that cycle unless it is
+  in reset or the reset mark of the register side is up, and otherwise lets it pass. Enables and watermark take effect
+  at once, and `R` follows the raise rule.
+- The applied toggle goes back three `clk` cycles after the apply, and a write is acknowledged on `reg_ack` one
+  `reg_clk` cycle after it has returned. A write that met a core reset is sent again, because a core in reset takes the
+  toggle without applying it. The delay covers a reset that enters within three cycles after the apply, as one whose
+  pin fell just before it does. Its `transfer_wanted` changes no later than the applied toggle, so such a write is also
+  sent again, and it is acknowledged only once the core has left reset and applied it. The resent write is the full
+  transfer after the core reset and carries its value.
 - Without a write, a message is sent as a full transfer when either domain leaves reset. After a core reset the core
   asks for it through `lmq_sync`.
 
@@ -593,7 +598,9 @@ copy for reads of registers 3 and 4. The loop runs without pause, and the copy i
 inside the 16 cycles allowed.
 
 Each side follows the other's toggle through its own reset, so neither can take an old message or copy for a new one.
-The synchronizers of the request toggle and of the status acknowledge are not reset for that reason.
+The synchronizers of the request toggle and of the status acknowledge are not reset for that reason, and neither is
+the one that brings the register side's reset mark to the core, which must see the mark as soon as it leaves its own
+reset.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -606,12 +613,26 @@ it as follows.
   reset until the first message after it has been applied, and `ld_ready` and `st_ready` with it. The status copy of the
   register side reads zero while the core is in reset or waiting. The L2 interface must be reset with the core.
 - A reset of the register domain alone returns registers 0 to 4 to their reset values, clears the status copy, drops a
-  request in progress without `reg_ack` and marks a full transfer as due. The mark reaches the core through `lmq_sync`
-  at least one `reg_clk` cycle ahead of the transfer, and its rising edge drops `config_ready`, and with it `ld_ready`
-  and `st_ready`, until the transfer has been applied. Loads and stores already in the core use the old values until
-  then.
+  request in progress without `reg_ack` and raises the reset mark (`transfer_due`). Its first edge leaves the request
+  toggle as it is, so the reset itself sends the core nothing, and the reset values go over with the full transfer
+  that follows it.
 
 In both cases the core works only with values that the register port holds from the first access it accepts.
+
+A register reset proceeds as follows:
+
+#. At the first `reg_clk` edge of the reset the mark rises. It reaches the core through `lmq_sync` two or three `clk`
+   cycles later, and its rising edge drops `config_ready`, with `ld_ready` and `st_ready` one cycle behind. From then
+   on the core lets every message pass without applying it, and loads and stores already in the core keep the old
+   values. A load of a disabled thread still replays and its `st_ready` stays low.
+#. From the second edge of the reset the request toggle is cleared. This gives the toggle a known value after the
+   first reset. The core takes a change that it causes without applying it, because the mark already stands there.
+#. After the reset the mark drops in the first `reg_clk` cycle in which no message is in flight, and the full transfer
+   is sent one cycle later, so that the core sees the mark low before the transfer's toggle. A write presented after
+   the reset waits for that cycle and then serves as the transfer.
+#. The core applies the transfer in one cycle and `config_ready` rises. Besides registers 0 to 2, the transfer acts as
+   a write of register 4 with its reset value, which disarms an injection that the core still holds, unless it is a
+   write of register 4 itself.
 
 ECC
 ---

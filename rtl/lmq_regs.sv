@@ -56,15 +56,18 @@ module lmq_regs (
   logic        message_in_flight;
   logic        message_check;
   logic        message_from_write;
-  logic        transfer_due;                  // set by reg_reset, cleared by the next message
+  logic        transfer_due;                  // set by reg_reset, cleared one cycle ahead of the next message
+  logic        transfer_pending;              // set by reg_reset, cleared by the next message
   logic [25:0] shadow_status;
   logic        shadow_armed;
   logic        status_seen;
   logic        status_primed;                 // a snapshot has arrived since reg_reset
 
   // CORE DOMAIN STATE
+  logic        taken_toggle;
+  logic [1:0]  applied_delay;
   logic        applied_toggle;
-  logic        transfer_wanted;               // set by core_reset, cleared by the next message
+  logic        transfer_wanted;               // set by core_reset, cleared by the next message applied
   logic        transfer_due_seen;
   logic [11:0] corrected_count;
   logic [11:0] uncorrectable_count;
@@ -108,7 +111,8 @@ module lmq_regs (
   // CROSSINGS
   // The request toggle and the status acknowledge are synchronized without reset, so that the core side follows
   // them through core_reset and never takes an old message for a new one, nor changes the held snapshot while the
-  // register side may still capture it. The applied toggle is kept live through reg_reset for the same reason.
+  // register side may still capture it. The applied toggle is kept live through reg_reset for the same reason, and
+  // the reset mark is followed through core_reset, so that a core leaving reset sees it at once.
   lmq_sync u_request_sync (
     .clk      (clk),
     .rst      (1'b0),
@@ -125,7 +129,7 @@ module lmq_regs (
 
   lmq_sync u_transfer_due_sync (
     .clk      (clk),
-    .rst      (core_reset),
+    .rst      (1'b0),
     .async_in (transfer_due),
     .sync_out (transfer_due_sync)
   );
@@ -210,23 +214,29 @@ module lmq_regs (
 
   // MESSAGE CHANNEL TO THE CORE
   // Every message carries the whole configuration, so any message also serves as the full transfer after a reset.
-  // A write is acknowledged one cycle after its applied toggle returns, when transfer_wanted from the same core edge
-  // has surely arrived too. If the core was reset meanwhile, the message is sent again, because a core in reset
-  // follows the toggle without applying it.
+  // A write is acknowledged one cycle after its applied toggle returns, when transfer_wanted from the same or an
+  // earlier core edge has surely arrived too. If the core was reset meanwhile, the message is sent again, because a
+  // core in reset follows the toggle without applying it.
   assign channel_idle = applied_sync == request_toggle && !message_in_flight && !message_check;
-  assign send_write = channel_idle && write_pending;
-  assign send_transfer = channel_idle && !write_pending && (transfer_due || transfer_wanted_sync);
+  assign send_write = channel_idle && !transfer_due && write_pending;
+  assign send_transfer = channel_idle && !transfer_due && !write_pending && (transfer_pending || transfer_wanted_sync);
   assign resend_write = message_check && message_from_write && transfer_wanted_sync;
   assign write_done = message_check && message_from_write && !transfer_wanted_sync;
   assign send_message = send_write || send_transfer || resend_write;
 
+  // The first edge of reg_reset leaves the request toggle alone, so the reset sends the core nothing. Later reset
+  // edges clear it, which gives it a known value after the first reset. The reset mark stands at the core by then,
+  // and the core lets such a change pass without applying it. The mark drops one cycle ahead of the transfer that
+  // follows the reset, so that the core applies that transfer.
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
-      request_toggle <= 1'b0;
+      if (transfer_due)
+        request_toggle <= 1'b0;
       message_in_flight <= 1'b0;
       message_check <= 1'b0;
       message_from_write <= 1'b0;
       transfer_due <= 1'b1;
+      transfer_pending <= 1'b1;
     end else begin
       request_toggle <= request_toggle ^ send_message;
       message_in_flight <= send_message || (message_in_flight && applied_sync != request_toggle);
@@ -235,13 +245,16 @@ module lmq_regs (
         message_from_write <= 1'b1;
       else if (write_done)
         message_from_write <= 1'b0;
-      if (send_message)
+      if (channel_idle)
         transfer_due <= 1'b0;
+      if (send_message)
+        transfer_pending <= 1'b0;
     end
   end
 
   // REGISTERS AND MESSAGE ACTION
-  // The registers are the held data of the message, so they change only when a message is sent.
+  // The registers are the held data of the message, so they change only when a message is sent. The first message
+  // after reg_reset also acts as a write of register 4, which disarms an injection that the core still holds.
   assign reservation_valid = reg_wdata[31:2] == 30'd0 && reg_wdata[1:0] != 2'd0;
 
   lmq_clock_gate u_message_gate (
@@ -273,12 +286,12 @@ module lmq_regs (
         default: begin
         end
       endcase
-      message_inject <= reg_addr == 4'd4;
+      message_inject <= reg_addr == 4'd4 || transfer_pending;
       message_arm <= reg_addr == 4'd4 && reg_wdata[16];
       message_clear_corrected <= reg_addr == 4'd3 && reg_wdata[24];
       message_clear_uncorrectable <= reg_addr == 4'd3 && reg_wdata[25];
     end else begin  // send_transfer
-      message_inject <= 1'b0;
+      message_inject <= transfer_pending;
       message_arm <= 1'b0;
       message_clear_corrected <= 1'b0;
       message_clear_uncorrectable <= 1'b0;
@@ -319,13 +332,19 @@ module lmq_regs (
   end
 
   // CORE APPLY
-  // A reg_reset alone also sets transfer_due, and its rising edge drops config_ready until the full transfer that
-  // follows is applied. The edge arrives at least one reg_clk cycle ahead of that transfer.
-  assign apply = !core_reset && request_sync != applied_toggle;
+  // The core takes every change of the request toggle, and applies the message only out of reset and while the
+  // reset mark of the register side is down. The rising edge of the mark drops config_ready until the transfer that
+  // follows the register reset is applied.
+  // The applied toggle returns three cycles after the apply. A core reset that enters within those cycles, as one
+  // whose pin fell just before the apply does, sets transfer_wanted no later than the toggle returns, so the write
+  // is sent again rather than acknowledged.
+  assign apply = !core_reset && !transfer_due_sync && request_sync != taken_toggle;
   assign register_reset_seen = transfer_due_sync && !transfer_due_seen;
 
   always_ff @(posedge clk) begin
-    applied_toggle <= request_sync;
+    taken_toggle <= request_sync;
+    applied_delay <= {applied_delay[0], taken_toggle};
+    applied_toggle <= applied_delay[1];
     transfer_due_seen <= transfer_due_sync;
     if (core_reset) begin
       transfer_wanted <= 1'b1;
