@@ -481,7 +481,9 @@ from the cycle after the push. The core always takes `wb_*`. Eight entries canno
   its first beat. Eight entries are pushed in two consecutive cycles with one pop between them, which leaves seven held.
 - a longer window adds at most four pushes per four cycles and takes out four pops, and seven remains the maximum
 
-Seven entries are the most the queue ever holds, and the eighth is spare.
+Seven entries are the most the queue ever holds, and the eighth is spare. `lmq_fill` asserts the bound in simulation
+from the first cycle after its reset has acted. Before that the count holds whatever the flops started with, and an
+all-ones start would break it.
 
 Wakeup
 ~~~~~~

@@ -300,10 +300,16 @@ module lmq_fill (
   end
 
   // CHECKS
+  // Quiet until reset has acted, because the queue count of an all-ones start breaks the bound.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
-    end
   end
 
 endmodule
