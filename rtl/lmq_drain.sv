@@ -550,8 +550,15 @@ module lmq_drain #(
   end
 
   // CHECKS
+  // Quiet until reset has acted, because an all-ones start breaks them.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(parking && staying[0] && staying[1]));
       assert (!(issue && unread[grant_index] == '0));
       assert (!(allocate_valid && (grant & next_line_match) != 8'd0));

@@ -83,9 +83,16 @@ module lmq_merge_list (
   end
 
   // CHECKS
-  // The first beat closes its entry to merges in the cycle of its read, and a live entry cannot be allocated.
+  // The first beat closes its entry to merges in the cycle of its read, and a live entry cannot be allocated. The
+  // check is quiet until reset has acted, because an all-ones start breaks it.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset)
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (!(write_valid && read_valid && write_entry == read_entry));
   end
 

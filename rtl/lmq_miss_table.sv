@@ -394,8 +394,15 @@ module lmq_miss_table (
   end
 
   // CHECKS
+  // Quiet until reset has acted, because an all-ones start breaks them.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(request_valid && (request_target & (request_target - 32'd1)) != 32'd0));
       assert (!(request_valid && has_target && (request_target & entry_valid) == 32'd0));
       assert (!(allocate && free_onehot == 32'd0));

@@ -331,8 +331,15 @@ module lmq_store_cam #(
   end
 
   // CHECKS
+  // Quiet until reset has acted, because an all-ones start breaks them.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(write_valid && entry_valid[write_thread][tail[write_thread]]));
       for (int thread = 0; thread < THREADS; thread++) begin
         assert (!(released_thread[thread] && (entry_valid[thread] & head[thread]) == '0));
