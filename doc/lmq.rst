@@ -588,10 +588,11 @@ toggle, so the core samples stable data.
   at once, and `R` follows the raise rule.
 - The applied toggle goes back three `clk` cycles after the apply, and a write is acknowledged on `reg_ack` one
   `reg_clk` cycle after it has returned. A write that met a core reset is sent again, because a core in reset takes the
-  toggle without applying it. The delay covers a reset that enters within three cycles after the apply, as one whose
-  pin fell just before it does. Its `transfer_wanted` changes no later than the applied toggle, so such a write is also
-  sent again, and it is acknowledged only once the core has left reset and applied it. The resent write is the full
-  transfer after the core reset and carries its value.
+  toggle without applying it. The delay covers a core reset that enters within three cycles after the apply, as it
+  does when the reset pin fell just before the apply. Its `transfer_wanted` then changes no later than the applied
+  toggle, so such a write is also sent again, and it is acknowledged only once the core has left reset and applied
+  it. The resent write is the full transfer after the core reset and carries its value. A write applied before the
+  pin fell may still be acknowledged while the core is in reset, and its value returns with the full transfer.
 - Without a write, a message is sent as a full transfer when either domain leaves reset. After a core reset the core
   asks for it through `lmq_sync`.
 
@@ -629,7 +630,7 @@ A register reset proceeds as follows:
    on the core lets every message pass without applying it, and loads and stores already in the core keep the old
    values. A load of a disabled thread still replays and its `st_ready` stays low.
 #. From the second edge of the reset the request toggle is cleared. This gives the toggle a known value after the
-   first reset. The core takes a change that it causes without applying it, because the mark already stands there.
+   first reset. The core takes any change this causes without applying it, because the mark is already up there.
 #. After the reset the mark drops in the first `reg_clk` cycle in which no message is in flight, and the full transfer
    is sent one cycle later, so that the core sees the mark low before the transfer's toggle. A write presented after
    the reset waits for that cycle and then serves as the transfer.
