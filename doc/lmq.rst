@@ -101,8 +101,7 @@ Units
    * - `lmq_clock_gate`
      - wrapper of one ICGx1, test enable from `scan_en`
    * - `lmq_sync`
-     - two-flop synchronizer for a level or a strobe. In simulation, `+sync_jitter` lets each change reach the output
-       one cycle late at random, drawn per instance and per change from the simulator's seed.
+     - two-flop synchronizer for a level or a strobe
    * - `lmq_reset_sync`
      - two-flop reset synchronizer with the `scan_mode` bypass
    * - `lmq_secded_enc`

@@ -21,25 +21,6 @@ module lmq_sync #(
     end
   end
 
-`ifndef SYNTHESIS
-  // RESOLUTION JITTER
-  // Simulation only. With +sync_jitter each change of the input reaches the output one cycle late at random, as if
-  // the first stage had settled the old way, and each instance draws for itself.
-  bit               jitter;
-  logic [WIDTH-1:0] sync_late;
-  logic [WIDTH-1:0] late;
-
-  initial jitter = $test$plusargs("sync_jitter");
-
-  always @(posedge clk) begin
-    sync_late <= sync_second;
-    for (int index = 0; index < WIDTH; index++)
-      late[index] <= jitter && !rst && sync_first[index] != sync_second[index] && $urandom_range(1) == 1;
-  end
-
-  assign sync_out = (sync_late & late) | (sync_second & ~late);
-`else
   assign sync_out = sync_second;
-`endif
 
 endmodule
