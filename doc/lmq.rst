@@ -428,14 +428,22 @@ Forward against drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 A thread's macro pair has one read port, used by the forward read in a load's cycle 1 and by the drain in D1, which is
-the same cycle. The arbiter skips the thread of the load in cycle 1, whose thread is already in the load port register
-at the start of the cycle. While another thread has a store to drain, no drain read is lost, and the buffer sustains one
-commit per cycle with forwarding loads in the mix.
+the same cycle. The arbiter sees the load of cycle 1 in the load port register (its valid bit and thread) at the start
+of the cycle, before the match stage has found out whether the load needs the read. It therefore decides from the
+other threads alone:
 
-When the load's thread is the only one with a store to drain, the forward wins and the drain gives up the cycle. The
-thread counts the cycle as lost, and once it has lost eight the drain takes the read, ahead of the load of its own
-thread. The load then replays if it has an overlapping older store (interface specification, rule 2b) and its read is
-not counted in the ECC status.
+- While another thread can be picked in the cycle, the load's thread is left out, unless it has lost eight cycles. No
+  drain read is lost, and the forward keeps its read.
+- When no other thread can be picked, the load's thread is picked as usual and the drain takes the read.
+
+A thread can be picked when the port, skid and fetch stage hold at most two stores, its next unread store is not busy,
+its stores are not being discarded and, in a cycle in which a load allocates, its next store's line is not the line of
+that load. These are the inputs of the pick itself, so the rule adds no logic after the match result.
+
+A load whose read the drain took replays only if it has an overlapping older store of its thread (interface
+specification, rule 2b), and that read is not counted in the ECC status. Any other load goes on as if the drain had not
+read, because it does not use the macro data. A thread that loads and stores in every cycle with no other thread active
+thus drains one store per cycle, where leaving it out until it had lost eight cycles drained one store in nine.
 
 Drain starvation and the watermark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,9 +455,10 @@ classes and picks round robin within the highest class that has a member:
 #. threads whose store count is at or above the watermark (register 1)
 #. the other ready threads
 
-The thread of the load in cycle 1 is skipped in the second and third classes only. A thread that has lost eight cycles
-is picked even when its load is in cycle 1, because a thread that presents a load in every cycle would otherwise never
-drain while other threads have stores. That load then replays under rule 2b if it has an overlapping older store.
+The thread of the load in cycle 1 is left out of the second and third classes while another thread can be picked (see
+Forward against drain). A thread that has lost eight cycles is picked even when its load is in cycle 1, because a
+thread that presents a load in every cycle would otherwise never drain while other threads have stores. That load then
+replays under rule 2b if it has an overlapping older store.
 
 A cycle counts as lost for a thread that has a store that could drain (its next unread store is not busy) and is not
 picked, whatever the reason: another thread won, its load was in cycle 1, the skid had no room, or its next
@@ -472,7 +481,9 @@ from the cycle after the push. The core always takes `wb_*`. Eight entries canno
   its first beat. Eight entries are pushed in two consecutive cycles with one pop between them, which leaves seven held.
 - a longer window adds at most four pushes per four cycles and takes out four pops, and seven remains the maximum
 
-Seven entries are the most the queue ever holds, and the eighth is spare.
+Seven entries are the most the queue ever holds, and the eighth is spare. `lmq_fill` asserts the bound in simulation
+from the first cycle after its reset has acted. Before that the count holds whatever the flops started with, and an
+all-ones start would break it.
 
 Wakeup
 ~~~~~~
@@ -571,10 +582,16 @@ toggle, so the core samples stable data.
 - A message carries the whole configuration (registers 0 to 2 and the positions and flips of register 4) with the
   action of the write that sent it: inject (register 4 written), arm, and the clears of register 3. The action is set
   for one message only, so injection and clears act once, and any message can serve as a full transfer.
-- The core applies a message in one cycle when its synchronized request toggle differs from its applied toggle. Enables
-  and watermark take effect at once, and `R` follows the raise rule.
-- A write is acknowledged on `reg_ack` one cycle after its applied toggle returns. A write that met a core reset is sent
-  again, because a core in reset follows the toggle without applying it.
+- The core takes every change of its synchronized request toggle. It applies the message in that cycle unless it is
+  in reset or the reset mark of the register side is up, and otherwise lets it pass. Enables and watermark take effect
+  at once, and `R` follows the raise rule.
+- The applied toggle goes back three `clk` cycles after the apply, and a write is acknowledged on `reg_ack` one
+  `reg_clk` cycle after it has returned. A write that met a core reset is sent again, because a core in reset takes the
+  toggle without applying it. The delay covers a core reset that enters within three cycles after the apply, as it
+  does when the reset pin fell just before the apply. Its `transfer_wanted` then changes no later than the applied
+  toggle, so such a write is also sent again, and it is acknowledged only once the core has left reset and applied
+  it. The resent write is the full transfer after the core reset and carries its value. A write applied before the
+  pin fell may still be acknowledged while the core is in reset, and its value returns with the full transfer.
 - Without a write, a message is sent as a full transfer when either domain leaves reset. After a core reset the core
   asks for it through `lmq_sync`.
 
@@ -584,7 +601,9 @@ copy for reads of registers 3 and 4. The loop runs without pause, and the copy i
 inside the 16 cycles allowed.
 
 Each side follows the other's toggle through its own reset, so neither can take an old message or copy for a new one.
-The synchronizers of the request toggle and of the status acknowledge are not reset for that reason.
+The synchronizers of the request toggle and of the status acknowledge are not reset for that reason, and neither is
+the one that brings the register side's reset mark to the core, which must see the mark as soon as it leaves its own
+reset.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -597,12 +616,26 @@ it as follows.
   reset until the first message after it has been applied, and `ld_ready` and `st_ready` with it. The status copy of the
   register side reads zero while the core is in reset or waiting. The L2 interface must be reset with the core.
 - A reset of the register domain alone returns registers 0 to 4 to their reset values, clears the status copy, drops a
-  request in progress without `reg_ack` and marks a full transfer as due. The mark reaches the core through `lmq_sync`
-  at least one `reg_clk` cycle ahead of the transfer, and its rising edge drops `config_ready`, and with it `ld_ready`
-  and `st_ready`, until the transfer has been applied. Loads and stores already in the core use the old values until
-  then.
+  request in progress without `reg_ack` and raises the reset mark (`transfer_due`). Its first edge leaves the request
+  toggle as it is, so the reset itself sends the core nothing, and the reset values go over with the full transfer
+  that follows it.
 
 In both cases the core works only with values that the register port holds from the first access it accepts.
+
+A register reset proceeds as follows:
+
+#. At the first `reg_clk` edge of the reset the mark rises. It reaches the core through `lmq_sync` two or three `clk`
+   cycles later, and its rising edge drops `config_ready`, with `ld_ready` and `st_ready` one cycle behind. From then
+   on the core lets every message pass without applying it, and loads and stores already in the core keep the old
+   values. A load of a disabled thread still replays and its `st_ready` stays low.
+#. From the second edge of the reset the request toggle is cleared. This gives the toggle a known value after the
+   first reset. The core takes any change this causes without applying it, because the mark is already up there.
+#. After the reset the mark drops in the first `reg_clk` cycle in which no message is in flight, and the full transfer
+   is sent one cycle later, so that the core sees the mark low before the transfer's toggle. A write presented after
+   the reset waits for that cycle and then serves as the transfer.
+#. The core applies the transfer in one cycle and `config_ready` rises. Besides registers 0 to 2, the transfer acts as
+   a write of register 4 with its reset value, which disarms an injection that the core still holds, unless it is a
+   write of register 4 itself.
 
 ECC
 ---
