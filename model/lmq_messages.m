@@ -358,6 +358,8 @@ begin
       end;
     end;
   end;
+  -- A drain that takes the read of a load without an older overlapping store
+  -- changes nothing, so only loads with one are offered the choice.
   assume any_older | !drain_took_read;
 
   if any_older then

@@ -18,10 +18,10 @@ const
   -- FIXES
   -- False gives the plain reading of the rules, which fails as in
   -- tests/cases/model_drain_pick.txt, tests/cases/model_free_reuse.txt and
-  -- tests/cases/model_merge_behind_drain.txt.
+  -- tests/cases/model_early_store_pick.txt.
   ARBITER_SEES_ALLOCATION: true;
   SLOTS_READ_ONCE: true;
-  DRAIN_SKIPS_LOAD_THREAD: true;
+  STORE_READ_AFTER_WRITE: true;
 
 type
   thread_t: scalarset(THREAD_COUNT);
@@ -70,6 +70,7 @@ type
     stage: store_stage_t;
     thread: thread_t;
     line: line_t;
+    written: boolean;            -- in the store-data memory, so the arbiter may pick it
     held: boolean;               -- held back by a miss entry since it was buffered
     ahead: boolean;              -- its line was allocated while it was read or presented
   end;
@@ -202,18 +203,18 @@ begin
   return load.older;
 end;
 
--- The arbiter skips a store whose line has a miss entry. It also skips the
--- thread of the load in cycle 1 unless that thread has waited eight cycles,
--- which the store cannot have done if that load is older than it.
+function store_waiting(): boolean;
+begin
+  return store.stage = BUFFERED & store.written;
+end;
+
+-- The arbiter skips a store whose line has a miss entry. The load in cycle 1
+-- does not stop the pick: the store's thread is the only one with a store
+-- here, and a cycle without a pick stands for the threads that would go
+-- ahead of it.
 function pick_allowed(): boolean;
 begin
-  if store.stage != BUFFERED then
-    return false;
-  end;
-  if line_busy(store.line) then
-    return false;
-  end;
-  return !(DRAIN_SKIPS_LOAD_THREAD & stage1.valid & stage1.older);
+  return store_waiting() & !line_busy(store.line);
 end;
 
 -- The oldest request is presented unless a drain to its line is read or
@@ -451,8 +452,11 @@ begin
     store.held := false;
   elsif pick then
     store.stage := READ;
-  elsif store.stage = BUFFERED & line_busy(store.line) then
+  elsif store_waiting() & line_busy(store.line) then
     store.held := true;
+  end;
+  if store.stage = BUFFERED then
+    store.written := true;
   end;
 
   -- miss port, taken by L2 in the cycle it is presented
@@ -646,7 +650,9 @@ end;
 -- ENVIRONMENT BETWEEN EDGES
 
 -- The store is accepted in the cycle of the load now in cycle 1, so that
--- load and the two ahead of it are older.
+-- load and the two ahead of it are older. It is written into the buffer at
+-- the end of the coming cycle and can be picked in the cycle after, which is
+-- what keeps it out of the match stage of those loads.
 ruleset t: thread_t; line: line_t do
   rule "store committed"
     STORES & !quiet & !allocation.pending & store.stage = EMPTY
@@ -655,6 +661,7 @@ ruleset t: thread_t; line: line_t do
     store.stage := BUFFERED;
     store.thread := t;
     store.line := line;
+    store.written := !STORE_READ_AFTER_WRITE;
     store.held := false;
     store.ahead := false;
     if stage1.valid then
