@@ -92,6 +92,8 @@ the time limit at these sizes.
 - New work stops. From any state the environment may stop adding work (loads, stores and writes
   of R). From then on L1 misses, the drain never takes a forward read, and only steps that move
   a load, a store or a fill forward may fire. In particular a presented load may not replay.
+  The forward reads can be left out because the drain takes one only when it picks the load's
+  thread, so they end with that thread's stores.
   Every such step removes work, so no cycle is possible. A state in which no step can fire, or
   every step leaves the state unchanged, before every load, store and entry is idle is reported
   as a deadlock. Every schedule from every reachable state therefore ends with all work done.
@@ -139,8 +141,8 @@ at the start of the cycle, and all registers are written at its closing edge.
      - line of the last fill and the cycles left until the core installs it
    * - drain
      - one store with its thread and line, buffered, read (presented next cycle) or presented,
-       whether an entry has held it back, and whether its line was allocated while it was in
-       flight
+       whether it has been written, whether an entry has held it back, and whether its line was
+       allocated while it was in flight
 
 The decision follows the interface specification, section The miss path. A load that hits L1,
 forwards or replays for a store leaves the miss path, and the model covers all of these with one
@@ -148,11 +150,17 @@ choice in cycle 3. The allocation may take any free entry, which covers every al
 of the RTL. Without stores, the load's thread matters only at the decision, so the entries run
 chooses it there.
 
-The drain arbiter may pick the buffered store in any cycle in which its line has no entry, the
-rule of the first finding allows it, and the load in cycle 1 is not an older load of the
-store's thread (the third finding). It may also leave it, which covers the watermark and other
-threads. The oldest miss request is presented unless a drain to its line is read or presented,
-and L2 takes it in the cycle it is presented.
+A committed store is written into the buffer in the next cycle, and the drain arbiter may pick
+it from the cycle after that, in any cycle in which its line has no entry and the rule of the
+first finding allows it. The load in cycle 1 does not restrict the pick. The arbiter leaves out
+the thread of that load only while another thread can be picked (interface specification,
+section Forward against drain), and the model has no store of another thread. A cycle without
+a pick covers those threads, the watermark and the eight-cycle rule. The drain may thus take
+the read of the load in cycle 1, which then replays if it has an older overlapping store of its
+thread, and the choice in cycle 3 covers that replay.
+
+The oldest miss request is presented unless a drain to its line is read or presented, and L2
+takes it in the cycle it is presented.
 
 The data check marks the loads that are older than the store in the buffer and of its thread.
 A load so marked must not merge into, or allocate, an entry whose request will wait for that
@@ -189,30 +197,38 @@ below are wall-clock seconds on a shared machine.
    * - pipeline-entries
      - 4 lines, R written at any time, no stores
      - 1,214,922
-     - 109 s
+     - 114 s
      - pass
    * - pipeline-drain
      - 2 lines, one store in flight, R = 1
-     - 1,918,188
-     - 131 s
+     - 2,225,956
+     - 139 s
      - pass
    * - messages-lines
      - 1 load per thread, data line and a second line, R written at any time
      - 1,629,636
-     - 83 s
+     - 74 s
      - pass
    * - messages-loads
      - 2 loads per thread, data line only, R = 1
      - 1,830,787
-     - 180 s
+     - 186 s
      - pass
+
+The figures are from one `make model` run of the models of commit 4a6f88c, which follow the
+current forward-against-drain rule. The pipeline-drain run has grown from 1,918,188 states (128 s in a
+run of the former model on the same machine), because the store's write cycle is now part of
+the state. The other three runs explore the same states as before, because the rule change does
+not reach them.
 
 In the message model R never changes an outcome, because two lines leave at most two entries
 busy. So the messages-loads run holds R at 1. The pipeline-drain run holds it at 1 to stay
 within the time limit, and the pipeline-entries run covers the reservation.
 
 To be sure that each check can fail, we removed or weakened one rule at a time and ran the
-affected configuration. Every change below was reported except the last two.
+affected configuration. Every change below was reported except the last two. The pipeline rows
+of the drain configuration were run again on the current model, with the same reports. The
+steps of the message model have not changed since its rows were run.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +295,10 @@ Findings
 The pipeline model found three holes in the plain reading of the rules, each with a case under
 tests/cases. The first two were found with the earlier rule, under which any drain in flight
 made an allocating load replay, and the RTL written alongside the models closes both. The third
-came with the rule that lets another thread's drain through. The Antbird-LMQ interface
-specification should state the first and third, under Drain against an outstanding miss,
-because they decide when a store can be read for draining.
+came with the rule that lets another thread's drain through, and came back when the
+forward-against-drain rule changed. The Antbird-LMQ interface specification states the rules
+of the first and third, under Drain against an outstanding miss and Store drain, because they
+decide when a store can be read for draining.
 
 **A store picked for draining in the decision cycle of a load that allocates its line.** The
 arbiter checks the entries as they stand at the start of its cycle, and the load checks the
@@ -315,28 +332,32 @@ look at them at all. Load K of thread 1 and load L of thread 0, one cycle behind
 line, and store S of thread 0 to that line is accepted with L, so L is older. If the arbiter
 picks S in L's cycle 1, S is read in K's decision cycle. K allocates the entry, because S belongs
 to another thread, and its request waits for S. L then merges into K's entry, and the fill
-carries S to L. The case is tests/cases/model_merge_behind_drain.txt.
+carries S to L. The cases are tests/cases/model_merge_behind_drain.txt and
+tests/cases/model_early_store_pick.txt.
 
-Rule: none beyond the plan. The drain never reads the thread of a load in cycle 1 unless that
-thread has had a store ready for eight cycles, and a store accepted with the load cannot have
-been, because the thread's older store would be picked first. One cycle later K's allocation
-keeps S out under the first finding. So the new rule is safe only together with the
-forward-against-drain rule, and a change to that rule or to its eight-cycle exception must be
-checked again here. The RTL of `lmq_drain` derives the exception from a counter of cycles lost
-while waiting, which a pick resets, so it agrees. The RTL is safe by its timing as well: a store
-is written at the end of its cycle 1 and read in its cycle 2 at the earliest, which is K's
-decision cycle, and a store of K's line is not read in that cycle. The model lets a store be read
-one cycle earlier than that.
+Rule: a store is picked no earlier than the cycle after it is written into the buffer. A store
+accepted in cycle s is written in s+1 and can be picked in s+2 at the earliest (interface
+specification, section Store drain). For S that is K's decision cycle, in which K's allocation
+keeps S out under the first finding, and from the next cycle the entry holds it back.
+
+The forward-against-drain rule no longer closes this hole. The arbiter leaves out the thread of
+the load in cycle 1 only while another thread can be picked, and here thread 0 alone has a
+store. Under the former rule that thread was left out unless it had waited eight cycles, which
+S cannot have done, so the model could let a store be picked in its write cycle and still pass.
+With the current rule that model fails as in tests/cases/model_early_store_pick.txt, so the
+model now picks a store from the cycle after its write. `lmq_drain` counts a store as unread
+from the end of its write cycle, so the RTL agrees. A change that lets the drain pick a store in
+the cycle it is written must be checked again here.
 
 The three rules are set by the constants `ARBITER_SEES_ALLOCATION`, `SLOTS_READ_ONCE` and
-`DRAIN_SKIPS_LOAD_THREAD` of the pipeline model. With any of them set false, the model fails as
+`STORE_READ_AFTER_WRITE` of the pipeline model. With any of them set false, the model fails as
 in its case:
 
 .. code-block:: sh
 
    sh model/check.sh pick-hole model/lmq_pipeline.m LINE_COUNT=2 STORES=true REGISTER_WRITES=false ARBITER_SEES_ALLOCATION=false
    sh model/check.sh read-hole model/lmq_pipeline.m STORES=false SLOTS_READ_ONCE=false
-   sh model/check.sh skip-hole model/lmq_pipeline.m LINE_COUNT=2 STORES=true REGISTER_WRITES=false DRAIN_SKIPS_LOAD_THREAD=false
+   sh model/check.sh write-hole model/lmq_pipeline.m LINE_COUNT=2 STORES=true REGISTER_WRITES=false STORE_READ_AFTER_WRITE=false
 
 The first reports "no drain read while its line has a miss entry", the second "merge-list word
 read and written in one cycle" and the third "load receives the bytes of a younger store".
@@ -351,13 +372,17 @@ follows. The RTL must match, or the models must be changed and run again.
   presents the read address, the read stage ("read for draining and presented in the next
   cycle"), and the drain port, held until `drain_ready`. The skid slots of `lmq_drain`, and the
   stores it drops from them when a load allocates their line, are not modelled.
-- A store is held back from the end of a cycle in which it waited for the arbiter while its
-  line had an entry, until it is presented. In the message model it is held back from the step
-  in which it becomes the oldest store of its thread while the data line has an entry.
+- A store is written into the buffer in the cycle after it is accepted and waits for the
+  arbiter from the next cycle. It is held back from the end of a cycle in which it waited for
+  the arbiter while its line had an entry, until it is presented. In the message model it is
+  held back from the step in which it becomes the oldest store of its thread while the data
+  line has an entry.
 - A drain read before its line is allocated delays the miss request of the new entry until L2
   has taken the drain, and the requests allocated later wait behind it.
-- The arbiter never picks a store in cycle 1 of a load of its thread that is older than the
-  store. This stands for the forward-against-drain rule with its eight-cycle exception.
+- The arbiter may pick the thread of the load in cycle 1. A load whose read the drain took
+  replays if it has an older overlapping store of its thread, and its outcome is otherwise
+  unchanged. In the message model the drain may take the read of any load with such a store,
+  whatever the arbiter does in that step.
 - Closure is seen by a load decided in the cycle in which the first beat is in the fill port
   register. The slot write of a merge or allocation lands at the end of the decision cycle.
 - The first beat of a line reads its merge-list word, and samples the slot valid bits, in the
@@ -400,10 +425,14 @@ What the models leave out
 - The writeback queue and the timing of `wb_*` and `wake_vector`. Writebacks go out in slot order
   in the step of their beat.
 - Back-pressure on the miss port in the pipeline model.
-- The watermark and the eight-cycle rule of the drain arbiter, except as the pick rule of the
-  third finding. The message model lets the arbiter pick any thread with a store that may drain,
-  so its progress check assumes that every such thread is eventually picked, which those rules
-  provide.
+- The watermark and the eight-cycle rule of the drain arbiter, and its preference for other
+  threads over the thread of the load in cycle 1. In the pipeline model a cycle without a pick
+  stands for all three. The message model lets the arbiter pick any thread with a store that may
+  drain, so its progress check assumes that every such thread is eventually picked, which the
+  eight-cycle rule provides.
+- The drain rate. No check counts how often a thread is picked, so a thread that loads and
+  stores in every cycle is checked for data and progress, not for the rate at which its stores
+  drain.
 - Sizes beyond two threads, four entries, two slots and R of 1 or 2. The block has eight threads,
   32 entries, four slots and R up to 3.
 - The message model has two stores per thread, all to the data line, and one drain in flight.
@@ -419,7 +448,7 @@ What the models leave out
 Running
 -------
 
-`make model` runs the four configurations outside CI and takes about nine minutes on two
+`make model` runs the four configurations outside CI and takes about ten minutes on two
 threads. It prints the state count, run time and verdict of each run and fails if any run finds
 an error, cannot be generated or compiled, times out, or leaves no state count. The logs and
 counterexample traces are in build/model/.
