@@ -134,7 +134,9 @@ package lmq_ref_pkg;
     longint drained;
     longint first_presented;
     int ready_cycles;
-    bit held_back;                  // in the buffer while a miss entry for its line existed
+    longint front;                  // first cycle as its thread's oldest unpresented store
+    int hold;                       // held back by a miss entry: 0 no, 1 possibly, 2 certainly
+    miss_entry wait_entry;          // entry of its line seen while it was the oldest unpresented store
 
     function new();
       serial = 0;
@@ -150,7 +152,9 @@ package lmq_ref_pkg;
       drained = -1;
       first_presented = -1;
       ready_cycles = 0;
-      held_back = 0;
+      front = -1;
+      hold = 0;
+      wait_entry = null;
     endfunction
 
     function logic [33:0] line();
@@ -178,8 +182,8 @@ package lmq_ref_pkg;
     longint accepted;
     logic [7:0] mask;
     store_rec older [$];            // overlapping older stores of the thread in its cycle 1, oldest first
-    store_rec own_first;
-    store_rec own_second;
+    store_rec own_stores [$];       // every buffered store of the thread at acceptance, oldest first
+    store_rec other_stores [$];     // unpresented stores of the other threads at acceptance
     bit l1_hit;
     logic [63:0] l1_data;
     bit resolved;
@@ -200,8 +204,6 @@ package lmq_ref_pkg;
       tag = '0;
       accepted = 0;
       mask = '0;
-      own_first = null;
-      own_second = null;
       l1_hit = 0;
       l1_data = '0;
       resolved = 0;
@@ -378,6 +380,13 @@ package lmq_ref_pkg;
     logic [4:0] held_miss_id;
     logic [33:0] held_miss_addr;
     longint last_request_taken;
+    longint allocation_cycles [$];
+
+    // DRAIN ORDER
+    int depth_history [THREADS][16];  // buffered stores at the start of each cycle, by cycle modulo 16
+    int load_history [16];            // thread of the load accepted in each cycle, -1 for none
+    store_rec port_next;              // store that reaches the drain port in this cycle
+    int watermark_judged;
 
     // LOADS AND WRITEBACKS
     load_rec inflight [$];
@@ -409,9 +418,16 @@ package lmq_ref_pkg;
     longint r_start;
     longint r_stop;
     longint r_possible;
-    bit reg_reset_window;
+    bit watermark_open;             // a write of register 1 may not have been applied yet
+    longint watermark_settle;       // the core uses port_watermark after this cycle
+
+    // REGISTER WRITE IN PROGRESS AND REGISTER RESET
+    bit write_open;
+    int write_addr;
+    logic [31:0] write_value;
+    int reg_transfer;               // after a register reset: 1 until ld_ready falls, 2 until it rises, then 0
     longint reg_reset_start;
-    longint reg_reset_stop;
+    longint reg_transfer_at;        // first cycle of ld_ready after the transfer of the last register reset
 
     // ECC STATUS AND INJECTION
     int corrected_low;
@@ -451,6 +467,12 @@ package lmq_ref_pkg;
       held_miss_id = '0;
       held_miss_addr = '0;
       last_request_taken = -1;
+      for (int i = 0; i < 16; i++) begin
+        load_history[i] = -1;
+        for (int t = 0; t < THREADS; t++) depth_history[t][i] = 0;
+      end
+      port_next = null;
+      watermark_judged = 0;
       longest_latency = 0;
       core_state = CORE_RESET;
       reset_fall = 0;
@@ -470,9 +492,14 @@ package lmq_ref_pkg;
       r_start = 0;
       r_stop = -1;
       r_possible = -1;
-      reg_reset_window = 0;
+      watermark_open = 0;
+      watermark_settle = 0;
+      write_open = 0;
+      write_addr = 0;
+      write_value = '0;
+      reg_transfer = 0;
       reg_reset_start = 0;
-      reg_reset_stop = -1;
+      reg_transfer_at = -1;
       corrected_low = 0;
       corrected_high = 0;
       uncorrectable_low = 0;
@@ -655,8 +682,12 @@ package lmq_ref_pkg;
 
     // REGISTER PORT EVENTS, IN CORE CYCLES
     function void reg_write_begin(int addr, logic [31:0] value, longint at);
+      write_open = 1;
+      write_addr = addr;
+      write_value = value;
       case (addr)
         0: enables.change(int'(value[7:0]), at);
+        1: watermark_open = 1;
         2: r_change(int'(value[1:0]), at);
         3: clear_window = 1;
         4: inj_window = 1;
@@ -664,10 +695,25 @@ package lmq_ref_pkg;
       endcase
     endfunction
 
+    // A write is never acknowledged while the core domain is in reset or waits for its transfer. One acknowledged
+    // between the reset pin and the domain's reset was applied before it, so the reset clears what it armed.
     function void reg_write_end(int addr, logic [31:0] value, longint at);
+      bit before_reset;
+      before_reset = core_state == CORE_RESET && at - 1 < reset_fall + 3;
+      if (core_state == CORE_RECOVERING || (core_state == CORE_RESET && !before_reset))
+        fail($sformatf("write of register %0d acknowledged while the core domain is in reset or waits for its transfer (reset pin fell in cycle %0d)",
+                       addr, reset_fall));
+      if (reg_transfer == 1)
+        fail($sformatf("write of register %0d acknowledged after a register reset, but ld_ready never fell for the transfer",
+                       addr));
+      write_open = 0;
       case (addr)
         0: port_enables = value[7:0];
-        1: port_watermark = value[4:0];
+        1: begin
+          port_watermark = value[4:0];
+          watermark_open = 0;
+          watermark_settle = at + WINDOW_MARGIN;
+        end
         2: if (value[1:0] != 0) port_reservation = value[1:0];
         3: begin
           clear_window = 0;
@@ -684,7 +730,7 @@ package lmq_ref_pkg;
         4: begin
           port_injection = value[15:0];
           inj_window = 0;
-          inj_armed = value[16];
+          inj_armed = value[16] && !before_reset;
           inj_position_a = value[6:0];
           inj_flip_a = value[7];
           inj_position_b = value[14:8];
@@ -696,25 +742,26 @@ package lmq_ref_pkg;
       endcase
       enables.close(at);
       if (r_pending && r_stop < 0) r_stop = at;
-      if (reg_reset_window) begin
-        reg_reset_window = 0;
-        reg_reset_stop = at;
-      end
     endfunction
 
-    function void reg_reset_begin(longint at);
+    // The core keeps its values through a register reset until the full transfer after it, which the bench places at
+    // the rise of ld_ready. A request the master holds through the reset stays open and is served afterwards. A
+    // dropped write may or may not have reached the core, so its candidates stay until the transfer, and a dropped
+    // clear of register 3 leaves the counts open until the next one.
+    function void reg_reset_begin(longint at, bit request_held);
       port_enables = 8'hFF;
       port_watermark = 5'd8;
       port_reservation = 2'd1;
       port_injection = '0;
-      arm_view = 0;
-      enables.change(8'hFF, at);
-      r_change(1, at);
-      reg_reset_window = 1;
+      arm_view = inj_armed ? 2 : 0;
+      arm_since = at;
+      if (!request_held) begin
+        write_open = 0;
+        watermark_open = 0;
+      end
+      reg_transfer = 1;
       reg_reset_start = at;
-      reg_reset_stop = -1;
       ecc_copy_cleared = 64'h7FFF_FFFF_FFFF_FFFF;
-      if (inj_armed) fail("bench: register reset with an injection armed leaves the injection undefined");
     endfunction
 
     // The bench gives the last core cycle in which a read may still be acknowledged with the cleared copy.
@@ -722,12 +769,40 @@ package lmq_ref_pkg;
       ecc_copy_cleared = cleared_until;
     endfunction
 
-    // After a register-domain reset the core applies the forced transfer at an unknown cycle. Until the first write
-    // after the reset is acknowledged, loads and stores may see old or reset values, and ld_ready may be low while
-    // the core waits for the transfer.
     function bit reg_reset_allows(longint c);
-      if (reg_reset_window) return c >= reg_reset_start;
-      return reg_reset_stop >= 0 && c >= reg_reset_start && c <= reg_reset_stop + WINDOW_MARGIN;
+      return reg_transfer != 0 && c >= reg_reset_start;
+    endfunction
+
+    // A transfer carries every register as the port holds it and disarms the injection. A write still open may be
+    // the message that serves as the transfer, so its value stays possible until its acknowledge.
+    function void apply_transfer(longint c);
+      int reservation;
+      enables.force_value(int'(port_enables));
+      reservation = int'(port_reservation);
+      if (reservation <= r_current) begin
+        r_current = reservation;
+        r_pending = 0;
+      end else begin
+        r_pending = 1;
+        r_next = reservation;
+        r_start = c;
+        r_stop = c;
+        r_possible = -1;
+      end
+      if (write_open && write_addr == 0) enables.change(int'(write_value[7:0]), c);
+      if (write_open && write_addr == 2) r_change(int'(write_value[1:0]), c);
+      if (!write_open || write_addr != 4) inj_window = 0;
+      inj_armed = 0;
+      arm_view = 2;
+      arm_since = c;
+      watermark_settle = c + WINDOW_MARGIN;
+      reg_transfer = 0;
+      reg_transfer_at = c;
+    endfunction
+
+    function bit watermark_known(longint c);
+      return !watermark_open && reg_transfer == 0 && c > watermark_settle && core_state == CORE_ACTIVE &&
+             c > active_since + 16;
     endfunction
 
     function bit ecc_quiet(longint at);
@@ -804,6 +879,8 @@ package lmq_ref_pkg;
       beats.delete();
       miss_held = 0;
       last_request_taken = -1;
+      allocation_cycles.delete();
+      port_next = null;
       foreach (inflight[i]) inflight[i].dropped = 1;
       inflight.delete();
       waiting_l1.delete();
@@ -839,12 +916,16 @@ package lmq_ref_pkg;
         end
         core_state = CORE_ACTIVE;
         active_since = o.cycle;
+        watermark_settle = o.cycle + WINDOW_MARGIN;
+        if (reg_transfer != 0) apply_transfer(o.cycle);
       end
       if (!o.ld_ready) begin
-        if (!reg_reset_allows(o.cycle)) fail("ld_ready low while the core domain is out of reset");
+        if (reg_reset_allows(o.cycle)) reg_transfer = 2;
+        else fail("ld_ready low while the core domain is out of reset");
         if (any_store) fail($sformatf("st_ready %02h while ld_ready is low", o.st_ready));
         return;
       end
+      if (reg_transfer == 2) apply_transfer(o.cycle);
       for (int t = 0; t < THREADS; t++) begin
         bit room;
         bit can_enable;
@@ -858,39 +939,120 @@ package lmq_ref_pkg;
       end
     endfunction
 
-    // RULE 2B: THE DRAIN TAKES THE READ OF A THREAD WHOSE STORE HAS WAITED EIGHT CYCLES
-    // The bench sees when a drain is presented but not when it was read, which may be several cycles earlier. It
-    // accepts the replay when the thread's next store still to be read in the load's cycle 1 (the head, or the one
-    // behind a head already on the port) was committed at least eight cycles before the load, because such a store
-    // can have been ready for eight cycles without being picked.
+    // RULE 2B: THE DRAIN TAKES THE READ OF THE LOAD'S THREAD
+    // The drain reads the load's thread in its cycle 1 when that thread has lost eight cycles or no other thread can
+    // be picked. The ports show neither, so the replay is allowed when the thread has a store that can be read in
+    // cycle 1 (committed before the load and not presented before cycle 3), and either its oldest such store was
+    // committed eight cycles before the load or no other thread certainly has one. Another thread certainly has one
+    // when four of its stores are unpresented in cycle 1, none of their lines has a miss entry around it and no
+    // allocation can drop them, because at most three stores wait behind the port.
     function bit rule_2b_possible(load_rec load);
       store_rec waiting;
-      if (load.older.size() == 0 || load.own_first == null) return 0;
-      waiting = load.own_first;
-      if (waiting.first_presented >= 0 && waiting.first_presented <= load.accepted + 1) waiting = load.own_second;
-      return waiting != null && waiting.accepted <= load.accepted - 8;
+      int unpresented [THREADS];
+      bit blocked [THREADS];
+      longint l;
+      l = load.accepted;
+      if (load.older.size() == 0) return 0;
+      waiting = null;
+      for (int i = 0; i < load.own_stores.size() && waiting == null; i++)
+        if (load.own_stores[i].first_presented < 0 || load.own_stores[i].first_presented >= l + 3)
+          waiting = load.own_stores[i];
+      if (waiting == null) return 0;
+      if (waiting.accepted <= l - 8 || allocated_between(l - 1, l)) return 1;
+      for (int t = 0; t < THREADS; t++) begin
+        unpresented[t] = 0;
+        blocked[t] = 0;
+      end
+      foreach (load.other_stores[i]) begin
+        store_rec other;
+        other = load.other_stores[i];
+        if (other.first_presented >= 0 && other.first_presented <= l + 1) continue;
+        unpresented[other.thread]++;
+        if (line_held_back(other.line(), l - 2, l + 2)) blocked[other.thread] = 1;
+      end
+      for (int t = 0; t < THREADS; t++)
+        if (unpresented[t] >= 4 && !blocked[t]) return 0;
+      return 1;
     endfunction
 
-    // Rule 2 of the miss path also counts a drain of the load's own thread that has been read and will be presented
-    // next, and a store of any thread that a miss entry has held back. Neither is visible at the ports. The bench
-    // accepts the replay for the first two stores of the load's own thread, and for every store that sat in the
-    // buffer while an entry for its line existed and has not been presented. The drain check catches an allocation
-    // that should have replayed.
-    function bit own_next_drain(load_rec load);
+    // HELD-BACK STORES
+    // A thread is held from the first cycle in which its oldest unpresented store waits on a miss entry until that
+    // store is on the port. A store read before the allocation either reaches the port while the entry lives or is
+    // dropped and waits, so a store still unpresented when the entry is freed has waited on it. The hold is certain
+    // when the store became its thread's oldest unpresented one at least two cycles before the free, and possible
+    // when it became so later.
+    function store_rec oldest_unpresented(int thread);
       store_buffer buffer;
-      buffer = buffers[load.thread];
-      for (int i = 0; i < buffer.queue.size() && i < 2; i++)
-        if (buffer.queue[i].line() == load.line()) return 1;
-      return 0;
+      buffer = buffers[thread];
+      foreach (buffer.queue[i])
+        if (buffer.queue[i].first_presented < 0) return buffer.queue[i];
+      return null;
     endfunction
 
-    function store_rec held_back_store(logic [33:0] line, longint c3);
-      foreach (buffers[t])
-        foreach (buffers[t].queue[i])
-          if (buffers[t].queue[i].line() == line && buffers[t].queue[i].held_back &&
-              (buffers[t].queue[i].first_presented < 0 || buffers[t].queue[i].first_presented > c3))
-            return buffers[t].queue[i];
-      return null;
+    function void track_held(longint c);
+      for (int t = 0; t < THREADS; t++) begin
+        store_rec oldest;
+        miss_entry entry;
+        oldest = oldest_unpresented(t);
+        if (oldest == null) continue;
+        if (oldest.front < 0) oldest.front = c > oldest.accepted + 2 ? c : oldest.accepted + 2;
+        if (oldest.wait_entry != null) begin
+          miss_entry gone;
+          longint start;
+          gone = oldest.wait_entry;
+          start = oldest.front > gone.allocated + 1 ? oldest.front : gone.allocated + 1;
+          if (!gone.exists_at(c)) begin
+            if (gone.last_beat >= 0 && start <= gone.last_beat - 2) oldest.hold = 2;
+            else if (oldest.hold == 0) oldest.hold = 1;
+            oldest.wait_entry = null;
+          end
+        end
+        entry = entry_for(oldest.line(), c);
+        if (entry != null) oldest.wait_entry = entry;
+      end
+    endfunction
+
+    // MISS PATH RULE 2
+    // When the port is free or taken in cycle 3, the store next behind it reaches the port in cycle 4, so the bench
+    // knows it. When the port holds its store, a store read in cycle 3 reaches the port after it just as one read
+    // earlier does, and the replay is allowed for the thread's oldest unpresented store of the line. The result is
+    // 2 when the rule applies, 1 when it may, and 0 when it does not.
+    function int miss_rule_2(load_rec load, longint c3, output string why);
+      int result;
+      result = 0;
+      why = "";
+      if (presented.exists(c3) && presented[c3].thread == load.thread && presented[c3].line() == load.line()) begin
+        why = $sformatf("drain of own store #%0d on the port in cycle 3", presented[c3].serial);
+        return 2;
+      end
+      if (!presented.exists(c3) || presented[c3].drained == c3) begin
+        if (port_next != null)
+          if (port_next.thread == load.thread && port_next.line() == load.line()) begin
+            why = $sformatf("own store #%0d next behind the port in cycle 3", port_next.serial);
+            return 2;
+          end
+      end else begin
+        store_rec own;
+        own = oldest_unpresented(load.thread);
+        if (own != null)
+          if (own.line() == load.line()) begin
+            why = $sformatf("own store #%0d may be next behind the held port", own.serial);
+            result = 1;
+          end
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        store_rec held;
+        held = oldest_unpresented(t);
+        if (held == null) continue;
+        if (held.line() != load.line() || held.hold == 0) continue;
+        if (held.hold == 2) begin
+          why = $sformatf("store #%0d of thread %0d is held back", held.serial, t);
+          return 2;
+        end
+        why = $sformatf("store #%0d of thread %0d may be held back", held.serial, t);
+        result = 1;
+      end
+      return result;
     endfunction
 
     // EVERY OUTCOME THE INTERFACE ALLOWS FOR ONE LOAD
@@ -956,6 +1118,8 @@ package lmq_ref_pkg;
       begin
         miss_entry entry;
         int values [$];
+        int conflict;
+        string why;
         entry = entry_for(load.line(), c3);
         if (entry != null) begin
           status.push_back(entry.closed_at(c3) || entry.slots.size() >= SLOTS ? REPLAY : MISS);
@@ -963,26 +1127,12 @@ package lmq_ref_pkg;
           reason.push_back(entry.closed_at(c3) ? "entry closed" : entry.slots.size() >= SLOTS ? "four loads in the entry" : "merge");
           return;
         end
-        if (presented.exists(c3) && presented[c3].line() == load.line() && presented[c3].thread == load.thread) begin
+        conflict = miss_rule_2(load, c3, why);
+        if (conflict != 0) begin
           status.push_back(REPLAY);
           data.push_back('0);
-          reason.push_back($sformatf("drain of own store #%0d on the port in cycle 3", presented[c3].serial));
-          return;
-        end
-        if (own_next_drain(load)) begin
-          status.push_back(REPLAY);
-          data.push_back('0);
-          reason.push_back("a drain of the thread's own store to the line may be read for the next cycle");
-        end
-        begin
-          store_rec held;
-          held = held_back_store(load.line(), c3);
-          if (held != null) begin
-            status.push_back(REPLAY);
-            data.push_back('0);
-            reason.push_back($sformatf("store #%0d of thread %0d to the line may be held back by a miss entry", held.serial,
-                                       held.thread));
-          end
+          reason.push_back(why);
+          if (conflict == 2) return;
         end
         r_candidates(c3, values);
         foreach (values[i]) begin
@@ -1077,13 +1227,17 @@ package lmq_ref_pkg;
         entry.port_store = presented[c3];
         entry.next_drain_at = -1;
       end
-      foreach (buffers[t])
-        foreach (buffers[t].queue[i])
-          if (buffers[t].queue[i].line() == entry.line) buffers[t].queue[i].held_back = 1;
-
       entries.push_back(entry);
       unrequested.push_back(entry);
       allocations++;
+      allocation_cycles.push_back(c3);
+      while (allocation_cycles.size() > 0 && allocation_cycles[0] < c3 - 64) void'(allocation_cycles.pop_front());
+    endfunction
+
+    function bit allocated_between(longint low, longint high);
+      foreach (allocation_cycles[i])
+        if (allocation_cycles[i] >= low && allocation_cycles[i] <= high) return 1;
+      return 0;
     endfunction
 
     // MISS REQUESTS
@@ -1264,6 +1418,14 @@ package lmq_ref_pkg;
     endfunction
 
     // The order across threads is free, so a drain may match the head of any thread's buffer.
+    function store_rec match_port(cycle_obs o);
+      if (!o.drain_valid) return null;
+      if (drain_held && drain_matches(held_store, o)) return held_store;
+      for (int t = 0; t < THREADS; t++)
+        if (buffers[t].queue.size() > 0 && drain_matches(buffers[t].queue[0], o)) return buffers[t].queue[0];
+      return null;
+    endfunction
+
     function void check_drain(cycle_obs o);
       store_rec found;
       if (!o.drain_valid) begin
@@ -1273,10 +1435,7 @@ package lmq_ref_pkg;
           fail("drain payload is not zero while drain_valid is low");
         return;
       end
-      found = null;
-      if (drain_held && drain_matches(held_store, o)) found = held_store;
-      for (int t = 0; t < THREADS && found == null; t++)
-        if (buffers[t].queue.size() > 0 && drain_matches(buffers[t].queue[0], o)) found = buffers[t].queue[0];
+      found = match_port(o);
       if (found == null) begin
         string seen;
         seen = $sformatf("addr %010h be %02h data %016h poison %0d", {o.drain_addr, 3'b000}, o.drain_be, o.drain_data,
@@ -1304,7 +1463,10 @@ package lmq_ref_pkg;
       presented[o.cycle] = found;
       if (trace) $display("trace %0d: drain port store #%0d thread %0d, drain_ready %0d", o.cycle, found.serial, found.thread,
                           o.drain_ready);
-      if (found.first_presented < 0) found.first_presented = o.cycle;
+      if (found.first_presented < 0) begin
+        check_watermark(found, o.cycle);
+        found.first_presented = o.cycle;
+      end
       if (o.drain_ready) begin
         store_buffer buffer;
         buffer = buffers[found.thread];
@@ -1346,14 +1508,16 @@ package lmq_ref_pkg;
     endfunction
 
     // DRAIN RATE
-    // With drain_ready held high and stores ready in two threads, one store drains in every cycle. The bench judges
-    // only the steady state: drain_ready high for eight cycles in a row, and heads committed at least eight cycles
-    // ago whose line has had no miss entry for eight cycles, so the restart after an L2 stall or after a miss entry
-    // frees a held-back line is not judged.
+    // With drain_ready held high and stores ready in any thread, one store drains in every cycle. The bench judges
+    // only the steady state: drain_ready high for eight cycles in a row, heads committed at least eight cycles ago
+    // whose line has had no miss entry for eight cycles, and no allocation in the last ten cycles, which may have
+    // dropped the stores behind the port. The restart after an L2 stall, after a miss entry frees a held-back line
+    // or after a drop is not judged.
     function void check_drain_rate(cycle_obs o);
       int ready_threads;
       string heads;
       if (o.drain_valid || drain_ready_history != 8'hFF || core_state != CORE_ACTIVE) return;
+      if (allocated_between(o.cycle - 10, o.cycle)) return;
       ready_threads = 0;
       heads = "";
       foreach (buffers[t]) begin
@@ -1365,8 +1529,53 @@ package lmq_ref_pkg;
           heads = {heads, $sformatf(" #%0d of thread %0d committed in cycle %0d;", head.serial, t, head.accepted)};
         end
       end
-      if (ready_threads >= 2)
+      if (ready_threads >= 1)
         fail($sformatf("drain port idle after eight cycles of drain_ready high, with ready stores:%s", heads));
+    endfunction
+
+    // WATERMARK PRIORITY
+    // With drain_ready high in the four cycles before, nothing waits in the skid, so a store first presented in
+    // cycle c was picked in c-2. Its thread must not be below the watermark while another thread at or above it had
+    // a store ready in that cycle. The bench judges only where this is certain: no allocation that could drop or
+    // leave out a store, counts clear of the watermark over the two cycles before the pick too (a count follows a
+    // commit or drain by up to two cycles), no load of the other thread in its cycle 1, and a picked store committed
+    // too recently for its thread to have lost eight cycles.
+    function int depth_max(int thread, longint c);
+      int deepest;
+      deepest = 0;
+      for (longint k = c - 2; k <= c; k++)
+        if (depth_history[thread][k % 16] > deepest) deepest = depth_history[thread][k % 16];
+      return deepest;
+    endfunction
+
+    function int depth_min(int thread, longint c);
+      int shallowest;
+      shallowest = STORE_ENTRIES + 1;
+      for (longint k = c - 2; k <= c; k++)
+        if (depth_history[thread][k % 16] < shallowest) shallowest = depth_history[thread][k % 16];
+      return shallowest;
+    endfunction
+
+    function void check_watermark(store_rec found, longint c);
+      longint pick;
+      int watermark;
+      pick = c - 2;
+      if (!watermark_known(c) || drain_ready_history[4:1] != 4'hF || allocated_between(c - 6, c)) return;
+      if (found.accepted <= pick - 10) return;
+      watermark = int'(port_watermark);
+      if (depth_max(found.thread, pick) >= watermark) return;
+      watermark_judged++;
+      for (int t = 0; t < THREADS; t++) begin
+        store_rec waiting;
+        if (t == found.thread || depth_min(t, pick) < watermark || load_history[(pick - 1) % 16] == t) continue;
+        waiting = oldest_unpresented(t);
+        if (waiting == null) continue;
+        if (waiting.accepted > pick - 2 || line_held_back(waiting.line(), pick - 3, pick + 1)) continue;
+        fail($sformatf("%s presented in cycle %0d with %0d stores buffered, below watermark %0d, while thread %0d held %0d and %s was ready",
+                       found.describe(), c, depth_max(found.thread, pick), watermark, t, depth_min(t, pick),
+                       waiting.describe()));
+        return;
+      end
     endfunction
 
     // DRAIN PROGRESS
@@ -1429,7 +1638,6 @@ package lmq_ref_pkg;
           s.drain_data[32*half +: 32] = s.data[32*half +: 32] ^ flips[half][31:0];
         end
       end
-      if (line_has_entry(s.line(), o.cycle + 1)) s.held_back = 1;
       buffer.queue.push_back(s);
       last_store = s;
       if (trace) $display("trace %0d: commit %s", o.cycle, s.describe());
@@ -1453,8 +1661,11 @@ package lmq_ref_pkg;
       foreach (buffer.queue[i])
         if (buffer.queue[i].doubleword == o.ld_addr[39:3] && (buffer.queue[i].enables & load.mask) != 0)
           load.older.push_back(buffer.queue[i]);
-      load.own_first = buffer.queue.size() > 0 ? buffer.queue[0] : null;
-      load.own_second = buffer.queue.size() > 1 ? buffer.queue[1] : null;
+      load.own_stores = buffer.queue;
+      foreach (buffers[t])
+        if (t != load.thread)
+          foreach (buffers[t].queue[i])
+            if (buffers[t].queue[i].first_presented < 0) load.other_stores.push_back(buffers[t].queue[i]);
       inflight.push_back(load);
       waiting_l1.push_back(load);
       if (trace) $display("trace %0d: accept %s, %0d older overlapping", o.cycle, load.describe(), load.older.size());
@@ -1490,7 +1701,6 @@ package lmq_ref_pkg;
         foreach (lines[i]) drain_log.delete(lines[i]);
       end
       enables.settle(c);
-      if (!reg_reset_window && reg_reset_stop >= 0 && c > reg_reset_stop + 16) reg_reset_stop = -1;
     endfunction
 
     // ONE CORE CYCLE, IN THE ORDER THE INTERFACE DEFINES
@@ -1521,10 +1731,17 @@ package lmq_ref_pkg;
         enables.force_value(int'(port_enables));
         r_current = int'(port_reservation);
         r_pending = 0;
+        if (write_open && write_addr == 0) enables.change(int'(write_value[7:0]), o.cycle);
+        if (write_open && write_addr == 2) r_change(int'(write_value[1:0]), o.cycle);
         clear_core();
       end
 
       // outputs of this cycle against the state at its start
+      foreach (buffers[t]) depth_history[t][o.cycle % 16] = buffers[t].queue.size();
+      load_history[o.cycle % 16] = o.ld_valid && o.ld_ready ? int'(o.ld_thread) : -1;
+      port_next = match_port(o);
+      if (port_next != null)
+        if (port_next.first_presented >= 0) port_next = null;
       r_advance(o.cycle - 1);
       check_ready(o);
       attach_l1(o);
@@ -1541,6 +1758,7 @@ package lmq_ref_pkg;
       check_drain(o);
       check_drain_progress(o);
       record_fill(o);
+      track_held(o.cycle);
       if (o.ld_valid && o.ld_ready) accept_load(o);
       if (o.st_valid && o.st_ready[o.st_thread]) accept_store(o);
       prune(o.cycle);
@@ -1558,6 +1776,7 @@ package lmq_ref_pkg;
       if (expected_wb.size() != 0) fail($sformatf("%0d writebacks never sent, first for %s", expected_wb.size(),
                                                    expected_wb[0].load.describe()));
       if (unrequested.size() != 0) fail($sformatf("%0d allocated entries never requested", unrequested.size()));
+      if (reg_transfer != 0) fail("no full transfer seen after the last register reset");
       foreach (entries[i])
         if (entries[i].last_beat < 0) fail($sformatf("entry for line %09h never filled", entries[i].line));
       foreach (buffers[t])

@@ -19,6 +19,7 @@ module lmq_tb;
   localparam int GEN_THREAD0 = 3;
   localparam int GEN_LINE_STORES = 4;   // one thread stores the words of one line
   localparam int GEN_FORWARD_LOADS = 5; // one thread loads over its own youngest store in every cycle
+  localparam int GEN_THREAD0_HITS = 6;  // thread 0 loads a plain L1 hit in every cycle
 
   // CLOCKS AND RESETS
   real period_ns = 1.25;
@@ -338,6 +339,7 @@ module lmq_tb;
       GEN_WORKLOAD: workload_load();
       GEN_STRESS: stress_load();
       GEN_FORWARD_LOADS: arbiter_load();
+      GEN_THREAD0_HITS: void'(push_load(0, address(REGION_HIT, 40 + rng.below(8), rng.below(8)), 3));
       default: ;
     endcase
   endfunction
@@ -563,6 +565,7 @@ module lmq_tb;
   reg_op reg_current = null;
   int reg_state = 0;                    // 0 idle, 1 waiting for the acknowledge, 2 dropping the request, 3 probe
   bit reg_probe = 1'b0;                 // raise a read in the cycle the reset pin falls
+  bit reg_hold_through_reset = 1'b0;    // keep a request raised through a register reset
   int reg_probe_cycles = 0;
   longint reg_reset_fall = 0;
   longint reg_reset_rise = 0;
@@ -584,7 +587,7 @@ module lmq_tb;
     if (reg_reset_hold && reg_rst_n) begin
       reg_rst_n = 1'b0;
       reg_reset_fall = reg_cycle;
-      model.reg_reset_begin(cycle - 1);
+      model.reg_reset_begin(cycle - 1, reg_state == 1 && reg_hold_through_reset);
     end else if (!reg_reset_hold && !reg_rst_n) begin
       reg_rst_n = 1'b1;
       reg_reset_rise = reg_cycle;
@@ -608,7 +611,10 @@ module lmq_tb;
     case (reg_state)
       1: begin
         reg_current.waited++;
-        if (!reg_rst_n) begin
+        if (!reg_rst_n && reg_hold_through_reset) begin
+          reg_current.waited = 0;
+          reg_started_at = reg_cycle;
+        end else if (!reg_rst_n) begin
           reg_current.dropped = 1'b1;
           reg_current.done = 1'b1;
           reg_state = 0;
@@ -616,6 +622,7 @@ module lmq_tb;
         end else if (ack) begin
           int limit;
           reg_current.rdata = rdata;
+          reg_current.acked = cycle;
           limit = (!reg_current.write && reg_current.addr != 3 && reg_current.addr < 5) ? 3 : 16;
           if (reg_started_at < reg_reset_rise + 3) limit += 3;
           if (reg_current.waited > limit && (!reg_current.write || core_settled()))
@@ -815,6 +822,7 @@ module lmq_tb;
   task automatic bench_finish();
     quiesce();
     model.final_checks();
+    $display("watermark priority judged at %0d presentations", model.watermark_judged);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", model.errors);
@@ -851,6 +859,12 @@ module lmq_tb;
   `include "fill_install_drain.svh"
   `include "store_at_fill_end.svh"
   `include "drain_pick_at_allocation.svh"
+  `include "drain_one_thread_loads.svh"
+  `include "drain_watermark_priority.svh"
+  `include "r7_register_reset_toggle.svh"
+  `include "r7_register_reset_injection.svh"
+  `include "r7_register_request_held.svh"
+  `include "r7_core_reset_write.svh"
 
   // TEST SELECTION
   initial begin
@@ -879,6 +893,8 @@ module lmq_tb;
         case_drain_single_thread();
         case_line_store_starvation();
         case_drain_pick_at_allocation();
+        case_drain_watermark_priority();
+        case_drain_one_thread_loads();
       end
       "review_reservation": begin
         case_r5_reservation_raise();
@@ -890,6 +906,10 @@ module lmq_tb;
         case_r7_register_reset_alone();
         case_r7_register_reset_ecc_copy();
         case_r11_scan_mode_reset();
+        case_r7_register_request_held();
+        case_r7_register_reset_toggle();
+        case_r7_register_reset_injection();
+        case_r7_core_reset_write();
       end
       "forwarding": begin
         case_forward_byte_masks();
@@ -907,6 +927,12 @@ module lmq_tb;
         case_model_merge_behind_drain();
         case_fill_install_drain();
       end
+      "drain_one_thread_loads": case_drain_one_thread_loads();
+      "drain_watermark_priority": case_drain_watermark_priority();
+      "register_request_held": case_r7_register_request_held();
+      "register_reset_toggle": case_r7_register_reset_toggle();
+      "register_reset_injection": case_r7_register_reset_injection();
+      "core_reset_write": case_r7_core_reset_write();
       "stress": case_stress();
       "stress_hot_lines": case_stress_hot_lines();
       default: case_fail($sformatf("unknown test %s", test_name));

@@ -116,6 +116,7 @@ package lmq_tb_pkg;
     bit done;
     bit dropped;
     int waited;
+    longint acked;                  // core cycle of the acknowledge
 
     function new(bit write_in, int addr_in, logic [31:0] wdata_in);
       write = write_in;
@@ -125,6 +126,7 @@ package lmq_tb_pkg;
       done = 0;
       dropped = 0;
       waited = 0;
+      acked = -1;
     endfunction
   endclass
 
