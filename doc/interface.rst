@@ -200,14 +200,17 @@ For a load on the miss path, the first rule that applies gives the outcome:
    b. the entry holds four loads: REPLAY;
    c. otherwise the load merges into the entry: MISS.
 
-2. No entry exists for the line, and the line equals the line of a store of the load's own thread whose drain is
-   presented on the drain port in cycle 3 or has been read for draining and will be presented next, or the line of a
-   store of any thread that a miss entry has held back from draining and that is not yet on the drain port in cycle 3
-   (see Drain against an outstanding miss): REPLAY.
+2. No entry exists for the line, and the line is the line of one of these stores: REPLAY.
+
+   a. a store of the load's own thread on the drain port in cycle 3, whether or not it is taken in that cycle;
+   b. a store of the load's own thread next behind the port in cycle 3 (see Store drain);
+   c. the held-back store of any thread, unless it is on the drain port in cycle 3 (see Drain against an outstanding
+      miss).
+
 3. The allocation rule refuses an entry: REPLAY.
 4. Otherwise the load allocates a new entry: MISS, and a miss request for the line follows. A drain of another thread
-   to the line that is presented in cycle 3 or read for draining does not stop the allocation. The miss request then
-   waits until that drain has been accepted (see Drain against an outstanding miss).
+   to the line that is on the port in cycle 3 or read for draining does not stop the allocation. The miss request then
+   waits for it as stated under Miss request.
 
 An entry that existed in the load's cycle 1 and was freed before cycle 3 does not count for rule 1; if it was freed and
 allocated again for another line, the load never merges into it.
@@ -235,8 +238,13 @@ Each allocated entry makes exactly one miss request: `miss_valid` with `miss_id`
 back-to-back requests. The request for an entry allocated in a load's cycle 3 is presented no earlier than its cycle 4.
 It is presented no later than the latest of these cycles: cycle 5 of that load, the cycle after the request ahead of it
 is accepted, and the second cycle after the last drain that it waits for is accepted.
-A request is not presented while a drain to its line that was presented or next to be presented when the entry was
-allocated has not yet been accepted, and the requests behind it wait with it.
+
+A request waits for at most two drains of its line, both fixed in the allocation cycle: the store on the drain port in
+that cycle, unless L2 takes it then, and the store next behind the port in that cycle, if that store reaches the port
+without being dropped. The request is not presented until L2 has accepted each of them, and the requests behind it wait
+with it. A store dropped behind the port (see Drain against an outstanding miss) is not waited for, even when it was the
+next one. It is read again, and if it is a store of the line it waits until the entry is freed, so L2 takes it after
+the fill.
 
 Fill return
 ~~~~~~~~~~~
@@ -277,42 +285,79 @@ Store drain
 Stores drain to L2 over `drain_*`, one per cycle at most: `drain_addr`, `drain_be` and `drain_data` as committed (data
 corrected by SEC-DED), and `drain_poison` high when either 32-bit half of the stored data has an uncorrectable error; the
 half with the uncorrectable error then carries its stored data bits uncorrected. Each thread's stores drain in commit order.
-Across threads the order is free, with these guarantees:
 
-- Every thread with stores drains: a thread that has had a store ready to drain for eight cycles without being picked
-  goes ahead of every other thread, and ahead of a load of its own thread in cycle 1 (rule 2b). Several such threads are
-  picked in turn, so a thread with a store ready to drain is picked within 15 cycles while `drain_ready` is high.
-- Threads whose store count is at or above the drain watermark (register 1) are picked ahead of the others.
-- With `drain_ready` held high and stores available in more than one thread, one store drains in every cycle, so the
-  buffer sustains one commit per cycle.
+A store is ready to drain when it is its thread's next store to be read, was accepted at least two cycles earlier, and no
+miss entry exists for its line. In each cycle the drain picks at most one thread with a store ready and reads that
+store. Across threads the order is free, with these guarantees:
+
+- Every thread with stores drains. A thread that has had a store ready for eight cycles without being picked has lost
+  eight cycles and goes ahead of every other thread, and ahead of a load of its own thread in cycle 1 (rule 2b).
+  Several such threads are picked in turn, so a thread with a store ready is picked within 15 cycles while
+  `drain_ready` is high.
+- Among the other threads, those whose store count is at or above the drain watermark (register 1) are picked first.
+  The store count is the number of the thread's stores in the buffer. It follows a commit or a drain by up to two
+  cycles, so a thread within two cycles of crossing the watermark may rank on either side of it.
+- The thread of the load in cycle 1 is left out only while another thread can be picked (see Forward against drain).
+- With `drain_ready` held high and stores ready, one store drains in every cycle, whether one thread stores or several,
+  so the buffer sustains one commit per cycle. The exception is the few cycles after an allocation that drops stores
+  behind the port (see Drain against an outstanding miss).
 
 A store accepted in cycle s is presented on the drain port no earlier than cycle s+4. It is read for draining in s+2 at
 the earliest, which is the allocation cycle of a load accepted in s-1, and a store of that load's line is not read in
 that cycle. A store is therefore never in flight when a load accepted before it allocates its line.
+
+Stores reach the port in the order in which they were read. Between the read and the port a store passes a fetch
+stage, and while the port holds its store up to two more wait behind it. The store next behind the port in a cycle is
+the oldest one read and not yet on the port. When the port is free in cycle c, or L2 takes its store in c, that store is
+on the port in c+1. With `drain_ready` high in the four cycles before cycle c, nothing waits behind the fetch stage, so a
+store on the port for the first time in c was read in c-2. There the order of the picks can be seen at the port.
 
 Drain against an outstanding miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No store is read for draining while a miss entry exists for its line. That thread's drain waits until the entry is
 freed, and other threads go ahead. This holds in the cycle in which a load allocates the entry, too: a store of that line
-is not read for draining in that cycle. Until the held-back store has been presented, a load that would allocate an
-entry for its line replays, so a thread that keeps missing on that line cannot hold the store off for good.
+is not read for draining in that cycle.
 
-A load may allocate the line of a drain that has already been read or presented. A store of its own thread there may be
-younger than the load, so the load replays (miss path, rule 2). A store of another thread is let through: the miss
-request waits until every drain to the line that was presented or next to be presented at the allocation has been
-accepted. Stores further back are dropped behind the port and read again once the entry is freed. L2 therefore takes
-those drains before the miss request and no drain to the line between the request and the free of the entry, so a
+A thread is held back from the first cycle in which its oldest store not yet on the port waits on a miss entry, that is,
+it is the thread's next store to be read and an entry exists for its line. The thread stays held back until that store
+is on the drain port. This store is the thread's held-back store, so each thread has at most one. A younger store that
+waits on an entry while an older store of its thread is still to be presented is not a held-back store, and once the
+entry is freed a load may allocate its line again. Until the held-back store is on the port, a load of any thread that
+would allocate an entry for its line replays (miss path, rule 2c), so a thread that keeps missing on that line cannot
+hold the store off for good. When the store becomes its thread's oldest store not yet on the port in the last two
+cycles before the entry is freed, whether it is held back is left open, and so is the outcome of such a load.
+
+A load may allocate the line of a drain that has already been read or is on the port. A store of its own thread on the
+port or next behind it may be younger than the load, so the load replays (miss path, rule 2). A store of another
+thread there is let through, and the miss request waits for it (see Miss request). A store of the line further back is
+dropped. In the cycle after the allocation, every store of its thread behind the port is dropped and read again, and
+the store of the line then waits on the entry. If the port held its store in the allocation cycle, the store next behind
+it has not moved and is dropped with the others when it belongs to that thread. L2 therefore takes the drains that the
+request waits for before the miss request, and no drain to the line between the request and the free of the entry, so a
 fill holds every store to its line that left the buffer earlier and none that is younger than its loads. A thread that
 keeps storing to a line cannot keep another thread's load of that line from allocating.
+
+When the port holds its store in cycle 3, a store read in cycle 3 reaches the port after it just as one read earlier
+does, so the ports do not show which store was next behind the port in cycle 3. For a load whose line is that of its
+own thread's oldest store not yet on the port, rule 2b of the miss path is then left open: the load may replay or
+allocate.
 
 Forward against drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 A load reads its youngest older store in cycle 1, and the drain reads its stores through the same port of the thread's
-store-data memory. The drain never reads the thread of a load in cycle 1, except when that thread has had a store ready to
-drain for eight cycles without being picked (which happens when it is the only thread with stores, or when it presents a
-load in every cycle). Then the drain reads, and the load, if it has an overlapping older store, replays (rule 2b).
+store-data memory. The drain leaves out the thread of the load in cycle 1 while another thread can be picked in that
+cycle. It picks the load's thread only when that thread has lost eight cycles, or when no other thread has a store ready,
+and then it takes the read. The load replays if it has an overlapping older store (rule 2b), and any other load's outcome
+is unaffected. A thread that is alone with stores to drain and presents a load in every cycle therefore drains one store
+per cycle, and a thread that presents a load in every cycle beside other threads' stores still drains after eight lost
+cycles.
+
+Whether the drain took the read in a load's cycle 1 depends on its picks, which the ports show only in part. Rule 2b is
+therefore left open for a load with an overlapping older store when, in its cycle 1, its thread has a store that can be
+read (accepted before the load and not on the drain port by cycle 2), and either the oldest such store was accepted at
+least eight cycles before the load or another thread may have had no store ready. Elsewhere rule 2b does not apply.
 
 L1 and L2 contracts
 -------------------
@@ -362,13 +407,16 @@ Where requests meet
    * - fifth load to one line
      - REPLAY
    * - forward and drain on one thread's memory, same cycle
-     - the forward wins; after eight lost cycles the drain wins and the load replays
+     - the forward wins while another thread can be picked; after eight lost cycles, or with no other thread ready, the
+       drain wins and the load replays if it has an overlapping older store
    * - drain to a line with an outstanding miss
      - held back until the entry is freed; other threads drain meanwhile
-   * - load allocating the line of a presented or read drain of its own thread
+   * - load allocating the line of its own thread's drain on the port or next behind it
      - REPLAY
-   * - load allocating the line of a presented or read drain of another thread
-     - MISS; the miss request waits until that drain is accepted
+   * - load allocating the line of another thread's drain on the port or next behind it
+     - MISS; the miss request waits until that drain is accepted, unless it is dropped
+   * - load allocating the line of a drain further behind the port
+     - the load may allocate; the stores of that thread behind the port are then dropped and read again
    * - last fill beat of a line in cycle f, held-back store to the line
      - the store is presented in f+3 at the earliest, after the core has installed the line (f+2 at the latest)
    * - register write against traffic
@@ -381,6 +429,10 @@ Where requests meet
      - see Resets
    * - register reset against traffic
      - see Resets
+   * - register write reaching the core in the three `reg_clk` cycles before a core reset
+     - applied again and acknowledged after the reset, in force after it
+   * - register request held through a register reset
+     - served after the reset as a new request
 
 Register port
 -------------
@@ -392,7 +444,15 @@ data of a read. The master then drops `reg_req` for at least one cycle before th
 - A read of registers 0, 1, 2 and 4 is acknowledged within three `reg_clk` cycles.
 - A read of register 3 returns a copy of the core's ECC status that is at most 16 `reg_clk` cycles old.
 - A write is acknowledged only after the core domain has applied it, within 16 `reg_clk` cycles while both domains are
-  out of reset. While the core domain is in reset, a write waits.
+  out of reset. No write is acknowledged while the core domain is in reset or waits for its transfer after a reset.
+- A write whose request reaches the core in the three `reg_clk` cycles before the core domain enters reset, or while it
+  is in reset, is applied again after the reset and acknowledged only then, so its value and its action are in force
+  after the reset. A write acknowledged before the core domain enters reset was applied, and the reset clears the
+  injection it armed.
+- A request that the master keeps raised through a register-domain reset is served after the reset as a new request. A
+  read returns the reset value, and a write is applied over the reset values and acknowledged. A request that the
+  master drops during the reset gets no acknowledge, and a write dropped this way may or may not have reached the core
+  before the transfer after the reset replaces it.
 - Writes to addresses 5 to 15 are acknowledged and ignored, and reads of them return zero.
 
 .. list-table::
@@ -443,8 +503,9 @@ Each 32-bit half of a store's data is kept as a (39,32) SEC-DED codeword whose b
 codeword of bytes 4 to 7 (position 39 + i is its bit i). A position of 78 or more flips nothing.
 
 A write that sets the arm bit applies to the first store accepted after the core has applied the write, whatever its
-thread: each selected position is inverted in the stored codeword, then the arm bit clears. Two flips in one codeword make
-it uncorrectable; one flip in each codeword is corrected in both. Flips A and B at the same position cancel.
+thread: each selected position is inverted in the stored codeword, then the arm bit clears. A core reset and the full
+transfer after a register-domain reset both disarm it. Two flips in one codeword make it uncorrectable; one flip in each
+codeword is corrected in both. Flips A and B at the same position cancel.
 
 Every read of a store entry counts once in register 3: a read for a load that has an overlapping older store in cycle 1
 (whatever its final status, replays included, unless the drain took the read under rule 2b) and a read for a drain. A read counts as uncorrectable when either half is
@@ -465,9 +526,15 @@ may get no response, and a store accepted then may be lost. When the core domain
 port holds. The L2 and the core are reset together with it.
 
 A reset of the register domain alone returns registers 0 to 4 to their reset values and clears the copy of the ECC
-status; a request in progress is dropped without an acknowledge. When the register domain leaves reset it sends a full
-transfer of its registers to the core, which applies all of them in one cycle; loads and stores accepted before that cycle
-use the old values. `ld_ready` and `st_ready` stay low while the core is waiting for that transfer.
+status. A request in progress is not acknowledged from before the reset (see Register port). Nothing is sent to the core
+while the register domain is in reset, so the core keeps the values it has. When the register domain leaves reset it
+sends a full transfer of its registers, which the core applies in one cycle. The transfer disarms an armed injection, as
+a write of register 4's reset value would.
+
+After `reg_rst_n` falls, `ld_ready` and `st_ready` fall before the transfer is applied, and they rise again after it.
+Every load and store accepted before they fall uses the old values, thread enables in the load's cycle 3 included, and
+every one accepted after they rise uses the transferred values. So a load of a disabled thread accepted before the fall
+is answered REPLAY, and that thread's `st_ready` stays low until the rise.
 
 An access may be presented in the first cycle in which `ld_ready`, `st_ready` or the register port accepts it after a
 reset.
