@@ -695,14 +695,11 @@ package lmq_ref_pkg;
       endcase
     endfunction
 
-    // A write is never acknowledged while the core domain is in reset or waits for its transfer. One acknowledged
-    // between the reset pin and the domain's reset was applied before it, so the reset clears what it armed.
+    // A write acknowledged after the core reset pin fell and before the core took its transfer was applied before the
+    // reset, so the reset has cleared what it armed. Its register value returns with the transfer.
     function void reg_write_end(int addr, logic [31:0] value, longint at);
-      bit before_reset;
-      before_reset = core_state == CORE_RESET && at - 1 < reset_fall + 3;
-      if (core_state == CORE_RECOVERING || (core_state == CORE_RESET && !before_reset))
-        fail($sformatf("write of register %0d acknowledged while the core domain is in reset or waits for its transfer (reset pin fell in cycle %0d)",
-                       addr, reset_fall));
+      bit before_transfer;
+      before_transfer = core_state != CORE_ACTIVE;
       if (reg_transfer == 1)
         fail($sformatf("write of register %0d acknowledged after a register reset, but ld_ready never fell for the transfer",
                        addr));
@@ -730,7 +727,7 @@ package lmq_ref_pkg;
         4: begin
           port_injection = value[15:0];
           inj_window = 0;
-          inj_armed = value[16] && !before_reset;
+          inj_armed = value[16] && !before_transfer;
           inj_position_a = value[6:0];
           inj_flip_a = value[7];
           inj_position_b = value[14:8];

@@ -666,6 +666,7 @@ module lmq_tb;
           reg_addr = 4'(reg_current.addr);
           reg_wdata = reg_current.wdata;
           reg_started_at = reg_cycle;
+          reg_current.raised = cycle;
           if (reg_current.write) model.reg_write_begin(reg_current.addr, reg_current.wdata, cycle - 1);
           reg_state = 1;
         end
@@ -791,6 +792,23 @@ module lmq_tb;
     reg_ops.push_back(op);
     while (!op.done) @(posedge reg_clk);
     value = op.rdata;
+  endtask
+
+  // Three stores committed with drain_ready low take the drain port and the two places behind it, and no store of any
+  // thread is read until drain_ready rises. A load then never loses its read to the drain (rule 2b).
+  task automatic fill_drain_path_from(int thread, int line, output store_request first);
+    drain_chance = 0;
+    drain_period = 0;
+    first = push_store(thread, address(REGION_HIT, line, 0), 8'hFF, rng.word());
+    for (int i = 1; i < 3; i++) void'(push_store(thread, address(REGION_HIT, line, i), 8'hFF, rng.word()));
+    wait_queues();
+    wait_presented(first);
+    step(4);
+  endtask
+
+  task automatic fill_drain_path(int thread, int line);
+    store_request first;
+    fill_drain_path_from(thread, line, first);
   endtask
 
   task automatic wait_presented(store_request request, int limit = 400);

@@ -116,6 +116,7 @@ package lmq_tb_pkg;
     bit done;
     bit dropped;
     int waited;
+    longint raised;                 // core cycle in which reg_req rose
     longint acked;                  // core cycle of the acknowledge
 
     function new(bit write_in, int addr_in, logic [31:0] wdata_in);
@@ -126,6 +127,7 @@ package lmq_tb_pkg;
       done = 0;
       dropped = 0;
       waited = 0;
+      raised = -1;
       acked = -1;
     endfunction
   endclass

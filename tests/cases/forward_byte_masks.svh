@@ -1,15 +1,15 @@
 // FORWARDING FOR EVERY BYTE-MASK RELATION
-// Each group commits its stores and issues its loads in the cycles right after, on a thread of its own, so that no
-// store has waited long enough for the drain to take the thread's read (rule 2b).
+// Each group commits its stores and issues its loads in the cycles right after, on a thread of its own. The drain path
+// is full while drain_ready is low, so no store is read and no load loses its read to the drain (rule 2b).
 task automatic case_forward_byte_masks();
   store_request stores [$];
   load_request loads [$];
   longint at;
-  drain_chance = 0;
+  fill_drain_path(0, 4010);
 
-  // full cover on a line that misses L1; the store waits on the drain port, so any number of loads can follow
+  // full cover on a line that misses L1; the store waits unread, so any number of loads can follow
   stores.push_back(push_store(0, address(REGION_CASE, 4000, 0), 8'hFF, 64'h8877_6655_4433_2211));
-  wait_presented(stores[0]);
+  wait_accepted(stores[0]);
   for (int size = 0; size < 4; size++)
     for (int offset = 0; offset < 8; offset += 1 << size)
       expect_status(push_load(0, address(REGION_CASE, 4000, 0, offset), size), DATA, "full cover, L1 miss");

@@ -6,7 +6,7 @@ task automatic case_forward_visibility();
   load_request other_thread;
   longint at;
 
-  drain_chance = 0;
+  fill_drain_path(5, 4110);
 
   // a load and a store of one thread in one cycle: the load is older
   at = cycle + 2;

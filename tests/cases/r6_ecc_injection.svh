@@ -9,8 +9,8 @@ task automatic check_register(int addr, logic [31:0] expected, string what);
   if (value != expected) case_fail($sformatf("%s: register %0d reads %08h, expected %08h", what, addr, value, expected));
 endtask
 
-// One store of the given thread right after its injection, and its loads in the cycles after it, before the drain
-// could take the thread's read.
+// One store of the given thread right after its injection, and its loads in the cycles after it. The caller fills the
+// drain path first, so the drain cannot take the thread's read.
 task automatic ecc_case(int thread, int region, int line, logic [7:0] enables, logic [63:0] data, int offsets [3],
                         int sizes [3], logic [1:0] expected [3], int count, string what, output store_request store);
   longint at;
@@ -23,7 +23,7 @@ endtask
 
 task automatic case_r6_ecc_injection();
   store_request stores [8];
-  drain_chance = 0;
+  fill_drain_path(6, 4090);
 
   // one flip in bytes 0 to 3, corrected on forward
   inject(5, 1, 0, 0);
@@ -90,9 +90,12 @@ task automatic ecc_sweep();
   for (int position = 0; position < 78; position++) begin
     int thread;
     thread = position % THREADS;
+    fill_drain_path((thread + 4) % THREADS, 4091);
     inject(position, 1, 0, 0);
     ecc_case(thread, REGION_HIT, 600 + position, 8'hFF, rng.word(), '{0, 0, 0}, '{3, 0, 0}, '{DATA, DATA, DATA}, 1,
              "single flip sweep", store);
+    drain_chance = 100;
+    wait_drained(store);
   end
   for (int pair = 0; pair < 24; pair++) begin
     int half;
@@ -101,9 +104,12 @@ task automatic ecc_sweep();
     half = pair % 2;
     first = rng.below(39);
     second = (first + 1 + rng.below(38)) % 39;
+    fill_drain_path((pair + 4) % THREADS, 4092);
     inject(39 * half + first, 1, 39 * half + second, 1);
     ecc_case(pair % THREADS, REGION_HIT, 700 + pair, 8'hFF, rng.word(), '{0, 0, 0}, '{3, 0, 0}, '{ERROR, DATA, DATA}, 1,
              "double flip sweep", store);
+    drain_chance = 100;
+    wait_drained(store);
   end
   quiesce();
   step(250);
