@@ -307,7 +307,8 @@ the earliest, which is the allocation cycle of a load accepted in s-1, and a sto
 that cycle. A store is therefore never in flight when a load accepted before it allocates its line.
 
 Stores reach the port in the order in which they were read. Between the read and the port a store passes a fetch
-stage, and while the port holds its store up to two more wait behind it. The store next behind the port in a cycle is
+stage, and while the port holds its store up to two more wait behind it. At most three stores are read and not yet
+taken by L2, so while `drain_ready` is low no store is read once three wait. The store next behind the port in a cycle is
 the oldest one read and not yet on the port. When the port is free in cycle c, or L2 takes its store in c, that store is
 on the port in c+1. With `drain_ready` high in the four cycles before cycle c, nothing waits behind the fetch stage, so a
 store on the port for the first time in c was read in c-2. There the order of the picks can be seen at the port.
@@ -429,8 +430,10 @@ Where requests meet
      - see Resets
    * - register reset against traffic
      - see Resets
-   * - register write reaching the core in the three `reg_clk` cycles before a core reset
+   * - register write reaching the core in the three `clk` cycles before a core reset, or during it
      - applied again and acknowledged after the reset, in force after it
+   * - register write applied earlier than that
+     - may be acknowledged during the reset; its value returns with the transfer, an injection it armed is cleared
    * - register request held through a register reset
      - served after the reset as a new request
 
@@ -444,11 +447,11 @@ data of a read. The master then drops `reg_req` for at least one cycle before th
 - A read of registers 0, 1, 2 and 4 is acknowledged within three `reg_clk` cycles.
 - A read of register 3 returns a copy of the core's ECC status that is at most 16 `reg_clk` cycles old.
 - A write is acknowledged only after the core domain has applied it, within 16 `reg_clk` cycles while both domains are
-  out of reset. No write is acknowledged while the core domain is in reset or waits for its transfer after a reset.
-- A write whose request reaches the core in the three `reg_clk` cycles before the core domain enters reset, or while it
-  is in reset, is applied again after the reset and acknowledged only then, so its value and its action are in force
-  after the reset. A write acknowledged before the core domain enters reset was applied, and the reset clears the
-  injection it armed.
+  out of reset.
+- A write whose request reaches the core in the three `clk` cycles before the core domain enters reset, or while it is
+  in reset, is applied again after the reset and acknowledged only then, so its value and its action are in force after
+  the reset. A write that the core applied earlier may be acknowledged before the reset or during it. Its register value
+  returns with the full transfer after the reset, and the reset clears the injection it armed.
 - A request that the master keeps raised through a register-domain reset is served after the reset as a new request. A
   read returns the reset value, and a write is applied over the reset values and acknowledged. A request that the
   master drops during the reset gets no acknowledge, and a write dropped this way may or may not have reached the core
