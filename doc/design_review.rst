@@ -201,3 +201,69 @@ again on the changed design, and the Murphi models were brought up to the new ru
        after it. The design presents a store held back by the entry three cycles after that beat at the earliest, so
        it needed no change. The testbench's L1 model now tracks which lines it holds.
      - `protocol_counterexamples` (case `fill_install_drain`, install at the latest allowed cycle)
+
+Review of the as-built drain pipeline and register crossing
+-----------------------------------------------------------
+
+The drain pipeline (pick, fetch, two-slot skid, port), the held-back store, the miss request's wait for a drain in
+flight and the register crossing went beyond the reviewed plan. A separate read, with only the requirements and the
+specification as built at RTL 9a765f2, worked cases through them. D1 to D4 changed the RTL after freeze, all in one
+change so that one synthesis serves the physical work. Each case named below was run on RTL 9a765f2 and on the changed
+RTL, and the Murphi pipeline model was brought up to the new drain pick.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - Only thread 0 has traffic. Every cycle it presents a load (L1 hit, no overlap with buffered stores) and a
+       store, with `drain_ready` high. The arbiter leaves out the thread of the load in its match stage whether or not
+       the load needs the macro read, so thread 0 is picked once in nine cycles, its 12 entries fill, and it commits
+       111 stores per 1,000 cycles against one per cycle.
+     - serious
+     - Fixed. The load's thread steps aside only while another thread can be picked. Alone, it is picked and the drain
+       takes the read, and only a load with an older overlapping store of its thread replays. With the new pick the
+       pipeline model found a load merging behind a store picked too early (case `model_early_store_pick`); a store
+       is picked two cycles after its acceptance at the earliest, which closes it.
+     - `review_drain_priority` (case `drain_one_thread_loads`: 111 commits per 1,000 cycles on RTL 9a765f2, 1000
+       after), the Murphi pipeline model (`make model`)
+   * - D2
+     - A register-domain reset alone cleared the request toggle. Where it was 1, the core applied the reset values in
+       the cycle in which the reset mark dropped `config_ready`, so loads of a disabled thread returned DATA, and with
+       the synchronizers a cycle apart `st_ready` could rise during the reset.
+     - serious
+     - Fixed. The first reset edge leaves the toggle alone, the core applies nothing while the reset mark stands, and
+       the reset values go over with the full transfer after the reset.
+     - `review_resets` (case `r7_register_reset_toggle`, both toggle values, with `+sync_jitter`: a disabled thread's
+       load got DATA on RTL 9a765f2)
+   * - D3
+     - An injection armed with every thread disabled survives a register-domain reset. Register 4 reads back with the
+       arm bit set, and the first store after the reset is poisoned.
+     - serious
+     - Fixed. The first message after a register reset also acts as a write of register 4's reset value.
+     - `review_resets` (case `r7_register_reset_injection`: register 4 read 0x00010000 and the store drained with
+       poison on RTL 9a765f2)
+   * - D4
+     - A write whose request toggle crosses in the three cycles before the core enters reset could be acknowledged
+       while the core was in reset, and its effect lost.
+     - serious
+     - Fixed. The core returns its applied toggle three cycles after the apply, so a core reset within them makes the
+       register side send the write again, and it is acknowledged only after the core has left reset and applied it.
+       A write applied earlier is acknowledged even if the core reset follows, its register value returns with the
+       full transfer, and an injection it armed is cleared by the core reset, as the interface states.
+     - `review_resets` (case `r7_core_reset_write`, a sweep of the write against the reset). The case passes on RTL
+       9a765f2 too: with `reg_clk` at 10 ns a toggle is applied at least five `clk` cycles before the next `reg_clk`
+       edge, and the race was reproduced only with a 5 ns `reg_clk`, outside the specification
+   * - D5
+     - The two documents disagreed on the held-back store, on what the miss request waits for when the store next to
+       be presented is dropped, and on a `reg_req` held through a register reset.
+     - minor
+     - Fixed in the interface specification. The held-back store is the thread's oldest unpresented store that waits
+       on a miss entry. The request waits for the store on the port and the one next behind it at the allocation,
+       not for a dropped store. A request held through a register reset is served after it as a new request.
+     - the interface specification, `review_resets` (case `r7_register_request_held`), `review_ordering`
