@@ -820,7 +820,7 @@ Power grid
 ----------
 
 - M1 and M2 rails along the cell rows
-- M5 straps across the whole block, over the macros as well, where they join the macros' M4 rails
+- M5 straps across the logic, and over each macro a grid of M5 straps of its own that joins the macro's M4 rails
 - V2 to V4 stacks from the rails up to the M5 straps, below the reserved layers
 - an M8 and M9 mesh, joined to the M5 straps by M5 to M8 stacks
 
@@ -830,7 +830,7 @@ landings fall between reserved tracks. Joining the rails directly to the mesh is
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 48
+   :widths: 16 14 22 48
 
    * - layer
      - width (um)
@@ -840,28 +840,56 @@ landings fall between reserved tracks. Joining the rails directly to the mesh is
      - 0.018
      - 0.54 per net
      - rails along the rows
-   * - M5
+   * - M5, logic
      - 0.12
      - 5.12
-     - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M7 tracks
+     - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M7 tracks, cut back at each macro's
+       1.08 um halo
+   * - M5, macros
+     - 0.216
+     - 1.28, four pairs per macro
+     - strap centres at 0.176 um modulo 0.32 um, at least 0.32 um inside the macro's edges
    * - M8
      - 1.6
-     - 12.8
+     - 6.4
      - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks
    * - M9
      - 1.6
      - 12.8
-     - mesh
+     - mesh, and the block's supply pins
 
-The VDD and VSS straps of a pair stand a whole number of 0.32 um periods apart. Each M5 to M8 stack is one column by
-two rows of cuts at a 0.08 um pitch, so its landings are about 0.05 by 0.11 um and stay inside one gap between reserved
-tracks. The reserved tracks are then taken out of the routing grid of M6 and M7, as the table of rules below says.
+The VDD and VSS straps of a pair stand a whole number of 0.32 um periods apart. A stack in the logic is one column by
+two rows of cuts at a 0.08 um pitch, so its landings are about 0.05 by 0.13 um. A stack over a macro has two columns
+and two rows, and its landings of about 0.13 by 0.13 um also stay inside one gap between reserved tracks. The
+reserved tracks are then taken out of the routing grid of M6 and M7, as the table of rules below says.
+
+Each macro has a grid of its own. pdngen places a macro grid's straps relative to the macro, and the macros' x
+positions differ modulo 0.32 um, so one grid for all macros would put some stacks on reserved tracks. Each grid takes
+its strap offset from its own macro instead, and the macros stay where the floorplan puts them.
 
 The grid is clipped to the L and leaves the notch empty.
 
-The macros draw 2.5 mW each, 45 mW in all (71 mA at 0.63 V), and the logic adds its share at the activity of the
-workload run. The static IR-drop budget is 2.5% of 0.63 V, 15.75 mV per rail at SS. The block is a single level and
-takes the whole budget.
+Stacks per macro
+~~~~~~~~~~~~~~~~
+
+The specification takes 2.5 mW for each macro, 45 mW in all (71 mA at 0.63 V), and the logic adds its share at the
+activity of the workload run. Sign-off takes the power of the kit's view of `fakeregfile_32x46` instead, about
+4.4 mW a macro at the workload's clock, and the grid is sized for that figure: 7.0 mA per rail for each macro.
+
+That current leaves the macro through its eleven M4 rails of each net, V4 cuts into the M5 straps above it, and the
+M5 to M8 stacks. Sign-off takes 11.8 ohm for a V5 cut and 8.2 ohm for a V6 or V7 cut, so a stack with n cuts on each
+level measures 28.2/n ohm: 14.1 ohm with two cuts and 7.05 ohm with four. We give the stacks at most 7 mV of the
+15.75 mV, a little under half, and leave the rest to the macro's rails and V4 cuts, the M5 straps, the M8 and M9 mesh
+and the logic's own drop. A macro then needs at least 7.05 ohm x 7.0 mA / 7 mV = 7.1, so eight four-cut stacks per
+rail.
+
+Four pairs of macro straps under M8 straps at 6.4 um per net give eight to twelve, as two or three M8 straps of a
+net cross the 15.5 um between a macro's first and last rail of that net. In the floorplan of the RTL freeze every
+macro gets twelve, 0.59 ohm, or 4.1 mV at 7.0 mA. The first grid gave each macro one or two two-cut stacks per rail
+through the logic's M5 straps, 7 to 14 ohm, which alone would drop 50 to 100 mV.
+
+The static IR-drop budget is 2.5% of 0.63 V, 15.75 mV per rail at SS. The block is a single level and takes the
+whole budget.
 
 Manufacturability rules
 -----------------------
