@@ -66,6 +66,7 @@ proc report_stage {stage} {
     report_worst_slack -max >> $::reports/$stage.timing.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $::reports/$stage.timing.rpt
     report_checks -path_delay max -group_path_count 50 -format end -digits 1 >> $::reports/$stage.timing.rpt
+    report_tile_density $stage
     puts [exec cat $file]
 }
 
@@ -102,5 +103,85 @@ proc report_path_families {stage} {
         lassign $row worst count depth start end
         puts $out [format "%9.1f %6d %5d  %-50s %s" $worst $count $depth $start $end]
     }
+    close $out
+}
+
+# Cell area in each 10 um tile against the row area there, fillers left out. Tiles with less than a third of their
+# area in rows (the core margin, macros, the notch) are not rated. The padded figure adds the padding sites.
+proc add_tile_area {array_name x0 y0 x1 y1} {
+    upvar $array_name area
+    set tile $::tile_size
+    for {set column [expr {$x0 / $tile}]} {$column * $tile < $x1} {incr column} {
+        set width [expr {min($x1, ($column + 1) * $tile) - max($x0, $column * $tile)}]
+        for {set row [expr {$y0 / $tile}]} {$row * $tile < $y1} {incr row} {
+            set height [expr {min($y1, ($row + 1) * $tile) - max($y0, $row * $tile)}]
+            set key $column,$row
+            set area($key) [expr {([info exists area($key)] ? $area($key) : 0.0) + double($width) * $height}]
+        }
+    }
+}
+
+proc report_tile_density {stage} {
+    set ::tile_size [expr {10 * $::dbu}]
+    set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+    set padded_masters {}
+    foreach name $::padded {
+        dict set padded_masters $name 1
+    }
+    array set rows {}
+    array set cells {}
+    array set padded {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        add_tile_area rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        add_tile_area cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set pad [expr {[dict exists $padded_masters [$master getName]] ? $site : 0}]
+        add_tile_area padded [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+    }
+
+    set die [$::block getDieArea]
+    set columns [expr {([$die xMax] + $::tile_size - 1) / $::tile_size}]
+    set tile_rows [expr {([$die yMax] + $::tile_size - 1) / $::tile_size}]
+    set worst {}
+    set worst_padded 0.0
+    set lines {}
+    for {set row [expr {$tile_rows - 1}]} {$row >= 0} {incr row -1} {
+        set line [format "%5d" [expr {$row * 10}]]
+        for {set column 0} {$column < $columns} {incr column} {
+            set key $column,$row
+            if {![info exists rows($key)] || $rows($key) < $::tile_size * $::tile_size / 3.0} {
+                append line "     -"
+                continue
+            }
+            set percent [expr {[info exists cells($key)] ? 100.0 * $cells($key) / $rows($key) : 0.0}]
+            append line [format " %5.1f" $percent]
+            lappend worst [list $percent [expr {$column * 10}] [expr {$row * 10}]]
+            if {[info exists padded($key)]} {
+                set worst_padded [expr {max($worst_padded, 100.0 * $padded($key) / $rows($key))}]
+            }
+        }
+        lappend lines $line
+    }
+    set worst [lsort -real -decreasing -index 0 $worst]
+
+    set out [open $::reports/$stage.tiles.rpt w]
+    puts $out [format "max_tile_pct %.1f at x %d y %d um" {*}[lindex $worst 0]]
+    puts $out [format "max_tile_padded_pct %.1f" $worst_padded]
+    puts $out "highest tiles (pct x y):"
+    foreach entry [lrange $worst 0 9] {
+        puts $out [format "  %5.1f %4d %4d" {*}$entry]
+    }
+    puts $out "cell area per 10 um tile, % of the row area (lower-left corner of each tile):"
+    set header "  y\\x"
+    for {set column 0} {$column < $columns} {incr column} {
+        append header [format " %5d" [expr {$column * 10}]]
+    }
+    puts $out $header
+    puts $out [join $lines "\n"]
     close $out
 }
