@@ -77,7 +77,8 @@ flow-scan: $(FLOW_SCAN_ODB)
 # PLACEMENT
 $(FLOW_DIR)/keys/global: $(FLOW_DIR)/keys/scan flow-force
 	@$(call FLOW_KEY,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-		MAX_CLK_ROUTING_LAYER) $< flow/global_place.tcl flow/padding.tcl
+		MAX_CLK_ROUTING_LAYER) $< flow/global_place.tcl flow/padding.tcl \
+		flow/lmq/cam_place.tcl
 $(FLOW_GLOBAL_ODB): $(FLOW_DIR)/keys/global $(FLOW_SCAN_ODB)
 	LMQ_IN=$(FLOW_SCAN_ODB) LMQ_OUT=$@ $(FLOW_STAGE) flow/global_place.tcl > $(FLOW_DIR)/3_1_global.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/3_1_global.log; exit 1; }

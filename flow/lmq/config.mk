@@ -33,7 +33,11 @@ export RESERVED_LAYERS = M6 M7
 export RESERVED_TRACK_PERIOD = 5
 
 # PLACEMENT AND REPAIR
-export PLACE_DENSITY = 0.62
+# The global placer counts the held CAM flops at its target density, so a CAM tile with 30% of its area held fills
+# to 30% plus the target times the other 70%. At 0.62 (0.647 after the timing-driven growth) the lower CAM bands
+# reached 75.9% of cell area in a 10 um tile, where the miss table and the fill unit press in. At 0.53 the same
+# tiles come to about 69%.
+export PLACE_DENSITY = 0.53
 export SETUP_SLACK_MARGIN = 0
 # Hold is repaired at both corners with a few picoseconds to spare for the routed wires.
 export HOLD_SLACK_MARGIN = 5
