@@ -1,9 +1,8 @@
 # STORE CAM ARRANGEMENT
-# Every store entry is a column of its own flops, one flop a row in address-bit order, with its two clock gates
-# beside them. A thread's twelve entries stand side by side in a band, and the eight bands fill the height of the
-# left side, so each address bit runs across every band in one row from the pins on the left edge. The flops and
-# gates are held FIRM through global placement, which gathers each comparator around its column, and are released
-# afterwards for repair and detailed placement.
+# Each store entry is a column of its own flops in address-bit order, with its two clock gates beside them. A
+# thread's entries stand side by side in a band and the eight bands fill the height of the left side, so every
+# address bit runs across each band in one row from the pins on the left edge. The flops and gates are held FIRM
+# while the global placer gathers each comparator around its column.
 set cam_threads 8
 set cam_gutter 2.16                   ;# port buffers and registers of the left-edge pins
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -133,10 +132,9 @@ set entry_area [expr {$entry_area / $entry_count}]
 set shared_area [expr {$shared_area / $entry_count}]
 
 # BANDS AND TILES
-# The rows that start at the left edge of the core run the full height. Each thread takes an eighth of them. An
-# entry's tile is as wide as its share of cells needs at the block's own utilization of the rows. At the placement
-# density target (62%) the CAM ended at 77% in places, because the port registers, the fill unit at the bottom edge
-# and the repair buffers gather there as well.
+# The rows that start at the left edge of the core run the full height, and each thread takes an eighth of them. An
+# entry's tile is as wide as its cells and its share of the shared logic need at the block's own utilization of the
+# rows, so that the CAM is no denser than the rest of the block.
 set row_area 0.0
 set left_rows {}
 set core [$block getCoreArea]
@@ -206,11 +204,10 @@ proc place_in_row {inst row x x_limit} {
 }
 
 # PLACEMENT
-# Thread 0 takes the lowest band and entry 0 the leftmost tile. The flops of a column alternate between two places,
-# row by row, because the global placer counts held cells in its density: a straight column of flops filled every
-# density bin over it, its overflow could not fall to the goal, and its growing penalty threw the cells that the
-# column did not hold across the die (WNS -908 ps after repair). Each clock gate takes the free place beside a flop
-# in the middle of its flops.
+# Thread 0 takes the lowest band and entry 0 the leftmost tile. The flops of a column alternate between two places
+# row by row. A straight column filled every density bin of the global placer over it, so its overflow could not
+# reach the goal, and the growing penalty threw other cells across the die (WNS -908 ps after repair). Each clock
+# gate takes the free place beside a flop in the middle of its flops.
 set hold_size [expr {$column_size - $gated_size}]
 foreach thread $threads {
     set first_row [expr {$thread * [llength $left_rows] / $cam_threads + ($band_rows - $column_size) / 2}]
@@ -245,7 +242,7 @@ puts $out [format "band_rows %d height_um %.2f" $band_rows $band_height]
 puts $out [format "tile_sites %d width_um %.3f" $tile_sites [expr {double($tile_width) / $dbu}]]
 puts $out [format "cam_x_um %.3f %.3f" [expr {double($cam_x) / $dbu}] \
     [expr {double($cam_x + [llength $entries] * $tile_width) / $dbu}]]
-puts $out "fixed_cells [llength $cam_cells]"
+puts $out "held_cells [llength $cam_cells]"
 puts $out "cells_moved_off_their_slot $moved"
 close $out
 puts [exec cat $reports/cam_place.txt]
