@@ -25,6 +25,7 @@ set colours {
     fill {255 215 0}
     drain {255 152 150}
     regs {255 255 255}
+    text {230 230 230}
 }
 set index 0
 foreach {name rgb} $colours {
@@ -164,6 +165,59 @@ foreach inst [$block getInsts] {
         set name [expr {[info exists unit($inst)] ? $unit($inst) : "other"}]
         fill_box [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour($name)
     }
+}
+
+# LEGEND
+# Drawn in the notch with a 3 x 5 pixel font at twice its size.
+set glyphs {
+    A {.#. #.# ### #.# #.#} B {##. #.# ##. #.# ##.} C {### #.. #.. #.. ###} D {##. #.# #.# #.# ##.}
+    E {### #.. ##. #.. ###} F {### #.. ##. #.. #..} G {### #.. #.# #.# ###} H {#.# #.# ### #.# #.#}
+    I {### .#. .#. .#. ###} K {#.# #.# ##. #.# #.#} L {#.. #.. #.. #.. ###} M {#.# ### ### #.# #.#}
+    N {##. #.# #.# #.# #.#} O {### #.# #.# #.# ###} P {### #.# ### #.. #..} R {##. #.# ##. #.# #.#}
+    S {### #.. ### ..# ###} T {### .#. .#. .#. .#.} U {#.# #.# #.# #.# ###} 0 {### #.# #.# #.# ###}
+    1 {.#. ##. .#. .#. ###} 2 {### ..# ### #.. ###} 3 {### ..# ### ..# ###} 4 {#.# #.# ### ..# ..#}
+    5 {### #.. ### ..# ###} 6 {### #.. ### #.# ###} 7 {### ..# ..# ..# ..#}
+}
+proc fill_pixels {left top columns rows value} {
+    for {set y $top} {$y < $top + $rows} {incr y} {
+        for {set x $left} {$x < $left + $columns} {incr x} {
+            lset ::image $y $x $value
+        }
+    }
+}
+proc draw_text {left top text} {
+    foreach letter [split $text ""] {
+        if {[dict exists $::glyphs $letter]} {
+            set y $top
+            foreach line [dict get $::glyphs $letter] {
+                set x $left
+                foreach dot [split $line ""] {
+                    if {$dot eq "#"} {
+                        fill_pixels $x $y 2 2 $::colour(text)
+                    }
+                    incr x 2
+                }
+                incr y 2
+            }
+        }
+        incr left 8
+    }
+}
+set legend_left [expr {int(ceil(double([$die xMax]) / 2 / $pixel)) + 12}]
+set legend_top 12
+set column_names {
+    {thread0 thread1 thread2 thread3 thread4 thread5 thread6 thread7}
+    {cam lookup store_data miss_table merge_list fill drain regs other macro}
+}
+foreach names $column_names {
+    set top $legend_top
+    foreach name $names {
+        fill_pixels $legend_left $top 14 10 $colour($name)
+        set label [string toupper [string map {_ " " thread "thread " cam "cam shared"} $name]]
+        draw_text [expr {$legend_left + 20}] $top $label
+        incr top 16
+    }
+    incr legend_left 150
 }
 
 # PNG
