@@ -32,3 +32,6 @@ third-pass-cts,9a765f2,12,clock tree and repair,54870,47971,9709,8690,58.1,3.1,0
 third-pass-grt,9a765f2,12,global route and repair,54972,47971,9709,8702,58.2,-38.6,-352.5,-0.5,0,not routed,third-pass.rst
 third-pass-route,9a765f2,12,detailed route iterations 0 and 1,54972,47971,9709,8702,58.2,,,,0,30141,third-pass.rst
 third-pass-final,9a765f2,12,final database (extracted wires at SS),54972,47971,9709,8702,58.2,-182.3,-12376.2,,0,30141,third-pass.rst
+cam-placement-place,9a765f2,12,detailed placement,54022,47415,9709,8535,57.3,2.7,0,not timed,0,not routed,cam-placement.rst
+cam-placement-cts,9a765f2,12,clock tree and repair,57000,47871,9709,9047,60.1,-3.1,-3.1,3.1,,not routed,cam-placement.rst
+cam-placement-grt,9a765f2,12,global route and repair,57081,47871,9709,9059,60.1,0.3,0,2.1,0,not routed,cam-placement.rst

@@ -223,10 +223,12 @@ foreach thread $threads {
             incr index
         }
         set gate_x [expr {$tile_x + $flop_width + $site}]
-        set gate_row [expr {$hold_size + $gated_size / 2}]
-        set hold_row [expr {$hold_size / 2}]
-        place_in_row $gate($key) [lindex $left_rows [expr {$first_row + $gate_row - $gate_row % 2}] 1] $gate_x $limit
-        place_in_row $hold_gate($key) [lindex $left_rows [expr {$first_row + $hold_row - $hold_row % 2}] 1] $gate_x $limit
+        set gate_index [expr {$hold_size + $gated_size / 2}]
+        set hold_index [expr {$hold_size / 2}]
+        set gate_row [lindex $left_rows [expr {$first_row + $gate_index - $gate_index % 2}] 1]
+        set hold_row [lindex $left_rows [expr {$first_row + $hold_index - $hold_index % 2}] 1]
+        place_in_row $gate($key) $gate_row $gate_x $limit
+        place_in_row $hold_gate($key) $hold_row $gate_x $limit
     }
 }
 
