@@ -750,6 +750,56 @@ Unit placement
 - The byte merge of `lmq_lookup` sits at the notch corner, where the store data and the L1 data meet.
 - `lmq_regs` and the writeback queue sit under the top edge, right of the CAM.
 
+CAM arrangement
+~~~~~~~~~~~~~~~
+
+We place the store CAM as an array rather than leave it to the placer, which arranged it by address bit and so
+spread each entry's flops, clock tree and comparator tree over the whole CAM. Each of the 96 entries is a column of
+its own 54 flops with its two clock gates beside them, and the placer gathers the comparator around the column. A
+thread's twelve entries stand side by side in a band, thread 0 at the bottom, and the eight bands fill the height of
+the left side. In a column the flops stand one a row in the same order (blocker, hold and line-match flops, address
+bits 3 to 39, byte enables 0 to 7), so each address bit lies in one row of every column of a band. The load and
+store addresses then run across each band as bit buses from the pins on the left edge, and the entries' match
+outputs leave the CAM on its right side toward the thread and youngest-older select.
+
+The sizes come from the synthesized netlist and the rows of the left side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - rows that start at the left edge of the core
+     - 460 of 0.27 um (124.2 um)
+   * - band of one thread
+     - 57 rows, 15.39 um
+   * - flops of one entry
+     - 54 SDFHx1, 1.458 um each with one site of padding a side
+   * - cells of one entry with padding
+     - 33.4 um2 (flops 21.3, gates 0.6, comparator, byte overlap and hold compare 11.5)
+   * - shared cells (drain read multiplexer, thread select) per entry
+     - 5.9 um2
+   * - utilization of the rows at global placement
+     - 56.6%
+   * - tile of one entry
+     - (33.4 + 5.9) / (15.39 x 0.566) = 4.51 um, rounded up to 84 sites (4.536 um)
+   * - CAM
+     - 12 x 4.536 = 54.4 um, from x = 4.32 um to 58.75 um
+   * - strip between the core edge and the CAM
+     - 2.16 um, for the buffers and port registers of the left-edge pins
+
+The flops of a column alternate row by row between two places 1.458 um apart, and the clock gates take the free
+place beside a flop in the middle of their flops. A straight column of flops filled every density bin of the
+global placer over it, and the placer then never reached its overflow goal. The flops and gates are held FIRM
+through global placement only, and repair and detailed placement may move them.
+
+The global placer counts the held flops at its target density, so a tile whose area is 30% held flops fills to
+30% plus the target times the other 70%. At a target of 0.62 the lower bands, where the miss table and the fill
+unit press in, reached 75.9% of cell area in a 10 um tile (run cam-placement-c). The target is therefore 0.53, which
+the timing-driven passes raise to 0.56, and the largest tile comes to 69.2% (run cam-placement-place, record
+Designed placement of the store CAM).
+
 Macros
 ~~~~~~
 
