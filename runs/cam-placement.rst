@@ -192,6 +192,10 @@ Not run and open
 
 - Detailed routing was not run, so it is not known whether the spread-out wiring routes with fewer violations than
   the third pass's crowded middle. The integrator starts it from ``5_1_grt.odb``.
+- A wire-density estimate (the GUI's RUDY map, averaged over 10 um tiles, on both clock-tree databases) peaks at 93%
+  in the CAM at x 40, y 60 um, against 78% at x 50, y 90 um in the third pass. The read multiplexer's long nets now
+  cross the middle of the CAM's height. RUDY takes each net as its bounding box, and the global route put much of
+  that wire on M5 and M7, so the estimate overstates them, but the detailed route may meet a crowded middle again.
 - After the clock tree and hold repair the two lowest bands reach 80.5%. The fill and miss pins start at x 31.6 um on
   the bottom edge, under the CAM, and pull the fill port register and miss comparators into these bands, where the
   tree adds its buffers.
