@@ -30,7 +30,7 @@ test:
 early: $(FLOW_CI_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test ci-flow early
+ci: test sim-jitter ci-flow early
 
 # The whole sign-off: the command, then the project's own scripts. Both run even when the first fails.
 signoff: all

@@ -24,7 +24,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "lmq_tb", "files": ["tb/lmq_ref.sv", "tb/lmq_tb_pkg.sv", "tb/lmq_tb.sv"], "inc": ["tests/cases"], "data": null, "seconds": 3, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=review_ordering", "+test=review_drain_priority", "+test=review_reservation", "+test=review_ecc", "+test=review_resets +seed=3 +sync_jitter", "+test=forwarding", "+test=miss_merging", "+test=thread_enables", "+test=protocol_counterexamples", "+test=stress +seed=11", "+test=stress_hot_lines +seed=12"]},
+  "bench": {"top": "lmq_tb", "files": ["tb/lmq_ref.sv", "tb/lmq_tb_pkg.sv", "tb/lmq_tb.sv"], "inc": ["tests/cases"], "data": null, "seconds": 3, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=review_ordering", "+test=review_drain_priority", "+test=review_reservation", "+test=review_ecc", "+test=review_resets +seed=3", "+test=forwarding", "+test=miss_merging", "+test=thread_enables", "+test=protocol_counterexamples", "+test=stress +seed=11", "+test=stress_hot_lines +seed=12"]},
   "spec": "doc/lmq.rst",
   "model": "tb/lmq_ref.sv",
   "macros": ["fakeregfile_32x46"],

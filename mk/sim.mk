@@ -3,11 +3,14 @@ SIM_THREADS ?= 4
 SIM_PERIOD ?= 1.25
 TEST ?= workload
 SEED ?=
+SIM_ARGS ?=
 
 # SIM_RTL may name another copy of the sources, such as those of a commit extracted under the build folder.
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_MODELS := tb/models/fakeregfile_32x46.v tb/models/asap7_cells.v
-SIM_BENCH := tb/lmq_ref.sv tb/lmq_tb_pkg.sv tb/lmq_tb.sv
+# The synchronizer jitter model binds into lmq_sync, which the sign-off bench may not do, so only these builds have it.
+SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	tb/lmq_sync_jitter.sv
 SIM_CASES := $(wildcard tests/cases/*.svh)
 SIM_BIN := $(SIM_DIR)/obj/lmq_tb
 
@@ -30,13 +33,13 @@ $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_CASES) design.json
 		$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
 
-.PHONY: sim sim-all sim-build
+.PHONY: sim sim-all sim-build sim-jitter
 
 sim-build: $(SIM_BIN)
 
-# One run: make sim TEST=forwarding [SEED=3]
+# One run: make sim TEST=forwarding [SEED=3] [SIM_ARGS=+sync_jitter]
 sim: $(SIM_BIN)
-	@$(call sim_run,$(SIM_DIR)/run.$(TEST).log,+test=$(TEST) $(if $(SEED),+seed=$(SEED)))
+	@$(call sim_run,$(SIM_DIR)/run.$(TEST).log,+test=$(TEST) $(if $(SEED),+seed=$(SEED)) $(SIM_ARGS))
 
 # Every run that design.json lists, one after another
 sim-all: $(SIM_BIN)
@@ -51,4 +54,14 @@ sim-all: $(SIM_BIN)
 	done < $(SIM_DIR)/runs.txt; \
 	mv $(SIM_DIR)/results.txt.new $(SIM_DIR)/results.txt; \
 	awk '{ seconds += $$2 } END { printf "all runs: %.1f s of CPU\n", seconds }' $(SIM_DIR)/results.txt; \
+	exit $$status
+
+# The reset runs with synchronizer jitter, once for each seed
+JITTER_SEEDS ?= 3 21 22 23 24 25
+sim-jitter: $(SIM_BIN)
+	@status=0; \
+	for seed in $(JITTER_SEEDS); do \
+		$(call sim_run,$(SIM_DIR)/run.review_resets.jitter.$$seed.log,+test=review_resets +seed=$$seed +sync_jitter) \
+			|| status=1; \
+	done; \
 	exit $$status

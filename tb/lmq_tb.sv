@@ -841,6 +841,9 @@ module lmq_tb;
     quiesce();
     model.final_checks();
     $display("watermark priority judged at %0d presentations", model.watermark_judged);
+    if ($test$plusargs("sync_jitter"))
+      $display("synchronizer jitter on %0d instances: %0d changes taken one cycle late", sync_jitter_instances,
+               sync_late_changes);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", model.errors);
@@ -896,6 +899,12 @@ module lmq_tb;
     model.stop_on_errors = !$test$plusargs("keep_going");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     bench_reset();
+
+    // The jitter model is bound by tb/lmq_sync_jitter.sv, which only make sim builds in. Without it the plusarg
+    // would change nothing, so the run fails rather than pass as if jittered.
+    if ($test$plusargs("sync_jitter") && sync_jitter_instances == 0)
+      case_fail("+sync_jitter given, but no lmq_sync instance has the jitter model bound");
+
     case (test_name)
       "workload": case_workload();
       "review_ordering": begin

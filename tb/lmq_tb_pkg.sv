@@ -132,4 +132,9 @@ package lmq_tb_pkg;
     endfunction
   endclass
 
+  // SYNCHRONIZER JITTER
+  // Counted by the jitter model bound into lmq_sync. A netlist has no lmq_sync, so both stay zero there.
+  int sync_jitter_instances = 0;
+  longint sync_late_changes = 0;
+
 endpackage
