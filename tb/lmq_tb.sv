@@ -874,6 +874,7 @@ module lmq_tb;
   `include "model_drain_pick.svh"
   `include "model_free_reuse.svh"
   `include "model_merge_behind_drain.svh"
+  `include "model_early_store_pick.svh"
   `include "drain_in_flight_allocation.svh"
   `include "line_store_starvation.svh"
   `include "forward_drain_arbiter.svh"
@@ -952,8 +953,10 @@ module lmq_tb;
         case_model_drain_pick();
         case_model_free_reuse();
         case_model_merge_behind_drain();
+        case_model_early_store_pick();
         case_fill_install_drain();
       end
+      "early_store_pick": case_model_early_store_pick();
       "drain_one_thread_loads": case_drain_one_thread_loads();
       "drain_watermark_priority": case_drain_watermark_priority();
       "register_request_held": case_r7_register_request_held();
