@@ -50,7 +50,6 @@ export CTS_VT = SL
 export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 25
 
 # ROUTING
-# The detailed router stops after its second iteration (0 and 1), so that a whole pass reaches GDS and sign-off in one
-# working session. Iteration 0 took 39 minutes at six threads on this block and left 60,200 violations, and the
-# router does not converge in the few iterations that the session leaves. The violations that remain are listed.
-export DETAILED_ROUTE_ITERATIONS = 1
+# The detailed router runs to its own limit of 64 iterations and stops earlier once no violation is left. Capped at
+# two iterations, the third pass left 30,141 violations over the CAM.
+export DETAILED_ROUTE_ITERATIONS = 64
