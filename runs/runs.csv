@@ -35,3 +35,8 @@ third-pass-final,9a765f2,12,final database (extracted wires at SS),54972,47971,9
 cam-placement-place,9a765f2,12,detailed placement,54022,47415,9709,8535,57.3,2.7,0,not timed,0,not routed,cam-placement.rst
 cam-placement-cts,9a765f2,12,clock tree and repair,57000,47871,9709,9047,60.1,-3.1,-3.1,3.1,,not routed,cam-placement.rst
 cam-placement-grt,9a765f2,12,global route and repair,57081,47871,9709,9059,60.1,0.3,0,2.1,0,not routed,cam-placement.rst
+cam-placement-route,9a765f2,12,detailed route iterations 0 and 1 (designed CAM),57081,47871,9709,9059,60.1,,,,0,28698,closure-1.rst
+closure-1-synth,6ae347c,12,synthesis,52227,47714,9713,7046,,,,,,,closure-1.rst
+closure-1-place,6ae347c,12,detailed placement,54536,47696,9713,8576,57.5,1.7,0,not timed,,not routed,closure-1.rst
+closure-1-cts,6ae347c,12,clock tree and repair,57842,48139,9713,9127,60.5,0.7,0,3.2,,not routed,closure-1.rst
+closure-1-grt,6ae347c,12,global route and repair,57969,48140,9713,9145,60.6,-46.8,-290.1,-1.3,0,not routed,closure-1.rst

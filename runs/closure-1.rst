@@ -1,0 +1,145 @@
+Closure run 1: the reviewed RTL with the designed CAM and the macro grid
+=====================================================================
+
+This run starts the closure of the block. It takes the RTL changes of the review of the as-built drain pipeline and
+register crossing (D1 to D4 in the design review table, RTL of commit 6ae347c, one synthesis for the whole closure),
+the designed CAM placement (record Designed placement of the store CAM), the grid over the macros (record Power grid
+over the macros) and the detailed route without its two-iteration cap. Runs ``closure-1-*`` are ``make flow-place``,
+``make flow-grt`` and ``make flow-route`` in ``build/flow/main`` (six, eight and twelve threads), and their figures
+stand in the run table.
+
+.. figure:: closure-1-cts.png
+
+   Run closure-1-cts, drawn by ``flow/unit_image.tcl``. Each thread's twelve entry columns form one band of the CAM
+   on the left, thread 0 at the bottom.
+
+Synthesis
+---------
+
+The four RTL changes add four flops to ``lmq_regs`` and a second choice to the drain arbiter. Synthesis gives 52,227
+cells (47,714 without buffers and ties), 559 more than RTL 9a765f2 with the same script, nearly all of them buffers
+and gates that ABC placed differently.
+
+Placement, clock tree and global route
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - third pass (RTL 9a765f2)
+     - closure-1
+   * - detailed placement
+     - cells, utilization
+     - 52,009, 55.4%
+     - 54,536, 57.5%
+   * - detailed placement
+     - WNS at SS; largest 10 um tile
+     - +1.9 ps; 70.1%
+     - +1.7 ps; 70.5% (x 0, y 100)
+   * - clock tree and repair
+     - cells, utilization; WNS
+     - 54,870, 58.1%; +3.1 ps
+     - 57,842, 60.5%; +0.7 ps
+   * - clock tree and repair
+     - largest 10 um tile
+     - 75.9%
+     - 83.3% (x 0, y 0, the fill and miss port corner)
+   * - global route
+     - extra iterations, overflow; wirelength
+     - 12, 0; 796 mm
+     - 14, 0; 977 mm
+   * - global route and repair
+     - WNS, TNS, endpoints
+     - -38.6 ps, -352.5 ps
+     - -46.8 ps, -290.1 ps, 25
+   * - global route and repair
+     - clock insertion, skew (``make check-clock``, wires estimated from placement)
+     - 348.7 ps, 66.1 ps (after the tree)
+     - 426.7 ps, 110.7 ps
+
+The floorplan check passes on the placed database (utilization 57.5%, padding, reserved tracks, pins, macros, 16
+chains). The global route ends without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              444031        267622           60.27%             0 /  0 /  0
+    M3              616825        355119           57.57%             0 /  0 /  0
+    M4              477811        252728           52.89%             0 /  0 /  0
+    M5              466822        200334           42.91%             0 /  0 /  0
+    M6              429709        245316           57.09%             0 /  0 /  0
+    M7              428734        133634           31.17%             0 /  0 /  0
+    Total          2863932       1454753           50.80%             0 /  0 /  0
+
+The worst path families after the global route's repair (``reports/5_1_repaired.families.rpt``)::
+
+     worst_ps  paths  pins  start                                     end
+        -46.8      1    80  u_store_cam.g_thread[*].g_entry[*].busy_reg  u_drain.u_fetch_gate.u_icg
+        -26.7      7    82  lookup_mask[*]_reg                        u_store_data.g_thread[*].u_bank_high.u_sram/raddr_in[*]
+        -18.5      4    90  u_store_cam.g_thread[*].g_entry[*].busy_reg  fetch_index[*]_reg
+        -17.3      3    82  lookup_address[*]_reg                     u_store_data.g_thread[*].u_bank_high.u_sram/raddr_in[*]
+
+The new worst path is the drain pick: an entry's held bit (``busy``) in the CAM, through the thread's waiting bit and
+the arbiter, to the enable of the fetch stage's clock gate. D1 added one choice to the arbiter (whether another thread
+can be picked), and the CAM's entries now stand over the whole left side, so the held bits travel farther. The
+match stage into the store-data read address, the worst path of the third pass, is at -26.7 ps here.
+
+Clock insertion and skew are worse than in the third pass. The latest sinks are the macros of the bank (426 ps), the
+earliest the thread-enable flops near the clock pins (316 ps).
+
+Detailed route
+--------------
+
+Before this run, the same router was run on the designed CAM placement of RTL 9a765f2 (its global route of the
+record Designed placement of the store CAM, six threads, stopped after the second iteration). Against the third pass,
+whose entries were mixed over the middle of the CAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - third pass
+     - designed CAM (RTL 9a765f2)
+   * - 0
+     - 60,734
+     - 60,121
+   * - 1
+     - 30,141
+     - 28,698
+
+The count hardly changed, but the place did. Violations per 20 um tile after iteration 1 (x to the right, y upward,
+lower-left corner of each tile)::
+
+    third pass                                      designed CAM
+     120     0    9   75   15   17    0             3   72  102   26   16    0
+     100    80 1602 3906 2005   97    0            72 1078 1064   75   60    0
+      80   162 2299 5766 2275  105    1           632 2339 3195  915   29    0
+      60    58  357 2962 1826  238   17           999 1796 2687   98   90   69
+      40    28   77  336  243  106  101           685 1949 1921   66   71  260
+      20    58   86  109   87   84   25           328 1444 1244  101   89  154
+       0    31   35   90   66   75   74            86  295  217   29  109  104
+             0   20   40   60   80  100              0   20   40   60   80  100
+
+The crowd over the middle of the upper quarter is gone, and the violations now sit inside the CAM's columns over its
+whole height (x 0 to 60 um), where each row carries one bit of the load address and one of the store address across
+twelve entries, and the cells of the drain read multiplexer pair entries from all over the CAM (record Designed
+placement of the store CAM). M2 and M4 end-of-line rules and shorts are most of them, as before.
+
+The route of this run has no cap. Its count after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - minutes
+   * - 0
+     - running
+     -
+
+What was not run
+----------------
+
+- The timing ECO, the final database, the project's scripts and the sign-off command were not run on this run.
+- The clock trunks are routed by the detailed router like other nets in this run, so the rule check on trunk layers
+  is expected to fail as in the third pass.

@@ -8,114 +8,128 @@ quarter to the core's L1 tag array.
 
 ![lmq after detailed routing (two router iterations), run third-pass-final](runs/third-pass-final.png)
 
-The block is not signed off. The RTL is frozen (commit 9a765f2, twelve store entries per thread) and the L outline is
-fixed at 205.20 x 128.52 um. The third pass carries the design to GDS and through the whole sign-off run, but its
-detailed route stops after two router iterations with 30,141 violations, nearly all over the CAM entries, so the
-routed database has shorts, and timing, clock and the rule check miss (see Status and `signoff/pending`).
+The block is not signed off. The RTL was frozen at commit 9a765f2 (twelve store entries per thread) and changed once
+after freeze for the review of the as-built drain pipeline and register crossing (RTL of commit 6ae347c). The L outline
+is fixed at 205.20 x 128.52 um. The third pass carried the design to GDS and through the whole sign-off run, with a
+detailed route stopped after two iterations over a congested CAM. Closure run 1 places the CAM as a designed array and
+builds a grid over each macro; its detailed route runs without a cap and was not finished at this commit (see Status
+and `signoff/pending`).
 
 ## Targets and results
 
 Figures come from the run named in the last column. Runs `third-pass-*` are the flow of commit a0db83e (RTL 9a765f2)
 in `build/flow/main`, and `signoff third-pass` is `signoff run signoff/lmq.toml` on its final database and GDS.
 `signoff ir-kit-power` is `signoff run signoff/lmq.toml --only ir` on the same database with the limits of 34c66e9.
+Runs `closure-1-*` are the flow of this commit's RTL (6ae347c) through global routing, and `make test` names the test
+command run on this commit.
 Figures that rest on the macros' model are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which
 the timer derates by 10%.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, 8769c97 |
-| commits per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, 8769c97 |
-| fill beats per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, 8769c97 |
-| load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, 8769c97 |
-| coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | signoff coverage, 8769c97 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, 8769c97 |
-| placed cells | about 50,000 | 52,009 placed (47,415 without buffers and ties), 54,972 routed, 12 store entries per thread | `third-pass-final` |
-| starting utilization | 50% | 50.2% at the floorplan, 58.2% routed | `third-pass-final` |
+| lookups per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, `make test` |
+| commits per 1,000 cycles | 1000 | 1000 (and 1000 for one thread that loads and stores every cycle, case `drain_one_thread_loads`) | signoff bench, `make test` |
+| fill beats per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, `make test` |
+| load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, `make test` |
+| coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | signoff coverage, `make test` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, `make test` |
+| placed cells | about 50,000 | 54,536 placed (47,696 without buffers and ties), 57,969 after the global route's repair, 12 store entries per thread | `closure-1-place`, `closure-1-grt` |
+| starting utilization | 50% | 50.2% at the floorplan, 57.5% placed, 60.6% after the global route's repair | `closure-1-place`, `closure-1-grt` |
 | SLVT share of cells | at most 32% | 12.15% by `make check-cells` | `third-pass-final` |
 | setup at 1.25 ns, SS, 5% OCV | no violation | -182 ps, 205 endpoints (match stage into the store-data read address) | signoff third-pass |
 | hold, SS, TT and FF | no violation | -16 ps at FF, 8 endpoints in `func` and 10 in `shift` | signoff third-pass |
 | clock-pin slew at TT | 60 ps | 69.3 ps, 13 of 9,709 pins over | signoff third-pass |
-| clock skew over every sink | 80 ps | 102.6 ps by `make check-clock` on the extracted wires: missed | `third-pass-final` |
-| clock insertion delay | 350 ps | 387.4 ps by `make check-clock` on the extracted wires (349.0 ps with wires estimated from placement): missed | `third-pass-final` |
+| clock skew over every sink | 80 ps | 110.7 ps by `make check-clock` with wires estimated from placement (102.6 ps on the extracted wires of `third-pass-final`): missed | `closure-1-grt` |
+| clock insertion delay | 350 ps | 426.7 ps by `make check-clock` with wires estimated from placement (387.4 ps on the extracted wires of `third-pass-final`): missed | `closure-1-grt` |
 | port budgets and uncertainty in the SDC | as specified | 23 of 23 sdc items pass | signoff third-pass |
 | register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff third-pass |
 | slew, capacitance and fanout | Liberty limits | 236 pins over the slew limit at SS (worst 0.465 ns) | signoff third-pass |
-| detailed routing | no violation | 30,141 violations after two router iterations; 507 shorts in LVS | `third-pass-route`, signoff third-pass |
+| detailed routing | no violation | 30,141 violations after two router iterations, 507 shorts in LVS (`third-pass-route`, signoff third-pass); the uncapped route of closure-1 was not finished at this commit | `third-pass-route`, `closure-1` |
 | manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 1,580 clock trunk shapes on M1 to M4: missed | `make check-rules` on `third-pass-final` |
-| static IR drop | 2.5% per rail | 12.3% on VDD and 12.7% on VSS at a store-data macro, each macro at the kit view's own power (see Status): missed | signoff ir-kit-power |
+| static IR drop | 2.5% per rail | 12.3% on VDD and 12.7% on VSS at a store-data macro with the third pass's grid, each macro at the kit view's own power (signoff ir-kit-power); with the grid over each macro, 1.23% and 1.20% by the project's drop estimate on a placed block (record Power grid over the macros), not yet by sign-off | signoff ir-kit-power, record |
 | DRC, LVS, antennas | clean | DRC 3,305 in 19 rules; LVS 507 shorts; antennas not judged (the kit has no antenna rules) | signoff third-pass |
 
 ## Status
 
 Closed:
 - The specification (`doc/lmq.rst`), the interface specification (`doc/interface.rst`), the protocol chapter
-  (`doc/protocol.rst`) and the design review table (`doc/design_review.rst`), including the four cases of the second
-  review. One of them (S2) changed the miss path: another thread's drain in flight no longer makes an allocating load
-  replay, and the miss request waits for that drain instead (RTL 9a765f2).
-- Two Murphi models of the miss and drain protocol (`make model`), brought up to that rule; each counterexample they
-  found is a bench case.
-- The full-size RTL with twelve store entries per thread, and a self-checking testbench with a transaction-level
-  reference model. All twelve bench runs pass, every drawn mutant is caught, and coverage runs in CI.
-- RTL freeze at commit 9a765f2 with `STORE_ENTRIES` = 12. The outline that 50% starting utilization gives is fixed:
-  a bounding box of 205.20 x 128.52 um (26,372 um2), with a notch of 102.60 x 64.26 um (specification, RTL freeze).
+  (`doc/protocol.rst`) and the design review table (`doc/design_review.rst`), with the plan's review, the second
+  review's four cases and the review of the as-built drain pipeline and register crossing (D1 to D5).
+- Two Murphi models of the miss and drain protocol (`make model`), brought up to the drain pick of D1; each
+  counterexample they found is a bench case.
+- The full-size RTL with twelve store entries per thread, frozen at 9a765f2 and changed once after freeze (RTL of
+  6ae347c): the load's thread steps aside at the drain pick only while another thread can be picked (D1), a
+  register-domain reset sends the core nothing until the full transfer that follows it (D2), that transfer disarms an
+  armed injection (D3), a write is acknowledged only after the core has applied it outside reset (D4), and the RTL
+  assertions are quiet until reset has acted.
+- A self-checking testbench with a transaction-level reference model. Every bench run passes, every drawn mutant is
+  caught, and coverage runs in CI. Each of D1 to D3 has a case that fails on RTL 9a765f2 and passes now; the miss
+  path's held-back store and the watermark priority are checked exactly. `make sim-jitter` runs the reset cases with
+  each synchronizer taking a change one cycle late at random.
+- The outline that 50% starting utilization gave at RTL freeze is fixed: a bounding box of 205.20 x 128.52 um
+  (26,372 um2), with a notch of 102.60 x 64.26 um.
 - Constraints for the `func` and `shift` modes, synthesis, the L-shaped floorplan, macro and pin placement, the power
   grid, the three manufacturability rules applied at build time, scan swap and stitching of 16 chains (ordered by clock
   gate), placement, the clock tree with repair at SS and FF, and resistance-aware global routing with repair. The
   reserved tracks are taken out of the M6 and M7 routing grid, so both routers see them as taken.
+- The store CAM is placed as a designed array (`flow/lmq/cam_place.tcl`, record Designed placement of the store CAM):
+  each thread's twelve entries stand as columns in a band of the left side, each entry's flops and clock gates held
+  together through global placement. Every stage writes its cell area per 10 um tile.
+- Each macro has a grid of its own (record Power grid over the macros): four pairs of M5 straps over its rails and
+  four-cut stacks to M8, which has half the pitch it had. The project's estimate of the drop at the kit's macro power
+  is 1.23% on VDD and 1.20% on VSS on a placed block.
 - The register port's crossings are listed by scheme in `signoff/lmq.toml`.
-- The third pass (record Third pass of RTL 9a765f2): the clock tree no longer piles its buffers up in the CAM column,
-  copies of the largest clock gates keep every tree below a gate to two levels, and the global route clears overflow
-  with the platform's quarter of M2 to M5 held back. The flow runs to the final database, GDS, the hand-off views and
-  the whole sign-off run (`make signoff`), and `signoff/pending` lists every miss of that run.
 
 Open:
-- Detailed routing. The router stops after two iterations (`DETAILED_ROUTE_ITERATIONS = 1`), so that a pass reaches
-  sign-off in one session. It leaves 30,141 violations, nearly all over the CAM entries in the middle of the upper-left
-  quarter, where each entry's clock gate, comparator tree and line-match registers gather because its flops are placed
-  by address bit across the whole CAM. Sign-off's LVS finds 507 shorts there. A longer route does converge (14,250
-  violations after the fourth iteration, about 20 minutes each), and the next attempt also keeps entries together.
-- The timing ECO stage cannot work on a database with router violations (its detailed route began with 1.58 million),
-  so the final database is the routed one until the route is clean (`FLOW_FINAL_FROM`).
-- Setup at SS misses by 182 ps on the match stage into the store-data read address, where the router's detours
-  lengthen the wires, and hold by up to 16 ps at FF. 236 pins break the slew limit at SS.
-- Clock: insertion 387.4 ps against 350 ps and skew 102.6 ps against 80 ps on the extracted wires (349.0 and 66.1 ps
-  with wires estimated from placement), and 13 clock pins over 60 ps of slew at TT.
-- Manufacturability rules: padding and reserved tracks hold, but the detailed router leaves 1,580 shapes of clock trunk
-  nets on M1 to M4 away from their pins.
-- The project's own scripts on the final database: scan shift (16 chains, 9,709 flops, 21,008 bits, pass), reset X
-  on the synthesized netlist (pass), SLVT share and utilization (12.15% and 58.2%, pass), clock and rules (fail, as
-  above).
-- Static IR drop: 12.3% on VDD and 12.7% on VSS at the store-data macros against 2.5% (`signoff ir-kit-power`:
-  `signoff run --only ir` on the third-pass database with the limits of commit 34c66e9, which take each macro at the
-  kit view's own power, about 4.4 mW, above the specification's 2.5 mW). The third-pass run, which added 2.5 mW to
-  each macro, read 19.1% and 19.7%. Each macro meets the mesh through one or two two-cut M5 to M8 stacks a net. A trial with four times the M8 straps cut the worst
-  drop by 2.6 times, and more M5 straps over the macros need the macros aligned to the reserved-track period (record
-  Third pass of RTL 9a765f2).
-- The sign-off run (`signoff third-pass`): 21 checks pass (among them bench, coverage, mutants, gatesim on the
-  synthesized and final netlists, equiv, rtl, crossings, placement, grid, power and sdc); routing, DRC, LVS, slack,
-  clocks, electrical and IR fail, and each stands in `signoff/pending` with its figure.
+- Detailed routing. The cap of two iterations is gone. On the designed CAM the router's count after its first two
+  iterations hardly changed (60,121 and 28,698 against 60,734 and 30,141 in the third pass), but the violations moved
+  from the middle of the upper quarter into the CAM's columns over its whole height (record Closure run 1). The
+  uncapped route of closure-1 was still running at this commit.
+- The drain read multiplexer of the CAM was built by synthesis from cells that each pair two entries with no regard to
+  place, so with the entries kept together its wires span the CAM, and the global route is 20% longer than in the
+  third pass.
+- The timing ECO stage cannot work on a database with router violations (its detailed route began with 1.58 million
+  in the third pass), so the final database is the routed one until the route is clean (`FLOW_FINAL_FROM`).
+- Timing. After the global route's repair of closure-1: -46.8 ps on the drain pick (an entry's held bit to the fetch
+  stage's clock gate) and -26.7 ps on the match stage into the store-data read address. The third pass's sign-off read
+  -182 ps of setup, -16 ps of hold at FF and 236 slew pins at SS on its congested route.
+- Clock: 426.7 ps of insertion and 110.7 ps of skew after the global route of closure-1 (wires estimated from
+  placement), against 350 and 80 ps; the latest sinks are the bank's macros.
+- Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
+  shapes of clock trunk nets on M1 to M4 away from their pins, and closure-1 routes the trunks the same way.
+- Static IR drop by sign-off: 12.3% on VDD and 12.7% on VSS at the store-data macros with the third pass's grid
+  (`signoff ir-kit-power`, each macro at the kit view's own power, about 4.4 mW, above the specification's 2.5 mW).
+  The grid over each macro has not been through sign-off yet.
+- The sign-off run of the third pass (`signoff third-pass`): 21 checks pass; routing, DRC, LVS, slack, clocks,
+  electrical and IR fail, and each stands in `signoff/pending` with its figure. `make signoff` has not run on
+  closure-1.
 
 Known weaknesses:
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
   leave out ECC, thread enables, resets, the writeback queue and the drain watermark (see the chapter Miss and drain
-  protocol). The pipeline model lets a store be read one cycle earlier than the RTL can.
-- The drain pipeline (pick, fetch, two-slot skid, port), the held-back store rule and the miss request's wait for a
-  drain in flight go beyond the reviewed plan; the second review's cases cover them, a review of their own has not been
-  made.
-- The bench cannot see the drain's reads, so it accepts REPLAY for rule 2b and for miss-path rule 2 on broad conditions,
-  and checks the watermark priority not at all. Register-write timing, reset windows and ECC counts are checked within
-  windows. Each such place is commented in the reference model.
-- An RTL assertion in `lmq_fill` fires from an all-ones start before reset has acted; zero and random starts pass.
-- The register crossing relies on `clk` being several times faster than `reg_clk`. A write applied just before a core
-  reset can be acknowledged while the core is in reset, and its effect is then lost; a register-domain reset leaves an
-  armed injection in the core.
-- CI takes about 40 minutes (the flow through global placement alone about 27), over the 20 minutes it aims at.
+  protocol), and with one store in flight they cannot check that the load's thread steps aside only while another
+  thread can be picked. Their pass now rests on a store never being picked in the cycle it is written.
+- The bench cannot see the drain's reads, so rule 2b keeps a bound rather than an exact outcome, and the interface says
+  so. The watermark priority is judged only in steady windows, and the drain-rate check skips ten cycles after each
+  allocation.
+- The synchronizer jitter model is bound into the bench only under `make sim` and `make sim-jitter` (in CI): the
+  sign-off design check refuses a bind into the design, so no sign-off check runs with it. It only delays a change by
+  one cycle and never lets two changes resolve in the other order.
+- The D4 case passes on RTL 9a765f2 too: with `reg_clk` at 10 ns a request toggle is applied at least five `clk`
+  cycles before the next `reg_clk` edge, and the race appeared only with a 5 ns `reg_clk`, outside the specification.
+  A write applied before a core reset is still acknowledged during it, its value returns with the full transfer, and an
+  injection it armed is cleared by the core reset, as the interface states.
+- The register crossing relies on `clk` being several times faster than `reg_clk`.
+- CI takes about 40 minutes (the flow through global placement alone about 30), over the 20 minutes it aims at. The
+  designed CAM placement needs a lower placement density (0.53), and global placement takes about twice the
+  iterations.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
 - The timing ECO stage extracts the routed wires with both corners loaded, and there read +126 ps of setup slack where
   the final stage, with the slow corner alone, reads -182 ps. Its repair would act on wrong figures; this is not
   mended yet.
-- Global placement in this OpenROAD treats a region as a fence for every other cell (GPL-0301 when regions covered
-  the left side), so keeping the CAM's entries together needs more than regions over its flops.
+- The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
+  repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
+  1.0 um; the deck of the third pass did not flag it.
 
 ## Building
 
@@ -127,6 +141,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the test command: `signoff run signoff/lmq.toml --only lock,design,bench,coverage,mutants` |
 | `make sim-all`, `make sim TEST=name` | the bench runs with Verilator, outside sign-off |
+| `make sim-jitter` | the reset cases with each synchronizer taking a change one cycle late at random (in CI) |
 | `make model` | both Murphi models, four configurations, outside CI |
 | `make flow-synth`, `make flow-place` | synthesis, and the flow through detailed placement (`build/flow/main`) |
 | `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | clock tree, global route with repair, detailed route and fill, the final database with GDS and views |
