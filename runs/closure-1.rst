@@ -125,7 +125,7 @@ whole height (x 0 to 60 um), where each row carries one bit of the load address 
 twelve entries, and the cells of the drain read multiplexer pair entries from all over the CAM (record Designed
 placement of the store CAM). M2 and M4 end-of-line rules and shorts are most of them, as before.
 
-The route of this run has no cap. Its count after each iteration:
+The route of this run has no cap (twelve threads). Its count after each iteration:
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +134,32 @@ The route of this run has no cap. Its count after each iteration:
      - violations
      - minutes
    * - 0
-     - running
-     -
+     - 71,788
+     - 22
+   * - 1
+     - 36,900
+     - 18
+
+That is 18% more than the same router left on the designed CAM of RTL 9a765f2 after its second iteration, and the
+violations stand in the same place (per 20 um tile after iteration 1)::
+
+     120     8   72  205   11    5    0    0    0    0    0    0
+     100   142  985 2086   75   62    0    0    0    0    0    0
+      80   615 2320 3950  329   46    0    0    0    0    0    0
+      60  1294 2381 3143  109   69   84   17   27   12   13    0
+      40  1058 2364 2278  104  120  426  216  282  113   46    6
+      20   447 1729 1263   74   92  163  222  134   61   18    0
+       0    76  366  195   55  150   69   78  128   59   35   11
+             0   20   40   60   80  100  120  140  160  180  200
+
+Cell and pin density do not explain the crowd: the placed block has 1,100 to 1,650 signal pins per 10 um tile over the
+whole left half, the upper quarter right of the CAM as many as the CAM, and that part has few violations. What the
+CAM has more of is long wire. The flop outputs of its entries run to drain read multiplexer cells that pair entries
+from anywhere in the CAM, and each row carries a bit of both addresses across its band. The route was still running
+at the landing of this record.
+
+A global route with a quarter more of M2 to M4 held back over the CAM (0.4 in place of 0.25, the other layers as
+before), to move some of that wire out of the CAM, was started from the same clock-tree database as a trial.
 
 What was not run
 ----------------
