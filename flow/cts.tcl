@@ -22,7 +22,11 @@ foreach inst [$block getInsts] {
 # delay of the whole block (the 117 flops of the load match stage, four levels). Each gate with more than 48 flops is
 # copied once for every further 45, and each copy clocks one group of neighbouring flops, so that the tree below any
 # gate keeps to two levels. The copies share the gate's clock, enable and test enable.
+# A gate whose flops stretch over more than 100 um is copied once for every further 100 um as well. The 31 flops of
+# the configuration gate span 141 um along the middle of the block, and their tree took three levels, which made the
+# tree builder add a balancing buffer to nearly every other gated branch.
 set group_size 45
+set group_span [expr {100 * $dbu}]
 set cloned 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -34,10 +38,7 @@ foreach gate [$block getInsts] {
         }
     }
     set count [llength $sinks]
-    if {$count <= 48} continue
-    set groups [expr {($count + $group_size - 1) / $group_size}]
-
-    # Groups by k-means on the clock pin positions, seeded along the longer side of the flops' box.
+    if {!$count} continue
     set points {}
     foreach sink $sinks {
         lassign [$sink getAvgXY] found x y
@@ -45,6 +46,12 @@ foreach gate [$block getInsts] {
     }
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    set groups [expr {$count > 48 ? ($count + $group_size - 1) / $group_size : 1}]
+    set groups [expr {max($groups, ($span + $group_span - 1) / $group_span)}]
+    if {$groups < 2} continue
+
+    # Groups by k-means on the clock pin positions, seeded along the longer side of the flops' box.
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set points [lsort -integer -index $axis $points]
     set centres {}
@@ -147,6 +154,51 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "leaf buffers moved to their flops: $moved"
+
+# FLOPS ON LEVEL NETS
+# The tree builder can leave a flop on a net that drives leaf buffers, so that it is clocked one buffer ahead of
+# its neighbours (u_store_data.drain_thread_read[2]_reg arrived 14 ps before any other sink of the routed block).
+# Such a flop moves to the nearest of those leaf buffers.
+set promoted 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set flops {}
+    set leaves {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set load [$sink getInst]
+        if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+            lappend flops $sink
+            continue
+        }
+        if {![string match clkbuf_* [$load getName]]} continue
+        foreach below [[[$load findITerm Y] getNet] getITerms] {
+            if {[regexp {^(SDF|DFF)} [[[$below getInst] getMaster] getName]]} {
+                lappend leaves $load
+                break
+            }
+        }
+    }
+    if {![llength $flops] || ![llength $leaves]} continue
+    foreach flop $flops {
+        lassign [$flop getAvgXY] found x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        $flop disconnect
+        $flop connect [[$best findITerm Y] getNet]
+        puts "[[$flop getInst] getName] moved from [$net getName] to [$best getName]"
+        incr promoted
+    }
+}
+puts "flops moved to a leaf buffer: $promoted"
 
 # ROOT BUFFERS
 # The tree builder puts the first buffers at the centre of their sinks, so the port's outside driver took 58 ps to
