@@ -90,12 +90,17 @@ Open:
   place, so with the entries kept together its wires span the CAM, and the global route is 20% longer than in the
   third pass.
 - The timing ECO stage cannot work on a database with router violations (its detailed route began with 1.58 million
-  in the third pass), so the final database is the routed one until the route is clean (`FLOW_FINAL_FROM`).
+  in the third pass), so the final database is the routed one until the route is clean (`FLOW_FINAL_FROM`). Its
+  extraction now reaches the timer through a SPEF read for each loaded corner, and on the third pass's routed database
+  it reads -182.3 ps of setup and -15.9 ps of hold, as sign-off did, where it read +126.1 ps on ideal wires before.
 - Timing. After the global route's repair of closure-1: -46.8 ps on the drain pick (an entry's held bit to the fetch
   stage's clock gate) and -26.7 ps on the match stage into the store-data read address. The third pass's sign-off read
   -182 ps of setup, -16 ps of hold at FF and 236 slew pins at SS on its congested route.
 - Clock: 426.7 ps of insertion and 110.7 ps of skew after the global route of closure-1 (wires estimated from
-  placement), against 350 and 80 ps; the latest sinks are the bank's macros.
+  placement), against 350 and 80 ps; the latest sinks are the bank's macros. The tree stage now also copies clock
+  gates whose flops span more than 100 um and moves flops off level nets to a leaf buffer; on the third pass's
+  placement that took the tree from 348.7 to 333.9 ps of insertion and from 66.1 to 58.7 ps of skew. Closure-1 was
+  built before that change.
 - Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
   shapes of clock trunk nets on M1 to M4 away from their pins, and closure-1 routes the trunks the same way.
 - Static IR drop by sign-off: 12.3% on VDD and 12.7% on VSS at the store-data macros with the third pass's grid
@@ -125,9 +130,6 @@ Known weaknesses:
   designed CAM placement needs a lower placement density (0.53), and global placement takes about twice the
   iterations.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
-- The timing ECO stage extracts the routed wires with both corners loaded, and there read +126 ps of setup slack where
-  the final stage, with the slow corner alone, reads -182 ps. Its repair would act on wrong figures; this is not
-  mended yet.
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
   1.0 um; the deck of the third pass did not flag it.
