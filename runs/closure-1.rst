@@ -139,9 +139,21 @@ The route of this run has no cap (twelve threads). Its count after each iteratio
    * - 1
      - 36,900
      - 18
+   * - 2
+     - 38,005
+     - 20
+   * - 3
+     - 16,301
+     - 19
+   * - 4
+     - 11,526
+     - 20
+   * - 5
+     - 9,158
+     - 14
 
-That is 18% more than the same router left on the designed CAM of RTL 9a765f2 after its second iteration, and the
-violations stand in the same place (per 20 um tile after iteration 1)::
+After iteration 1 that is 18% more than the same router left on the designed CAM of RTL 9a765f2, and the violations
+stand in the same place (per 20 um tile after iteration 1)::
 
      120     8   72  205   11    5    0    0    0    0    0    0
      100   142  985 2086   75   62    0    0    0    0    0    0
@@ -158,8 +170,27 @@ CAM has more of is long wire. The flop outputs of its entries run to drain read 
 from anywhere in the CAM, and each row carries a bit of both addresses across its band. The route was still running
 at the landing of this record.
 
-A global route with a quarter more of M2 to M4 held back over the CAM (0.4 in place of 0.25, the other layers as
-before), to move some of that wire out of the CAM, was started from the same clock-tree database as a trial.
+The count falls by about a quarter an iteration after the third, at 14 to 20 minutes each, so the route converges
+but slowly, and was still running at the landing of this record.
+
+A trial global route from the same clock-tree database held back 0.4 of M2 to M4 over the CAM's entry flops
+(x 4.4 to 57.1 um, y 2.2 to 120.4 um) in place of 0.25, to move some of that wire out of the CAM. It did not clear
+overflow in 50 extra iterations and stopped (three threads, 52 minutes)::
+
+    M2              379107        276254           72.87%            21 /  2 / 29664
+    M3              523937        392368           74.89%             4 / 16 / 17193
+    M4              402201        276078           68.64%            38 /  3 / 35004
+    M5              466822        319678           68.48%             3 / 15 / 15060
+    M6              429709        267384           62.22%            29 /  2 / 31419
+    M7              428734        198242           46.24%             3 /  8 / 7662
+    Total          2630510       1730004           65.77%            98 / 46 / 136002
+    [INFO GRT-0018] Total wirelength: 1262610 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The CAM's wire cannot leave the CAM, so it has to get shorter. The next step is the drain read multiplexer: its cells
+pair entries from all over the CAM, and a structure that follows the bands (within a thread first, then across
+threads) would keep most of its wire inside one band. That needs either a placement of those cells by the script, or
+an RTL change with this record as its reason.
 
 What was not run
 ----------------
