@@ -1,5 +1,5 @@
 Closure run 1: the reviewed RTL with the designed CAM and the macro grid
-=====================================================================
+========================================================================
 
 This run starts the closure of the block. It takes the RTL changes of the review of the as-built drain pipeline and
 register crossing (D1 to D4 in the design review table, RTL of commit 6ae347c, one synthesis for the whole closure),
@@ -87,6 +87,21 @@ match stage into the store-data read address, the worst path of the third pass, 
 Clock insertion and skew are worse than in the third pass. The latest sinks are the macros of the bank (426 ps), the
 earliest the thread-enable flops near the clock pins (316 ps).
 
+Power grid
+----------
+
+The project's drop estimate (record Power grid over the macros), run on this run's placed database with the grid of
+the flow, reads the same as on the placement of that record, because the macros set the worst drop::
+
+    probe_reserved M6 landings 0 of 4251 power shapes
+    probe_reserved M7 landings 0 of 2854 power shapes
+    probe_powers 45092 instances from sign-off, 8650 of 13905 others at their master's mean
+    Percentage drop  : 1.23 %     (VDD)
+    Percentage drop  : 1.20 %     (VSS)
+
+Instance powers come from the third pass's sign-off run, so 8,650 cells of the new netlist stand at their master's
+mean. Sign-off's IR check has not run on this grid.
+
 Detailed route
 --------------
 
@@ -150,6 +165,9 @@ The route of this run has no cap (twelve threads). Its count after each iteratio
      - 20
    * - 5
      - 9,158
+     - 14
+   * - 6
+     - 7,682
      - 14
 
 After iteration 1 that is 18% more than the same router left on the designed CAM of RTL 9a765f2, and the violations
