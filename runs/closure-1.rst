@@ -169,6 +169,12 @@ The route of this run has no cap (twelve threads). Its count after each iteratio
    * - 6
      - 7,682
      - 14
+   * - 7
+     - 6,959
+     - 15
+   * - 8
+     - 5,770
+     - 18
 
 After iteration 1 that is 18% more than the same router left on the designed CAM of RTL 9a765f2, and the violations
 stand in the same place (per 20 um tile after iteration 1)::
@@ -188,8 +194,8 @@ CAM has more of is long wire. The flop outputs of its entries run to drain read 
 from anywhere in the CAM, and each row carries a bit of both addresses across its band. The route was still running
 at the landing of this record.
 
-The count falls by about a quarter an iteration after the third, at 14 to 20 minutes each, so the route converges
-but slowly, and was still running at the landing of this record.
+The count falls by a quarter an iteration after the third and by a tenth to a sixth from the sixth on, at 14 to 20
+minutes each, so the route converges but slowly, and was still running at the landing of this record.
 
 A trial global route from the same clock-tree database held back 0.4 of M2 to M4 over the CAM's entry flops
 (x 4.4 to 57.1 um, y 2.2 to 120.4 um) in place of 0.25, to move some of that wire out of the CAM. It did not clear

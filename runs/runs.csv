@@ -40,5 +40,5 @@ closure-1-synth,6ae347c,12,synthesis,52227,47714,9713,7046,,,,,,,closure-1.rst
 closure-1-place,6ae347c,12,detailed placement,54536,47696,9713,8576,57.5,1.7,0,not timed,,not routed,closure-1.rst
 closure-1-cts,6ae347c,12,clock tree and repair,57842,48139,9713,9127,60.5,0.7,0,3.2,,not routed,closure-1.rst
 closure-1-grt,6ae347c,12,global route and repair,57969,48140,9713,9145,60.6,-46.8,-290.1,-1.3,0,not routed,closure-1.rst
-closure-1-route,6ae347c,12,detailed route iterations 0 to 6 (uncapped route still running),57969,48140,9713,9145,60.6,,,,0,7682,closure-1.rst
+closure-1-route,6ae347c,12,detailed route iterations 0 to 8 (uncapped route still running),57969,48140,9713,9145,60.6,,,,0,5770,closure-1.rst
 closure-1-grt-cam04,6ae347c,12,global route with 0.4 of M2 to M4 held back over the CAM (trial),,,,,,,,,136002,not routed,closure-1.rst

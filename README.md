@@ -44,7 +44,7 @@ the timer derates by 10%.
 | port budgets and uncertainty in the SDC | as specified | 23 of 23 sdc items pass | signoff third-pass |
 | register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff third-pass |
 | slew, capacitance and fanout | Liberty limits | 236 pins over the slew limit at SS (worst 0.465 ns) | signoff third-pass |
-| detailed routing | no violation | 30,141 violations after two router iterations, 507 shorts in LVS (`third-pass-route`, signoff third-pass); the uncapped route of closure-1 left 71,788, 36,900, 38,005, 16,301, 11,526 and 9,158 violations after iterations 0 to 5, nearly all in the CAM, and was not finished at this commit | `third-pass-route`, `closure-1-route` |
+| detailed routing | no violation | 30,141 violations after two router iterations, 507 shorts in LVS (`third-pass-route`, signoff third-pass); the uncapped route of closure-1 left 71,788, 36,900, 38,005, 16,301, 11,526, 9,158, 7,682, 6,959 and 5,770 violations after iterations 0 to 8, nearly all in the CAM, and was not finished at this commit | `third-pass-route`, `closure-1-route` |
 | manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 1,580 clock trunk shapes on M1 to M4: missed | `make check-rules` on `third-pass-final` |
 | static IR drop | 2.5% per rail | 12.3% on VDD and 12.7% on VSS at a store-data macro with the third pass's grid, each macro at the kit view's own power (signoff ir-kit-power); with the grid over each macro, 1.23% and 1.20% by the project's drop estimate on a placed block (record Power grid over the macros), not yet by sign-off | signoff ir-kit-power, record |
 | DRC, LVS, antennas | clean | DRC 3,305 in 19 rules; LVS 507 shorts; antennas not judged (the kit has no antenna rules) | signoff third-pass |
@@ -85,8 +85,8 @@ Open:
   iterations hardly changed (60,121 and 28,698 against 60,734 and 30,141 in the third pass), but the violations moved
   from the middle of the upper quarter into the CAM's columns over its whole height (record Closure run 1). The
   uncapped route of closure-1, on the reviewed RTL, left 71,788 and 36,900 violations after its first two iterations,
-  in the same place, and falls by about a quarter an iteration since (9,158 after iteration 5, 14 to 20 minutes an
-  iteration at twelve threads); it was still running at this commit. A trial global route that held back more of M2
+  in the same place, and falls by a tenth to a quarter an iteration since (5,770 after iteration 8, 14 to 20 minutes
+  an iteration at twelve threads); it was still running at this commit. A trial global route that held back more of M2
   to M4 over the CAM could not clear overflow, so the CAM's wire has to get shorter.
 - The drain read multiplexer of the CAM was built by synthesis from cells that each pair two entries with no regard to
   place, so with the entries kept together its wires span the CAM, and the global route is 20% longer than in the
