@@ -7,6 +7,7 @@
     "rtl/lmq_sram_32x46.sv",
     "rtl/lmq_secded_enc.sv",
     "rtl/lmq_secded_dec.sv",
+    "rtl/lmq_store_read.sv",
     "rtl/lmq_store_cam.sv",
     "rtl/lmq_store_data.sv",
     "rtl/lmq_lookup.sv",

@@ -316,18 +316,37 @@ module lmq_store_cam #(
   assign forward_hit = lookup_valid && match_any != '0;
 
   // DRAIN READ
-  // Written as a one-hot AND-OR, which maps far smaller than an indexed multiplexer of 128 entries.
-  always_comb begin
-    drain_address = '0;
-    drain_byte_enable = '0;
-    for (int thread = 0; thread < THREADS; thread++) begin
-      for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
-        if (drain_thread == 3'(thread) && drain_index == INDEX_WIDTH'(entry)) begin
-          drain_address = drain_address | entry_address[thread][entry];
-          drain_byte_enable = drain_byte_enable | entry_byte_enable[thread][entry];
-        end
-      end
+  // A one-hot AND-OR, which maps far smaller than an indexed multiplexer of 96 entries. Each thread picks from its own
+  // entries first (lmq_store_read, kept apart through synthesis), and the threads' results, zero but for the drain's
+  // thread, are ORed. Mapped as one AND-OR, the cells paired entries from anywhere in the CAM and their wires crossed
+  // it (record Closure run 1).
+  logic [THREADS-1:0][44:0] thread_drain;
+
+  for (genvar thread = 0; thread < THREADS; thread++) begin : g_read
+    logic [STORE_ENTRIES-1:0]       select;
+    logic [STORE_ENTRIES-1:0][44:0] entries;
+
+    for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_entry
+      assign select[entry] = drain_thread == 3'(thread) && drain_index == INDEX_WIDTH'(entry);
+      assign entries[entry] = {entry_address[thread][entry], entry_byte_enable[thread][entry]};
     end
+
+    lmq_store_read #(
+      .ENTRIES (STORE_ENTRIES),
+      .WIDTH   (45)
+    ) u_read (
+      .select  (select),
+      .entries (entries),
+      .value   (thread_drain[thread])
+    );
+  end
+
+  always_comb begin
+    logic [44:0] drain;
+    drain = '0;
+    for (int thread = 0; thread < THREADS; thread++)
+      drain = drain | thread_drain[thread];
+    {drain_address, drain_byte_enable} = drain;
   end
 
   // CHECKS
