@@ -28,6 +28,26 @@ foreach line [split [tee -q -s result.string ls] "\n"] {
 }
 close $synchronizers
 
+# KEPT UNITS
+# The modules of SYNTH_KEEP_MODULES are mapped on their own, so that ABC builds their logic from their own inputs
+# only, and are flattened into the block after mapping. Their cells are then named after the instance, as in
+# u_store_cam.g_read[0].u_read.cell_12.
+set kept {}
+foreach line [split [tee -q -s result.string ls] "\n"] {
+    foreach module $::env(SYNTH_KEEP_MODULES) {
+        if {[regexp "^\\s*\\\\?(${module}\\\$\\S+)\\s*\$" $line -> name]} {
+            lappend kept $name
+        }
+    }
+}
+if {[llength $::env(SYNTH_KEEP_MODULES)] && ![llength $kept]} {
+    error "no instance of the kept modules $::env(SYNTH_KEEP_MODULES)"
+}
+foreach module $::env(SYNTH_KEEP_MODULES) {
+    setattr -mod -set keep_hierarchy 1 ${module}\$*
+}
+puts "kept modules: [llength $kept]"
+
 # GENERIC SYNTHESIS
 # FSM recoding stays off, so that state registers keep their names. It also never finished on the miss
 # table's allocation pointer.
@@ -55,6 +75,15 @@ foreach lib $libs {
     lappend liberty_args -liberty $lib
 }
 abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(ABC_CLOCK_PERIOD_PS)
+
+# FLATTENING OF THE KEPT UNITS
+foreach module $::env(SYNTH_KEEP_MODULES) {
+    yosys rename -enumerate -pattern cell_% ${module}\$*/t:*
+    setattr -mod -unset keep_hierarchy ${module}\$*
+}
+flatten
+hierarchy -top $::env(DESIGN_NAME)
+opt_clean -purge
 
 # CLEANUP
 setundef -zero

@@ -11,6 +11,9 @@ export ABC_CLOCK_PERIOD_PS = 1250
 export ABC_LOAD_IN_FF = 3.898
 # DFFHQx4 has no scan twin, so it must never be mapped.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# Each thread's share of the store CAM's drain read is mapped on its own, so that its cells pair entries of one band
+# of the CAM only (record Closure run 1).
+export SYNTH_KEEP_MODULES = lmq_store_read
 # Twelve entries per thread place about 49,700 cells, nearest the planned 50,000 (sixteen place about 55,800).
 export STORE_ENTRIES ?= 12
 
