@@ -30,7 +30,14 @@ test:
 early: $(FLOW_CI_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test sim-jitter ci-flow early
+# CI runs the source checks, the jitter runs and the flow through global placement side by side, each on its share of
+# the cores, and then the early sign-off run and the gates of the placed database side by side.
+CI_SIGNOFF_CORES ?= 6
+CI_FLOW_THREADS ?= 8
+ci:
+	$(MAKE) -j 3 --output-sync=target test sim-jitter ci-flow-build \
+		SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) -j 5 --output-sync=target early ci-flow-checks SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_THREADS=2
 
 # The whole sign-off: the command, then the project's own scripts. Both run even when the first fails.
 signoff: all

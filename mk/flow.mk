@@ -42,7 +42,7 @@ flow-force:
 
 # SYNTHESIS
 $(FLOW_DIR)/keys/synth: $(FLOW_RTL) flow-force
-	@$(call FLOW_KEY,DESIGN_NAME CORNER ASAP7_USE_VT ABC_SCRIPT ABC_CLOCK_PERIOD_PS ABC_LOAD_IN_FF DONT_USE_CELLS \
+	@$(call FLOW_KEY,DESIGN_NAME CORNER ASAP7_USE_VT ABC_SCRIPT ABC_CLOCK_PERIOD_PS ABC_LOAD_IN_FF DONT_USE_CELLS SYNTH_KEEP_MODULES \
 		STORE_ENTRIES) flow/synth.tcl flow/kit.tcl $(FLOW_RTL)
 $(FLOW_SYNTH_NETLIST): $(FLOW_DIR)/keys/synth
 	@mkdir -p $(dir $@)
@@ -219,14 +219,25 @@ check-floorplan-test:
 	grep -q "FAIL M6 routing grid" $(FLOW_DIR)/damaged.log
 	@echo "check-floorplan-test: every damage was found"
 
-# CI: the flow through global placement and scan stitching from a clean folder, then the gates. The top level
-# runs signoff --early on FLOW_CI_ODB.
-ci-flow:
+# CI: the flow through global placement and scan stitching from a clean folder, then the gates, which run side by
+# side under make -j. The top level runs signoff --early on FLOW_CI_ODB.
+.PHONY: ci-flow ci-flow-build ci-flow-checks ci-check-func ci-check-shift ci-check-floorplan ci-check-damage
+ci-flow: ci-flow-build
+	$(MAKE) ci-flow-checks
+
+ci-flow-build:
 	rm -rf $(FLOW_CI_DIR)
 	$(MAKE) FLOW_DIR=$(FLOW_CI_DIR) $(FLOW_CI_ODB)
-	LMQ_IN=$(FLOW_CI_ODB) LMQ_MODE=func $(FLOW_CHECK) scripts/check_flow.tcl
-	LMQ_IN=$(FLOW_CI_ODB) LMQ_MODE=shift $(FLOW_CHECK) scripts/check_flow.tcl
+
+ci-flow-checks: ci-check-func ci-check-shift ci-check-floorplan ci-check-damage
+
+ci-check-func ci-check-shift:
+	LMQ_IN=$(FLOW_CI_ODB) LMQ_MODE=$(subst ci-check-,,$@) $(FLOW_CHECK) scripts/check_flow.tcl
+
+ci-check-floorplan:
 	LMQ_IN=$(FLOW_CI_ODB) $(FLOW_CHECK) scripts/check_floorplan.tcl
+
+ci-check-damage:
 	$(MAKE) FLOW_DIR=$(FLOW_CI_DIR) check-floorplan-test
 
 ifneq ($(FLOW_DIR),$(FLOW_CI_DIR))
