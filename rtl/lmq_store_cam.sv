@@ -316,29 +316,43 @@ module lmq_store_cam #(
   assign forward_hit = lookup_valid && match_any != '0;
 
   // DRAIN READ
-  // A one-hot AND-OR, which maps far smaller than an indexed multiplexer of 96 entries. Each thread picks from its own
-  // entries first (lmq_store_read, kept apart through synthesis), and the threads' results, zero but for the drain's
-  // thread, are ORed. Mapped as one AND-OR, the cells paired entries from anywhere in the CAM and their wires crossed
-  // it (record Closure run 1).
+  // A one-hot AND-OR, which maps far smaller than an indexed multiplexer of 96 entries. Mapped as one block, its cells
+  // paired entries from all over the CAM, and later from all over a thread's band, whose wires then crowded the
+  // middle of the CAM (records Closure run 1 and Closure run 2). So each thread reads its entries in groups of four
+  // adjacent ones, each group mapped on its own and chained towards the last entry, and the threads' results, zero
+  // but for the drain's thread, are ORed.
+  localparam int GROUP_ENTRIES = 4;
+  localparam int GROUPS = (STORE_ENTRIES + GROUP_ENTRIES - 1) / GROUP_ENTRIES;
+
   logic [THREADS-1:0][44:0] thread_drain;
 
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_read
     logic [STORE_ENTRIES-1:0]       select;
     logic [STORE_ENTRIES-1:0][44:0] entries;
+    logic [GROUPS-1:0][44:0]        chain;
 
     for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_entry
       assign select[entry] = drain_thread == 3'(thread) && drain_index == INDEX_WIDTH'(entry);
       assign entries[entry] = {entry_address[thread][entry], entry_byte_enable[thread][entry]};
     end
 
-    lmq_store_read #(
-      .ENTRIES (STORE_ENTRIES),
-      .WIDTH   (45)
-    ) u_read (
-      .select  (select),
-      .entries (entries),
-      .value   (thread_drain[thread])
-    );
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int FIRST = group * GROUP_ENTRIES;
+      localparam int SIZE = STORE_ENTRIES - FIRST < GROUP_ENTRIES ? STORE_ENTRIES - FIRST : GROUP_ENTRIES;
+
+      lmq_store_read #(
+        .ENTRIES (SIZE),
+        .WIDTH   (45),
+        .CHAINED (group > 0)
+      ) u_read (
+        .select  (select[FIRST +: SIZE]),
+        .entries (entries[FIRST +: SIZE]),
+        .carry   (group > 0 ? chain[group > 0 ? group - 1 : 0] : 45'd0),
+        .value   (chain[group])
+      );
+    end
+
+    assign thread_drain[thread] = chain[GROUPS-1];
   end
 
   always_comb begin
