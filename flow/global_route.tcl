@@ -32,5 +32,9 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $repo
 # ANTENNAS
 # The kit has no diode cell, so long nets are broken by jumpers to a higher layer.
 repair_antennas -jumper_only -iterations 3
+
+# PIN ACCESS
+# The trunk stage builds its pin islands around these access points.
+pin_access
 global_connect
 write_db $::env(LMQ_OUT)

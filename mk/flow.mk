@@ -144,10 +144,24 @@ $(FLOW_GRT_ODB): $(FLOW_DIR)/keys/grt $(FLOW_CTS_ODB)
 		|| { tail -20 $(FLOW_DIR)/5_1_grt.log; exit 1; }
 flow-grt: $(FLOW_GRT_ODB)
 
-$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/grt flow-force
+# The clock trunks are routed alone first, and the whole block around them. The trunk script runs twice: the second
+# run routes again, alone and in the router's first iteration only, the trunk nets that the first left on M1 to M4
+# away from their pins. The wires that stay give that run markers against its blockages that it cannot clear.
+FLOW_TRUNKS_ODB := $(FLOW_DIR)/5_2_trunks.odb
+$(FLOW_DIR)/keys/trunks: $(FLOW_DIR)/keys/grt flow-force
+	@$(call FLOW_KEY,TRUNK_ROUTE_ITERATIONS) $< flow/trunks.tcl
+$(FLOW_TRUNKS_ODB): $(FLOW_DIR)/keys/trunks $(FLOW_GRT_ODB)
+	LMQ_IN=$(FLOW_GRT_ODB) LMQ_OUT=$(FLOW_DIR)/5_2_trunks_first.odb $(FLOW_STAGE) flow/trunks.tcl \
+		> $(FLOW_DIR)/5_2_trunks_first.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks_first.log; exit 1; }
+	TRUNK_ROUTE_ITERATIONS=0 LMQ_IN=$(FLOW_DIR)/5_2_trunks_first.odb LMQ_OUT=$@ $(FLOW_STAGE) flow/trunks.tcl \
+		> $(FLOW_DIR)/5_2_trunks.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks.log; exit 1; }
+	rm $(FLOW_DIR)/5_2_trunks_first.odb
+flow-trunks: $(FLOW_TRUNKS_ODB)
+
+$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/trunks flow-force
 	@$(call FLOW_KEY,DETAILED_ROUTE_ITERATIONS) $< flow/route.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
-$(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_GRT_ODB)
-	LMQ_IN=$(FLOW_GRT_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 \
+$(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_TRUNKS_ODB)
+	LMQ_IN=$(FLOW_TRUNKS_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/5_2_route.log; exit 1; }
 flow-route: $(FLOW_ROUTE_ODB)
 
@@ -190,7 +204,7 @@ $(FLOW_FINAL_GDS): $(FLOW_FINAL_ODB) $(FLOW_DIR)/klayout.lyt
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-.PHONY: flow-cts flow-grt flow-route flow-eco flow-final
+.PHONY: flow-cts flow-grt flow-trunks flow-route flow-eco flow-final
 flow-final: $(FLOW_FINAL_ODB) $(FLOW_FINAL_GDS) $(FLOW_FINAL_LIBS)
 
 # CHECKS
