@@ -37,6 +37,34 @@ puts "clock trunk nets: [llength $trunks]"
 # only. The first run let a net pass under M5 through the island of a neighbouring pin.
 set gcells [$block getGCellGrid]
 set access [expr {[lindex [$gcells getGridX] 1] - [lindex [$gcells getGridX] 0]}]
+proc wire_boxes {wire} {
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne "NULL"} {
+                    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                                       [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
 proc low_shapes_away {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -46,47 +74,23 @@ proc low_shapes_away {net} {
         lappend pins [$bterm getBBox]
     }
     set away 0
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            set boxes {}
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                foreach box [$via getBoxes] {
-                    if {[$box getTechLayer] ne "NULL"} {
-                        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                                           [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-                    }
-                }
-            } else {
-                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-            foreach box $boxes {
-                lassign $box layer x0 y0 x1 y1
-                set level [$layer getRoutingLevel]
-                if {$level == 0 || $level > 4} continue
-                set near 0
-                foreach pin $pins {
-                    if {$x0 >= [$pin xMin] - $::access && $x1 <= [$pin xMax] + $::access
-                        && $y0 >= [$pin yMin] - $::access && $y1 <= [$pin yMax] + $::access} {
-                        set near 1
-                        break
-                    }
-                }
-                incr away [expr {!$near}]
+    foreach box [wire_boxes [$net getWire]] {
+        lassign $box layer x0 y0 x1 y1
+        set level [$layer getRoutingLevel]
+        if {$level == 0 || $level > 4} continue
+        set near 0
+        foreach pin $pins {
+            if {$x0 >= [$pin xMin] - $::access && $x1 <= [$pin xMax] + $::access
+                && $y0 >= [$pin yMin] - $::access && $y1 <= [$pin yMax] + $::access} {
+                set near 1
+                break
             }
         }
+        incr away [expr {!$near}]
     }
     return $away
 }
+
 set unrouted {}
 set cleared 0
 foreach net $trunks {
@@ -257,36 +261,12 @@ proc blocked_area {islands die} {
 set wires [dict create M2 {} M3 {} M4 {}]
 foreach net $trunks {
     if {[$net getWire] eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            set boxes {}
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                foreach box [$via getBoxes] {
-                    if {[$box getTechLayer] ne "NULL"} {
-                        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] \
-                                           [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-                    }
-                }
-            } else {
-                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-            foreach box $boxes {
-                lassign $box name x0 y0 x1 y1
-                if {[dict exists $wires $name]} {
-                    dict lappend wires $name [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
-                                                  [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
-                }
-            }
+    foreach box [wire_boxes [$net getWire]] {
+        lassign $box layer x0 y0 x1 y1
+        set name [$layer getName]
+        if {[dict exists $wires $name]} {
+            dict lappend wires $name [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+                                          [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
         }
     }
 }
@@ -325,5 +305,78 @@ foreach {net guides} $stashed {
         $restored setIsJumper $jumper
     }
 }
+# TRUNK WIRES FIXED
+# From its fourth iteration on, the detailed router rips up the nets at each violation and routes them again on any
+# layer, trunks included. It leaves nets with FIXED wiring alone, so every trunk wire is encoded again with that
+# type. The copy must match the original shape for shape.
+proc fix_wiring {net} {
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_PATH {lappend steps [list path [$decoder getLayer]]} \
+            $odb::dbWireDecoder_JUNCTION {lappend steps [list junction [$decoder getJunctionValue]]} \
+            $odb::dbWireDecoder_SHORT {lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer]]} \
+            $odb::dbWireDecoder_VWIRE {lappend steps [list virtual [$decoder getJunctionValue] [$decoder getLayer]]} \
+            $odb::dbWireDecoder_POINT {lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]]} \
+            $odb::dbWireDecoder_POINT_EXT {
+                lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+            } \
+            $odb::dbWireDecoder_VIA {lappend steps [list via [$decoder getJunctionId] [$decoder getVia]]} \
+            $odb::dbWireDecoder_TECH_VIA {lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]} \
+            $odb::dbWireDecoder_RECT {
+                set patch [$wire getShape [$decoder getJunctionId]]
+                lappend steps [list rect [$patch xMin] [$patch yMin] [$patch xMax] [$patch yMax]]
+            } \
+            $odb::dbWireDecoder_ITERM {lappend steps [list iterm [$decoder getITerm]]} \
+            $odb::dbWireDecoder_BTERM {lappend steps [list bterm [$decoder getBTerm]]} \
+            default {error "wire of [$net getName]: opcode $opcode has no copy"}
+    }
+    odb::dbWire_destroy $wire
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set junctions [dict create]
+    foreach step $steps {
+        lassign $step kind first second
+        switch $kind {
+            path {$encoder newPath $first FIXED}
+            junction {$encoder newPath [dict get $junctions $first] FIXED}
+            short {$encoder newPathShort [dict get $junctions $first] $second FIXED}
+            virtual {$encoder newPathVirtualWire [dict get $junctions $first] $second FIXED}
+            point {
+                lassign [lrange $step 2 end] x y extension
+                if {$extension eq ""} {
+                    dict set junctions $first [$encoder addPoint $x $y]
+                } else {
+                    dict set junctions $first [$encoder addPoint $x $y $extension]
+                }
+            }
+            via {dict set junctions $first [$encoder addVia $second]}
+            tech_via {dict set junctions $first [$encoder addTechVia $second]}
+            rect {
+                # A patch is encoded relative to the last point.
+                lassign [lrange $step 1 end] x0 y0 x1 y1
+                $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+            }
+            iterm {$encoder addITerm $first}
+            bterm {$encoder addBTerm $first}
+        }
+    }
+    $encoder end
+}
+set fixed 0
+foreach net $trunks {
+    if {[$net getWire] eq "NULL"} continue
+    set before [lsort [wire_boxes [$net getWire]]]
+    fix_wiring $net
+    if {[lsort [wire_boxes [$net getWire]]] ne $before} {
+        error "the FIXED copy of the wire of [$net getName] differs from the original"
+    }
+    incr fixed
+}
+puts "trunk nets with FIXED wiring: $fixed"
+
 global_connect
 write_db $::env(LMQ_OUT)

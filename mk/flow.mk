@@ -147,6 +147,7 @@ flow-grt: $(FLOW_GRT_ODB)
 # The clock trunks are routed alone first, and the whole block around them. The trunk script runs twice: the second
 # run routes again, alone and in the router's first iteration only, the trunk nets that the first left on M1 to M4
 # away from their pins. The wires that stay give that run markers against its blockages that it cannot clear.
+# Both runs write the trunk wires with FIXED wiring, so that the detailed route keeps them where they are.
 FLOW_TRUNKS_ODB := $(FLOW_DIR)/5_2_trunks.odb
 $(FLOW_DIR)/keys/trunks: $(FLOW_DIR)/keys/grt flow-force
 	@$(call FLOW_KEY,TRUNK_ROUTE_ITERATIONS) $< flow/trunks.tcl
