@@ -151,6 +151,25 @@ $(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_GRT_ODB)
 		|| { tail -20 $(FLOW_DIR)/5_2_route.log; exit 1; }
 flow-route: $(FLOW_ROUTE_ODB)
 
+# CLOCK TRUNKS
+# The trunk nets routed alone on M5 to M7 from the global route (record Clock trunks through the detailed route),
+# with FIXED wiring. The detailed route does not start from this database yet: the router reports nothing between
+# FIXED wiring and the power grid, and the stage leaves 32 such violations. Pin access runs in a session of its own,
+# because the router reads the trunk script's blockages only when it first loads the block. The second run of the
+# trunk script routes again the trunk nets that the first left on M1 to M4 away from their pins.
+FLOW_TRUNKS_ODB := $(FLOW_DIR)/5_2_trunks.odb
+$(FLOW_DIR)/keys/trunks: $(FLOW_DIR)/keys/grt flow-force
+	@$(call FLOW_KEY,TRUNK_ROUTE_ITERATIONS) $< flow/trunks.tcl flow/pin_access.tcl
+$(FLOW_TRUNKS_ODB): $(FLOW_DIR)/keys/trunks $(FLOW_GRT_ODB)
+	LMQ_IN=$(FLOW_GRT_ODB) LMQ_OUT=$(FLOW_DIR)/5_2_access.odb $(FLOW_STAGE) flow/pin_access.tcl \
+		> $(FLOW_DIR)/5_2_access.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_access.log; exit 1; }
+	LMQ_IN=$(FLOW_DIR)/5_2_access.odb LMQ_OUT=$(FLOW_DIR)/5_2_trunks_first.odb $(FLOW_STAGE) flow/trunks.tcl \
+		> $(FLOW_DIR)/5_2_trunks_first.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks_first.log; exit 1; }
+	TRUNK_ROUTE_ITERATIONS=0 LMQ_IN=$(FLOW_DIR)/5_2_trunks_first.odb LMQ_OUT=$@ $(FLOW_STAGE) flow/trunks.tcl \
+		> $(FLOW_DIR)/5_2_trunks.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks.log; exit 1; }
+	rm $(FLOW_DIR)/5_2_access.odb $(FLOW_DIR)/5_2_trunks_first.odb
+flow-trunks: $(FLOW_TRUNKS_ODB)
+
 # ECO
 # The last setup and hold misses, repaired on the extracted wires of the routed database.
 FLOW_ECO_ODB := $(FLOW_DIR)/5_eco.odb
@@ -190,7 +209,7 @@ $(FLOW_FINAL_GDS): $(FLOW_FINAL_ODB) $(FLOW_DIR)/klayout.lyt
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-.PHONY: flow-cts flow-grt flow-route flow-eco flow-final
+.PHONY: flow-cts flow-grt flow-trunks flow-route flow-eco flow-final
 flow-final: $(FLOW_FINAL_ODB) $(FLOW_FINAL_GDS) $(FLOW_FINAL_LIBS)
 
 # CHECKS
