@@ -58,6 +58,8 @@ foreach inst [$block getInsts] {
         if {[string match *u_entry_gate* $name]} {
             mark_clock_loads [[$inst findITerm GCLK] getNet] thread$thread
         }
+    } elseif {[regexp {^u_store_cam\.g_read\\?\[(\d+)\\?\]\.} $name -> thread]} {
+        set unit($inst) thread$thread
     } elseif {[regexp {^u_(store_cam|lookup|store_data|miss_table|merge_list|fill|drain|regs)\.} $name -> prefix]} {
         if {![info exists unit($inst)]} {
             set unit($inst) [expr {$prefix eq "store_cam" ? "cam" : $prefix}]
