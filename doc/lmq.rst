@@ -810,17 +810,24 @@ The sizes come from the synthesized netlist and the rows of the left side:
    * - flops of one entry
      - 54 SDFHx1, 1.458 um each with one site of padding a side
    * - cells of one entry with padding
-     - 33.4 um2 (flops 21.3, gates 0.6, comparator, byte overlap and hold compare 11.5)
-   * - shared cells (drain read multiplexer, thread select) per entry
-     - 5.9 um2
+     - 35.8 um2 (flops 21.3, gates 0.6, comparator, byte overlap, hold compare and the first cells of the drain read)
+   * - shared cells (drain read groups, thread select) per entry
+     - 5.1 um2
    * - utilization of the rows at global placement
-     - 56.6%
+     - 57.3%
    * - tile of one entry
-     - (33.4 + 5.9) / (15.39 x 0.566) = 4.51 um, rounded up to 84 sites (4.536 um)
+     - (35.8 + 5.1) / (15.39 x 0.573) = 4.64 um, rounded up to 86 sites (4.644 um)
    * - CAM
-     - 12 x 4.536 = 54.4 um, from x = 4.32 um to 58.75 um
+     - 12 x 4.644 = 55.7 um, from x = 4.32 um to 60.05 um
    * - strip between the core edge and the CAM
      - 2.16 um, for the buffers and port registers of the left-edge pins
+
+The drain read follows the same arrangement. Each thread reads its entries in three groups of four adjacent
+columns, and each group ORs its selected entry onto the result of the group to its left, so only one 45-bit result
+crosses each group boundary on its way to the drain logic on the right. Synthesis maps every group on its own
+(``SYNTH_KEEP_MODULES``). Mapped as one 96-way AND-OR, the read's cells paired entries from anywhere in the CAM, and
+mapped as one read per thread, from anywhere in the band, and in both cases their wires crossed the CAM (records
+Closure run 1 and Closure run 2).
 
 The flops of a column alternate row by row between two places 1.458 um apart, and the clock gates take the free
 place beside a flop in the middle of their flops. A straight column of flops filled every density bin of the

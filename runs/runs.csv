@@ -42,3 +42,11 @@ closure-1-cts,6ae347c,12,clock tree and repair,57842,48139,9713,9127,60.5,0.7,0,
 closure-1-grt,6ae347c,12,global route and repair,57969,48140,9713,9145,60.6,-46.8,-290.1,-1.3,0,not routed,closure-1.rst
 closure-1-route,6ae347c,12,detailed route iterations 0 to 8 (uncapped route still running),57969,48140,9713,9145,60.6,,,,0,5770,closure-1.rst
 closure-1-grt-cam04,6ae347c,12,global route with 0.4 of M2 to M4 held back over the CAM (trial),,,,,,,,,136002,not routed,closure-1.rst
+closure-2a-synth,854f0df,12,synthesis (one kept drain read per thread),55716,51339,9713,8997,,,,,,,closure-2.rst
+closure-2a-place,854f0df,12,detailed placement,56680,51321,9713,8538,57.3,2.1,0,not timed,,not routed,closure-2.rst
+closure-2a-cts,854f0df,12,clock tree and repair,59757,51731,9713,9057,60.1,5.4,0,,,not routed,closure-2.rst
+closure-2a-grt,854f0df,12,global route (50 extra iterations; stopped with GRT-0116),,,,,,,,,98,not routed,closure-2.rst
+closure-2-synth,87dc19a,12,synthesis (drain read in kept groups of four),56000,51628,9713,9014,,,,,,,closure-2.rst
+closure-2-place,87dc19a,12,detailed placement,56679,51610,9713,8537,57.3,9.2,0,not timed,,not routed,closure-2.rst
+closure-2-cts,87dc19a,12,clock tree and repair,59632,52031,9713,9043,60.1,3.7,0,3.3,,not routed,closure-2.rst
+closure-2-grt,87dc19a,12,global route and repair,59687,52031,9713,9048,60.1,-17.5,-17.5,-2.2,0,not routed,closure-2.rst

@@ -8,20 +8,23 @@ quarter to the core's L1 tag array.
 
 ![lmq after detailed routing (two router iterations), run third-pass-final](runs/third-pass-final.png)
 
-The block is not signed off. The RTL was frozen at commit 9a765f2 (twelve store entries per thread) and changed once
-after freeze for the review of the as-built drain pipeline and register crossing (RTL of commit 6ae347c). The L outline
-is fixed at 205.20 x 128.52 um. The third pass carried the design to GDS and through the whole sign-off run, with a
-detailed route stopped after two iterations over a congested CAM. Closure run 1 places the CAM as a designed array and
-builds a grid over each macro; its detailed route runs without a cap and was not finished at this commit (see Status
-and `signoff/pending`).
+The block is not signed off. The RTL was frozen at commit 9a765f2 (twelve store entries per thread) and changed after
+freeze for the review of the as-built drain pipeline and register crossing (RTL of commit 6ae347c), and then in the
+structure of the CAM's drain read, with the same function, for routability (RTL of commit 87dc19a, record Closure run
+2). The L outline is fixed at 205.20 x 128.52 um. The third pass carried the design to GDS and through the whole
+sign-off run, with a detailed route stopped after two iterations over a congested CAM. Closure run 2 places the CAM as
+a designed array with its drain read in groups of adjacent entries and builds a grid over each macro; its global route
+has no overflow, and its detailed route, without a cap, had come down to 77 violations in one macro channel and was
+still running at this commit (see Status and `signoff/pending`).
 
 ## Targets and results
 
 Figures come from the run named in the last column. Runs `third-pass-*` are the flow of commit a0db83e (RTL 9a765f2)
 in `build/flow/main`, and `signoff third-pass` is `signoff run signoff/lmq.toml` on its final database and GDS.
 `signoff ir-kit-power` is `signoff run signoff/lmq.toml --only ir` on the same database with the limits of 34c66e9.
-Runs `closure-1-*` are the flow of this commit's RTL (6ae347c) through global routing, and `make test` names the test
-command run on this commit.
+Runs `closure-1-*` are the flow of RTL 6ae347c through global routing, runs `closure-2-*` the flow of this commit's RTL
+(87dc19a) through global routing and the detailed route's iterations, and `make test` names the test command run on
+RTL 87dc19a.
 Figures that rest on the macros' model are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which
 the timer derates by 10%.
 
@@ -33,18 +36,18 @@ the timer derates by 10%.
 | load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, `make test` |
 | coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | signoff coverage, `make test` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, `make test` |
-| placed cells | about 50,000 | 54,536 placed (47,696 without buffers and ties), 57,969 after the global route's repair, 12 store entries per thread | `closure-1-place`, `closure-1-grt` |
-| starting utilization | 50% | 50.2% at the floorplan, 57.5% placed, 60.6% after the global route's repair | `closure-1-place`, `closure-1-grt` |
-| SLVT share of cells | at most 32% | 12.15% by `make check-cells` | `third-pass-final` |
-| setup at 1.25 ns, SS, 5% OCV | no violation | -182 ps, 205 endpoints (match stage into the store-data read address) | signoff third-pass |
+| placed cells | about 50,000 | 56,679 placed (51,610 without buffers and ties), 59,687 after the global route's repair, 12 store entries per thread | `closure-2-place`, `closure-2-grt` |
+| starting utilization | 50% | 57.3% placed, 60.1% after the global route's repair | `closure-2-place`, `closure-2-grt` |
+| SLVT share of cells | at most 32% | 12.15% by `make check-cells` (14.5% after the global route of closure-2, flow report) | `third-pass-final`, `closure-2-grt` |
+| setup at 1.25 ns, SS, 5% OCV | no violation | -182 ps, 205 endpoints (match stage into the store-data read address) on the third pass's extracted wires; -17.5 ps on one path after the global route's repair of closure-2 (wires estimated from the global route) | signoff third-pass, `closure-2-grt` |
 | hold, SS, TT and FF | no violation | -16 ps at FF, 8 endpoints in `func` and 10 in `shift` | signoff third-pass |
 | clock-pin slew at TT | 60 ps | 69.3 ps, 13 of 9,709 pins over | signoff third-pass |
-| clock skew over every sink | 80 ps | 110.7 ps by `make check-clock` with wires estimated from placement (102.6 ps on the extracted wires of `third-pass-final`): missed | `closure-1-grt` |
-| clock insertion delay | 350 ps | 426.7 ps by `make check-clock` with wires estimated from placement (387.4 ps on the extracted wires of `third-pass-final`): missed | `closure-1-grt` |
+| clock skew over every sink | 80 ps | 63.7 ps by `make check-clock` with wires estimated from placement (102.6 ps on the extracted wires of `third-pass-final`); not yet on extracted wires | `closure-2-grt` |
+| clock insertion delay | 350 ps | 334.1 ps by `make check-clock` with wires estimated from placement (387.4 ps on the extracted wires of `third-pass-final`); not yet on extracted wires | `closure-2-grt` |
 | port budgets and uncertainty in the SDC | as specified | 23 of 23 sdc items pass | signoff third-pass |
 | register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff third-pass |
 | slew, capacitance and fanout | Liberty limits | 236 pins over the slew limit at SS (worst 0.465 ns) | signoff third-pass |
-| detailed routing | no violation | 30,141 violations after two router iterations, 507 shorts in LVS (`third-pass-route`, signoff third-pass); the uncapped route of closure-1 left 71,788, 36,900, 38,005, 16,301, 11,526, 9,158, 7,682, 6,959 and 5,770 violations after iterations 0 to 8, nearly all in the CAM, and was not finished at this commit | `third-pass-route`, `closure-1-route` |
+| detailed routing | no violation | 30,141 violations after two router iterations, 507 shorts in LVS (`third-pass-route`, signoff third-pass); the uncapped route of closure-2 left 25,340, 4,748 and 3,659 after iterations 0 to 2 and 77 after iteration 12, all in one macro channel of the bank, and was still running at this commit | `third-pass-route`, `closure-2-route` |
 | manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 1,580 clock trunk shapes on M1 to M4: missed | `make check-rules` on `third-pass-final` |
 | static IR drop | 2.5% per rail | 12.3% on VDD and 12.7% on VSS at a store-data macro with the third pass's grid, each macro at the kit view's own power (signoff ir-kit-power); with the grid over each macro, 1.23% and 1.20% by the project's drop estimate on a placed block (record Power grid over the macros), not yet by sign-off | signoff ir-kit-power, record |
 | DRC, LVS, antennas | clean | DRC 3,305 in 19 rules; LVS 507 shorts; antennas not judged (the kit has no antenna rules) | signoff third-pass |
@@ -75,42 +78,46 @@ Closed:
 - The store CAM is placed as a designed array (`flow/lmq/cam_place.tcl`, record Designed placement of the store CAM):
   each thread's twelve entries stand as columns in a band of the left side, each entry's flops and clock gates held
   together through global placement. Every stage writes its cell area per 10 um tile.
+- The CAM's drain read is built to follow that array (RTL 87dc19a, record Closure run 2): each thread reads its
+  entries in three groups of four adjacent columns, chained towards the drain logic, and synthesis maps each group on
+  its own. The placed wire fell from 695.5 to 510.6 mm, the largest 10 um tile after placement is 67.7% and lies
+  outside the CAM, and the global route ends without overflow (715 mm against 977 mm in closure run 1). The detailed
+  route has no violation left in the CAM from its fifth iteration on.
 - Each macro has a grid of its own (record Power grid over the macros): four pairs of M5 straps over its rails and
   four-cut stacks to M8, which has half the pitch it had. The project's estimate of the drop at the kit's macro power
   is 1.23% on VDD and 1.20% on VSS on a placed block.
 - The register port's crossings are listed by scheme in `signoff/lmq.toml`.
 
 Open:
-- Detailed routing. The cap of two iterations is gone. On the designed CAM the router's count after its first two
-  iterations hardly changed (60,121 and 28,698 against 60,734 and 30,141 in the third pass), but the violations moved
-  from the middle of the upper quarter into the CAM's columns over its whole height (record Closure run 1). The
-  uncapped route of closure-1, on the reviewed RTL, left 71,788 and 36,900 violations after its first two iterations,
-  in the same place, and falls by a tenth to a quarter an iteration since (5,770 after iteration 8, 14 to 20 minutes
-  an iteration at twelve threads); it was still running at this commit. A trial global route that held back more of M2
-  to M4 over the CAM could not clear overflow, so the CAM's wire has to get shorter.
-- The drain read multiplexer of the CAM was built by synthesis from cells that each pair two entries with no regard to
-  place, so with the entries kept together its wires span the CAM, and the global route is 20% longer than in the
-  third pass.
+- Detailed routing. The uncapped route of closure-2 (thirteen threads) left 25,340, 4,748, 3,659, 528 and 393
+  violations after its first five iterations, against 71,788, 36,900, 38,005, 16,301 and 11,526 in closure run 1, and
+  77 after iteration 12. Those lie in the channel between the low and high macro of thread 4 in the upper bank row,
+  where 152 pins of each macro face the other across 8.7 um and the macro grid's stacks land on M6 beside them (M6
+  shorts and spacing, record Closure run 2). Iteration 12 took 22 minutes for 12 violations, and the route was still
+  running at this commit. One violation, M2 spacing between two blockages at the notch corner, names no net.
 - The timing ECO stage cannot work on a database with router violations (its detailed route began with 1.58 million
   in the third pass), so the final database is the routed one until the route is clean (`FLOW_FINAL_FROM`). Its
-  extraction now reaches the timer through a SPEF read for each loaded corner, and on the third pass's routed database
-  it reads -182.3 ps of setup and -15.9 ps of hold, as sign-off did, where it read +126.1 ps on ideal wires before.
-- Timing. After the global route's repair of closure-1: -46.8 ps on the drain pick (an entry's held bit to the fetch
-  stage's clock gate) and -26.7 ps on the match stage into the store-data read address. The third pass's sign-off read
-  -182 ps of setup, -16 ps of hold at FF and 236 slew pins at SS on its congested route.
-- Clock: 426.7 ps of insertion and 110.7 ps of skew after the global route of closure-1 (wires estimated from
-  placement), against 350 and 80 ps; the latest sinks are the bank's macros. The tree stage now also copies clock
-  gates whose flops span more than 100 um and moves flops off level nets to a leaf buffer; on the third pass's
-  placement that took the tree from 348.7 to 333.9 ps of insertion and from 66.1 to 58.7 ps of skew. Closure-1 was
-  built before that change.
+  extraction reaches the timer through a SPEF read for each loaded corner, and on the third pass's routed database it
+  reads -182.3 ps of setup and -15.9 ps of hold, as sign-off did.
+- Timing. After the global route's repair of closure-2 one path misses, by 17.5 ps (a lookup register into a miss
+  entry's clock gate), and the worst hold is -2.2 ps on a scan input; the drain pick and the match stage into the
+  store-data read address no longer fail there. Nothing has been timed on closure-2's extracted wires yet. The third
+  pass's sign-off read -182 ps of setup, -16 ps of hold at FF and 236 slew pins at SS on its congested route.
+- Clock: after the global route of closure-2, with the tree stage's gate copies by span, 334.1 ps of insertion and 63.7
+  ps of skew with wires estimated from placement (limits 350 and 80 ps). The extracted figure is open, and on the third
+  pass the extracted insertion was 38 ps above the estimate.
 - Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
-  shapes of clock trunk nets on M1 to M4 away from their pins, and closure-1 routes the trunks the same way.
+  shapes of clock trunk nets on M1 to M4 away from their pins, and closure-2 routes the trunks the same way. The trunk
+  stage (`make flow-trunks`, record Clock trunks through the detailed route) routes them alone on M5 to M7 with FIXED
+  wiring, which the router's repair iterations keep, and passes the rule check on closure run 1's global route. The
+  route does not start from it yet: the router reports nothing between FIXED wiring and the power grid, and the stage
+  leaves 32 such violations, and a full route behind it has not run.
 - Static IR drop by sign-off: 12.3% on VDD and 12.7% on VSS at the store-data macros with the third pass's grid
   (`signoff ir-kit-power`, each macro at the kit view's own power, about 4.4 mW, above the specification's 2.5 mW).
   The grid over each macro has not been through sign-off yet.
 - The sign-off run of the third pass (`signoff third-pass`): 21 checks pass; routing, DRC, LVS, slack, clocks,
   electrical and IR fail, and each stands in `signoff/pending` with its figure. `make signoff` has not run on
-  closure-1.
+  closure-2, and `signoff/pending` still gives the third pass's figures.
 
 Known weaknesses:
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
@@ -128,9 +135,13 @@ Known weaknesses:
   A write applied before a core reset is still acknowledged during it, its value returns with the full transfer, and an
   injection it armed is cleared by the core reset, as the interface states.
 - The register crossing relies on `clk` being several times faster than `reg_clk`.
-- CI takes about 40 minutes (the flow through global placement alone about 30), over the 20 minutes it aims at. The
-  designed CAM placement needs a lower placement density (0.53), and global placement takes about twice the
-  iterations.
+- CI took 2,645 s (44 minutes) at the last landing with its parts run one after another, over the 20 minutes it aims
+  at. `make ci` now runs the source checks, the jitter runs and the flow through global placement side by side, then
+  the early sign-off run and the placed database's gates side by side. The flow through global placement alone took
+  26 minutes on this machine at the last landing, so CI is expected to stay above 20 minutes. The designed CAM placement needs a lower placement density (0.53), and
+  global placement takes about twice the iterations.
+- Each pair of store-data macros faces its pins across an 8.7 um channel under the macro grid's stacks, which is where
+  the detailed route of closure-2 has its last violations.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
@@ -150,12 +161,13 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make model` | both Murphi models, four configurations, outside CI |
 | `make flow-synth`, `make flow-place` | synthesis, and the flow through detailed placement (`build/flow/main`) |
 | `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | clock tree, global route with repair, detailed route and fill, the final database with GDS and views |
+| `make flow-trunks` | the clock trunks routed alone on M5 to M7 from the global route, with FIXED wiring (not yet the route's start) |
 | `make flow-eco`, `make flow-final FLOW_FINAL_FROM=eco` | the timing ECO on the routed database, and the final database taken from it once the route is clean |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make checks`, `make checks-test` | the project's own sign-off scripts on the final database, and each on its bad input |
 | `make signoff` | the whole flow, `signoff run signoff/lmq.toml`, then the project's own scripts |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
-| `make ci` | what `.ci/run` runs: `test`, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | what `.ci/run` runs: `test`, `sim-jitter` and the flow through global placement side by side, then `signoff run --early` and the placed database's checks |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the committed files.
 
