@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
+source $flow/padding.tcl
 source $flow/report.tcl
 source $flow/image.tcl
 

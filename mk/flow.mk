@@ -187,7 +187,7 @@ flow-eco: $(FLOW_ECO_ODB)
 FLOW_FINAL_FROM ?= route
 FLOW_FINAL_INPUT = $(if $(filter eco,$(FLOW_FINAL_FROM)),$(FLOW_ECO_ODB),$(FLOW_ROUTE_ODB))
 $(FLOW_DIR)/keys/final: $(FLOW_DIR)/keys/$(FLOW_FINAL_FROM) flow-force
-	@$(call FLOW_KEY,FLOW_FINAL_FROM) $< flow/final.tcl flow/liberty.tcl flow/report.tcl flow/image.tcl
+	@$(call FLOW_KEY,FLOW_FINAL_FROM) $< flow/final.tcl flow/liberty.tcl flow/report.tcl flow/image.tcl flow/padding.tcl
 $(FLOW_FINAL_ODB): $(FLOW_DIR)/keys/final $(FLOW_FINAL_INPUT)
 	LMQ_IN=$(FLOW_FINAL_INPUT) LMQ_OUT=$@ $(FLOW_STAGE) flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
