@@ -208,6 +208,10 @@ threads:
      - not reached
      - 77
      - 22
+   * - 13 (guide tiles, stopped at half)
+     - not reached
+     - 74
+     - 22 and more
 
 From iteration 4 on the CAM has no violation left. Violations per 20 um tile after iteration 1 and after
 iteration 12 (x to the right, y upward, lower-left corner of each tile)::
@@ -236,3 +240,96 @@ facing edge, and the macro grid's four M5 strap pairs, with their stacks to M8 a
 6.1 um width of each macro. Signal wires that reach the pins over the macros on M6 therefore meet the stacks' M6
 landings beside the pins. The lower bank row, with the same arrangement, has four violations left. One further violation,
 M2 spacing between two blockages at the notch corner (102.59, 64.60), names no net.
+
+In iterations 12 and 13 the router spent 22 minutes on one tile each time (the count stood still from 10% to 20% of
+the iteration) and took off 12 and 3 violations. We stopped the route in iteration 13 after 2 hours 12 minutes,
+because at that rate it would not end within the session, and took the same global route through a route capped at
+iteration 11 (``make flow-route DETAILED_ROUTE_ITERATIONS=11``, thirteen threads, run closure-2-route11), so that the
+rest of the flow and the sign-off run could read this netlist and grid. The committed setting stays uncapped.
+
+The next step is the bank's pin channels, not the CAM: 8.64 um (``channel`` in ``flow/lmq/floorplan.tcl``) for the
+304 pins of a macro pair with their buffers, under M6 that the macro grid's stack landings cut at the M8 strap over
+each macro. A wider channel, or M8 straps placed off the rows where the pins escape, are the two candidates, to be
+judged at the global route's congestion map of the channels before another route.
+
+Capped route and final database
+-------------------------------
+
+Run closure-2-route11 repeated the uncapped route's counts exactly through iteration 11 (25,340 to 89) in 92
+minutes, and ``make flow-final FLOW_FINAL_FROM=route DETAILED_ROUTE_ITERATIONS=11`` took it to the final database
+(run closure-2-final). Its 89 violations stand where the 77 above stand. The final stage had failed first, because
+the tiles report of ``flow/report.tcl`` reads the padded cells that ``flow/padding.tcl`` lists and the final stage
+did not load that file; it does now.
+
+The flow's own timing on the extracted wires at SS (``reports/6_final.families.rpt``)::
+
+     worst_ps  paths  pins  start                                              end
+       -102.9      6    46  miss_thread[*]_reg                                 u_miss_table.g_entry[*].u_entry_gate.u_icg
+        -35.4     14    78  lookup_address[*]_reg                              u_store_data.g_thread[*].u_bank_low.u_sram/raddr_in[*]
+        -34.8     15    78  lookup_address[*]_reg                              u_store_data.g_thread[*].u_bank_high.u_sram/raddr_in[*]
+        -23.8      8    52  miss_thread[*]_reg                                 u_store_cam.g_thread[*].g_entry[*].busy_reg
+
+61 endpoints fail (TNS -1,183 ps) and 24 pins exceed the slew limit, the worst a scan input at 413 ps. The worst
+path starts at a flop of one drive (SDFHx1) that drives 19 fF with a slew of 242 ps, and ends in an AND3x1 that
+drives the clock gate's enable with a slew of 207 ps, so most of its miss is drive strength that the timing ECO
+would repair; that stage was not run, because the route is not clean. The match stage into the store-data read
+address, the worst path of the third pass at -182 ps, is at -35.4 ps: 71 ps of clock-to-output, 278 ps through
+four buffers that carry the load address to the comparators, 157 ps of comparator, and 673 ps of youngest-older
+select and read-address logic to the macro pin (arrival 1,491.8 ps, ``report_checks`` on the final database with
+its SPEF). Its wire length was not measured. Hold is met at SS after the tree's and the global route's repairs
+(worst +13.0 ps, ``reports/6_final.hold.rpt``).
+
+The trunk stage (``make flow-trunks``, two threads, 63 minutes, run closure-2-trunks) routed this run's 820 trunk
+nets alone and left 293 router violations against its own blockages and the grid. The rule check on its database
+passes (``clock_trunk_violations 0``, padding and reserved tracks 0). The route above did not start from it.
+
+Sign-off
+--------
+
+``signoff run signoff/lmq.toml`` on run closure-2-final (and again with ``--record``, run signoff closure-2) and
+``make checks`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third pass
+     - closure-2
+   * - routing
+     - 34,702 rule items over 36 rules
+     - 89 router violations, 16 of 20 items fail, one pin channel
+   * - lvs
+     - 507 shorts
+     - 19 shorts
+   * - drc
+     - 3,305 in 19 rules
+     - none (55 of 273 windows)
+   * - ir
+     - 12.3% VDD, 12.7% VSS (kit macro power)
+     - 1.46% VDD, 1.57% VSS (kit macro power)
+   * - slack, setup at SS
+     - -182 ps, 205 endpoints
+     - -103 ps, 58 endpoints
+   * - slack, hold
+     - -16 ps at FF
+     - -7 ps at FF in func, -15 ps in shift
+   * - electrical, slew pins at SS
+     - 236
+     - 24
+   * - clocks, clock-pin slew at TT
+     - 69.3 ps, 13 pins
+     - 62.7 ps, 4 pins
+   * - check_clock, insertion and skew (extracted)
+     - 387.4 ps, 102.6 ps
+     - 351.4 ps, 75.6 ps
+   * - check_rules, trunk shapes on M1 to M4
+     - 1,580
+     - 751
+   * - checks passing
+     - 21
+     - 21
+
+The IR drop with the grid over each macro matches the project's estimate on the placed block (1.23% and 1.20%,
+record Power grid over the macros) within 0.4 points. The drop on the third pass's grid came from the macros, and
+with a grid over each macro it is gone from the list of misses. The figures of ``runs/signoff.csv`` were recorded
+again from this run, because the netlist and the route changed.

@@ -50,3 +50,7 @@ closure-2-synth,87dc19a,12,synthesis (drain read in kept groups of four),56000,5
 closure-2-place,87dc19a,12,detailed placement,56679,51610,9713,8537,57.3,9.2,0,not timed,,not routed,closure-2.rst
 closure-2-cts,87dc19a,12,clock tree and repair,59632,52031,9713,9043,60.1,3.7,0,3.3,,not routed,closure-2.rst
 closure-2-grt,87dc19a,12,global route and repair,59687,52031,9713,9048,60.1,-17.5,-17.5,-2.2,0,not routed,closure-2.rst
+closure-2-route,87dc19a,12,detailed route uncapped (stopped in iteration 13),59687,52031,9713,9048,60.1,,,,0,74,closure-2.rst
+closure-2-route11,87dc19a,12,detailed route iterations 0 to 11,59687,52031,9713,9048,60.1,,,,0,89,closure-2.rst
+closure-2-trunks,87dc19a,12,clock trunks alone (make flow-trunks),,,,,,,,,,293,closure-2.rst
+closure-2-final,87dc19a,12,final database from closure-2-route11 (extracted SS),59687,52031,9713,9048,,-102.9,-1183.1,13.0,0,89,closure-2.rst

@@ -6,7 +6,7 @@ of eight threads until they drain to L2, forwards store bytes to younger loads o
 It is hardened as one flat block, `lmq`, on ASAP7 at 800 MHz, inside an L-shaped outline that leaves the upper-right
 quarter to the core's L1 tag array.
 
-![lmq after detailed routing (two router iterations), run third-pass-final](runs/third-pass-final.png)
+![lmq after detailed routing (twelve router iterations), run closure-2-final](runs/closure-2-final.png)
 
 The block is not signed off. The RTL was frozen at commit 9a765f2 (twelve store entries per thread) and changed after
 freeze for the review of the as-built drain pipeline and register crossing (RTL of commit 6ae347c), and then in the
@@ -14,17 +14,19 @@ structure of the CAM's drain read, with the same function, for routability (RTL 
 2). The L outline is fixed at 205.20 x 128.52 um. The third pass carried the design to GDS and through the whole
 sign-off run, with a detailed route stopped after two iterations over a congested CAM. Closure run 2 places the CAM as
 a designed array with its drain read in groups of adjacent entries and builds a grid over each macro; its global route
-has no overflow, and its detailed route, without a cap, had come down to 77 violations in one macro channel and was
-still running at this commit (see Status and `signoff/pending`).
+has no overflow, and its detailed route comes down to 89 violations after twelve iterations, all in one pin channel of
+the store-data bank. Sign-off on that route passes 21 checks, IR and DRC among them, and lists the rest in
+`signoff/pending` (see Status).
 
 ## Targets and results
 
 Figures come from the run named in the last column. Runs `third-pass-*` are the flow of commit a0db83e (RTL 9a765f2)
 in `build/flow/main`, and `signoff third-pass` is `signoff run signoff/lmq.toml` on its final database and GDS.
-`signoff ir-kit-power` is `signoff run signoff/lmq.toml --only ir` on the same database with the limits of 34c66e9.
-Runs `closure-1-*` are the flow of RTL 6ae347c through global routing, runs `closure-2-*` the flow of this commit's RTL
-(87dc19a) through global routing and the detailed route's iterations, and `make test` names the test command run on
-RTL 87dc19a.
+Runs `closure-1-*` are the flow of RTL 6ae347c through global routing, and runs `closure-2-*` the flow of this commit's
+RTL (87dc19a) in `build/flow/main`: `make flow-grt`, `make flow-route DETAILED_ROUTE_ITERATIONS=11` (run
+`closure-2-route11`) and `make flow-final FLOW_FINAL_FROM=route DETAILED_ROUTE_ITERATIONS=11` (run `closure-2-final`).
+`signoff closure-2` is `signoff run signoff/lmq.toml --record` on that final database and GDS, and `checks closure-2` is
+`make checks` on it. `make test` names the test command run on RTL 87dc19a.
 Figures that rest on the macros' model are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which
 the timer derates by 10%.
 
@@ -38,19 +40,19 @@ the timer derates by 10%.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, `make test` |
 | placed cells | about 50,000 | 56,679 placed (51,610 without buffers and ties), 59,687 after the global route's repair, 12 store entries per thread | `closure-2-place`, `closure-2-grt` |
 | starting utilization | 50% | 57.3% placed, 60.1% after the global route's repair | `closure-2-place`, `closure-2-grt` |
-| SLVT share of cells | at most 32% | 12.15% by `make check-cells` (14.5% after the global route of closure-2, flow report) | `third-pass-final`, `closure-2-grt` |
-| setup at 1.25 ns, SS, 5% OCV | no violation | -182 ps, 205 endpoints (match stage into the store-data read address) on the third pass's extracted wires; -17.5 ps on one path after the global route's repair of closure-2 (wires estimated from the global route) | signoff third-pass, `closure-2-grt` |
-| hold, SS, TT and FF | no violation | -16 ps at FF, 8 endpoints in `func` and 10 in `shift` | signoff third-pass |
-| clock-pin slew at TT | 60 ps | 69.3 ps, 13 of 9,709 pins over | signoff third-pass |
-| clock skew over every sink | 80 ps | 63.7 ps by `make check-clock` with wires estimated from placement (102.6 ps on the extracted wires of `third-pass-final`); not yet on extracted wires | `closure-2-grt` |
-| clock insertion delay | 350 ps | 334.1 ps by `make check-clock` with wires estimated from placement (387.4 ps on the extracted wires of `third-pass-final`); not yet on extracted wires | `closure-2-grt` |
+| SLVT share of cells | at most 32% | 14.34% by `make check-cells` | checks closure-2 |
+| setup at 1.25 ns, SS, 5% OCV | no violation | -103 ps, 58 endpoints (miss thread registers into the miss entries' clock gates; the match stage into the store-data read address at -35 ps) | signoff closure-2 |
+| hold, SS, TT and FF | no violation | -7 ps at FF in `func` (8 endpoints), -15 ps in `shift` (from `scan_in[1]`) | signoff closure-2 |
+| clock-pin slew at TT | 60 ps | 62.7 ps, 4 of 9,713 pins over | signoff closure-2 |
+| clock skew over every sink | 80 ps | 75.6 ps by `make check-clock` on the extracted wires | checks closure-2 |
+| clock insertion delay | 350 ps | 351.4 ps by `make check-clock` on the extracted wires: missed by 1.4 ps | checks closure-2 |
 | port budgets and uncertainty in the SDC | as specified | 23 of 23 sdc items pass | signoff third-pass |
 | register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff third-pass |
-| slew, capacitance and fanout | Liberty limits | 236 pins over the slew limit at SS (worst 0.465 ns) | signoff third-pass |
-| detailed routing | no violation | 30,141 violations after two router iterations, 507 shorts in LVS (`third-pass-route`, signoff third-pass); the uncapped route of closure-2 left 25,340, 4,748 and 3,659 after iterations 0 to 2 and 77 after iteration 12, all in one macro channel of the bank, and was still running at this commit | `third-pass-route`, `closure-2-route` |
-| manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 1,580 clock trunk shapes on M1 to M4: missed | `make check-rules` on `third-pass-final` |
-| static IR drop | 2.5% per rail | 12.3% on VDD and 12.7% on VSS at a store-data macro with the third pass's grid, each macro at the kit view's own power (signoff ir-kit-power); with the grid over each macro, 1.23% and 1.20% by the project's drop estimate on a placed block (record Power grid over the macros), not yet by sign-off | signoff ir-kit-power, record |
-| DRC, LVS, antennas | clean | DRC 3,305 in 19 rules; LVS 507 shorts; antennas not judged (the kit has no antenna rules) | signoff third-pass |
+| slew, capacitance and fanout | Liberty limits | 24 pins over the slew limit at SS (worst 0.413 ns), one at TT and FF | signoff closure-2 |
+| detailed routing | no violation | 89 violations after twelve router iterations, all but one in the pin channel of thread 4's macros; the uncapped route left 77 after iteration 12 and was stopped in iteration 13 | signoff closure-2, `closure-2-route` |
+| manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 751 clock trunk shapes on M1 to M4: missed (the trunk stage alone passes, run `closure-2-trunks`) | checks closure-2 |
+| static IR drop | 2.5% per rail | 1.46% on VDD and 1.57% on VSS with the grid over each macro, each macro at the kit view's own power (about 4.4 mW) | signoff closure-2 |
+| DRC, LVS, antennas | clean | DRC: no violation (the deck on 55 of 273 windows); LVS: 19 shorts at the router's violations; antennas not judged (the kit has no antenna rules) | signoff closure-2 |
 
 ## Status
 
@@ -84,8 +86,8 @@ Closed:
   outside the CAM, and the global route ends without overflow (715 mm against 977 mm in closure run 1). The detailed
   route has no violation left in the CAM from its fifth iteration on.
 - Each macro has a grid of its own (record Power grid over the macros): four pairs of M5 straps over its rails and
-  four-cut stacks to M8, which has half the pitch it had. The project's estimate of the drop at the kit's macro power
-  is 1.23% on VDD and 1.20% on VSS on a placed block.
+  four-cut stacks to M8, which has half the pitch it had. Sign-off's static drop on closure-2, each macro at the kit
+  view's own power, is 1.46% on VDD and 1.57% on VSS (limit 2.5%), and its DRC deck finds no violation.
 - The register port's crossings are listed by scheme in `signoff/lmq.toml`.
 
 Open:
@@ -93,31 +95,30 @@ Open:
   violations after its first five iterations, against 71,788, 36,900, 38,005, 16,301 and 11,526 in closure run 1, and
   77 after iteration 12. Those lie in the channel between the low and high macro of thread 4 in the upper bank row,
   where 152 pins of each macro face the other across 8.7 um and the macro grid's stacks land on M6 beside them (M6
-  shorts and spacing, record Closure run 2). Iteration 12 took 22 minutes for 12 violations, and the route was still
-  running at this commit. One violation, M2 spacing between two blockages at the notch corner, names no net.
-- The timing ECO stage cannot work on a database with router violations (its detailed route began with 1.58 million
-  in the third pass), so the final database is the routed one until the route is clean (`FLOW_FINAL_FROM`). Its
-  extraction reaches the timer through a SPEF read for each loaded corner, and on the third pass's routed database it
-  reads -182.3 ps of setup and -15.9 ps of hold, as sign-off did.
-- Timing. After the global route's repair of closure-2 one path misses, by 17.5 ps (a lookup register into a miss
-  entry's clock gate), and the worst hold is -2.2 ps on a scan input; the drain pick and the match stage into the
-  store-data read address no longer fail there. Nothing has been timed on closure-2's extracted wires yet. The third
-  pass's sign-off read -182 ps of setup, -16 ps of hold at FF and 236 slew pins at SS on its congested route.
-- Clock: after the global route of closure-2, with the tree stage's gate copies by span, 334.1 ps of insertion and 63.7
-  ps of skew with wires estimated from placement (limits 350 and 80 ps). The extracted figure is open, and on the third
-  pass the extracted insertion was 38 ps above the estimate.
+  shorts and spacing, record Closure run 2). Iterations 12 and 13 took 22 minutes each on that one tile, so the route
+  was stopped, and the flow and sign-off took the same global route through a route capped at iteration 11 (89
+  violations, 19 shorts in LVS). The next step is that channel (its width, or the M8 straps over the macros), judged
+  at the global route's congestion map. One violation, M2 spacing between two blockages at the notch corner, names no
+  net.
+- The timing ECO stage cannot work on a database with router violations, so the final database is the routed one
+  until the route is clean (`FLOW_FINAL_FROM`). Its extraction reaches the timer through a SPEF read for each loaded
+  corner, and on the third pass's routed database it reads -182.3 ps of setup and -15.9 ps of hold, as sign-off did.
+- Timing on closure-2's extracted wires (signoff closure-2): -103 ps of setup on 58 endpoints, from the miss thread
+  registers into the miss entries' clock gates through a one-drive flop and an AND3x1 with slews over 200 ps, which is
+  the ECO's sizing work; -35 ps on the match stage into the store-data read address (-182 ps in the third pass); hold
+  -7 ps at FF in `func` and -15 ps in `shift`; 24 slew pins at SS.
+- Clock on closure-2's extracted wires: skew 75.6 ps (limit 80), insertion 351.4 ps (limit 350, missed by 1.4 ps),
+  and clock-pin slew 62.7 ps at TT on 4 pins (limit 60).
 - Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
   shapes of clock trunk nets on M1 to M4 away from their pins, and closure-2 routes the trunks the same way. The trunk
   stage (`make flow-trunks`, record Clock trunks through the detailed route) routes them alone on M5 to M7 with FIXED
-  wiring, which the router's repair iterations keep, and passes the rule check on closure run 1's global route. The
-  route does not start from it yet: the router reports nothing between FIXED wiring and the power grid, and the stage
+  wiring, which the router's repair iterations keep, and passes the rule check on the global routes of closure run 1
+  and closure-2 (run `closure-2-trunks`, 63 minutes at two threads). The route does not start from it yet: the router reports nothing between FIXED wiring and the power grid, and the stage
   leaves 32 such violations, and a full route behind it has not run.
-- Static IR drop by sign-off: 12.3% on VDD and 12.7% on VSS at the store-data macros with the third pass's grid
-  (`signoff ir-kit-power`, each macro at the kit view's own power, about 4.4 mW, above the specification's 2.5 mW).
-  The grid over each macro has not been through sign-off yet.
-- The sign-off run of the third pass (`signoff third-pass`): 21 checks pass; routing, DRC, LVS, slack, clocks,
-  electrical and IR fail, and each stands in `signoff/pending` with its figure. `make signoff` has not run on
-  closure-2, and `signoff/pending` still gives the third pass's figures.
+- The sign-off run of closure-2 (`signoff closure-2`): 21 checks pass, IR and DRC among them; routing, LVS, slack,
+  clocks and electrical stand in `signoff/pending` with their figures, as do the own scripts `check_rules` and
+  `check_clock`. It ran on a route capped at iteration 11 through `make flow-route` and `make flow-final` with
+  `DETAILED_ROUTE_ITERATIONS=11`, not through `make signoff` from an empty build folder, which has not run.
 
 Known weaknesses:
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
