@@ -327,7 +327,7 @@ Sign-off
      - 751
    * - checks passing
      - 21
-     - 21
+     - 23 (with ``--record``; record not judged in that run)
 
 The IR drop with the grid over each macro matches the project's estimate on the placed block (1.23% and 1.20%,
 record Power grid over the macros) within 0.4 points. The drop on the third pass's grid came from the macros, and

@@ -15,7 +15,7 @@ structure of the CAM's drain read, with the same function, for routability (RTL 
 sign-off run, with a detailed route stopped after two iterations over a congested CAM. Closure run 2 places the CAM as
 a designed array with its drain read in groups of adjacent entries and builds a grid over each macro; its global route
 has no overflow, and its detailed route comes down to 89 violations after twelve iterations, all in one pin channel of
-the store-data bank. Sign-off on that route passes 21 checks, IR and DRC among them, and lists the rest in
+the store-data bank. Sign-off on that route passes 23 checks, IR and DRC among them, and lists the rest in
 `signoff/pending` (see Status).
 
 ## Targets and results
@@ -115,7 +115,7 @@ Open:
   wiring, which the router's repair iterations keep, and passes the rule check on the global routes of closure run 1
   and closure-2 (run `closure-2-trunks`, 63 minutes at two threads). The route does not start from it yet: the router reports nothing between FIXED wiring and the power grid, and the stage
   leaves 32 such violations, and a full route behind it has not run.
-- The sign-off run of closure-2 (`signoff closure-2`): 21 checks pass, IR and DRC among them; routing, LVS, slack,
+- The sign-off run of closure-2 (`signoff closure-2`): 23 checks pass, IR and DRC among them; routing, LVS, slack,
   clocks and electrical stand in `signoff/pending` with their figures, as do the own scripts `check_rules` and
   `check_clock`. It ran on a route capped at iteration 11 through `make flow-route` and `make flow-final` with
   `DETAILED_ROUTE_ITERATIONS=11`, not through `make signoff` from an empty build folder, which has not run.
