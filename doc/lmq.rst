@@ -850,7 +850,12 @@ The store-data bank is four pairs wide and two high. Each thread's pair faces on
 mirrored (MY, or FN) on the left of the channel and macro 1 at R0 (N) on its right. A pair puts about 210 signals into
 its channel (46 read data, 46 write data, 10 address and 2 enable pins per macro). With 2.16 um between pairs and
 between the two rows, the bank is 4 x (2 x 6.08 + 8.64) + 3 x 2.16 = 89.7 um wide and 2 x 16.8 + 2.16 = 35.8 um high. It
-stands 4.32 um from the right end of the lower band and is centred in the band's height, under the notch.
+stands 4.32 um from the right end of the lower band, under the notch, and 6.48 um below the middle of the band's
+height. Over a macro only M6 runs horizontally, so the wires from the upper-left quarter to the right part of the
+lower band pass the notch corner above the bank. With the bank centred that band was 9.7 um high and its global route
+the fullest on M4 around the corner (record Closure run 3). It is now 16.1 um, and 5.4 um remain below the bank for the
+drain pins' registers. The drop is a whole number of rows that keeps the single row between the bank's rows in the same
+place against the M8 straps, which the power grid needs there.
 
 The two merge-list macros stand the same way on the bottom edge of the core, left of the bank with one pair's width and
 a channel between them and the bank, their pins facing each other across one channel.

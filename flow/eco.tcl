@@ -5,13 +5,12 @@ source $flow/report.tcl
 source $flow/fill.tcl
 
 # PARASITICS OF THE ROUTED WIRES
-# Extraction alone leaves the timer without wires. The extracted wires reach it through a SPEF, read once for each
-# loaded corner: without that the stage timed ideal wires and read +126 ps of setup slack where the final stage
-# read -182 ps. The kit has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
+# The routed wires come extracted from a session of their own (LMQ_SPEF), read once for each loaded corner. Without
+# the SPEF the stage timed ideal wires and read +126 ps of setup slack where the final stage read -182 ps. Extracted
+# here, the block lost the router's patches, and the detailed route of the ECO began with 1.1 million violations
+# where it begins with hundreds from the same database (record Closure run 3). The kit has one set of extraction
+# rules, so both corners read the same file.
 proc annotate_wires {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
     if {[llength $::corners] > 1} {
         foreach corner $::corners {
             read_spef -corner $corner $spef
@@ -20,8 +19,7 @@ proc annotate_wires {spef} {
         read_spef $spef
     }
 }
-set stem [file rootname $::env(LMQ_OUT)]
-annotate_wires ${stem}_routed.spef
+annotate_wires $::env(LMQ_SPEF)
 report_stage 5_3_routed
 report_path_families 5_3_routed
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/5_3_routed.hold.rpt
@@ -86,7 +84,12 @@ global_connect
 write_db $::env(LMQ_OUT)
 
 # TIMING AFTER THE ECO
-annotate_wires $stem.spef
+# The database is written first, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(LMQ_OUT)].spef
+write_spef $spef
+annotate_wires $spef
 report_stage 5_4_eco
 report_path_families 5_4_eco
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/5_4_eco.hold.rpt

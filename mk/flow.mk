@@ -145,7 +145,7 @@ $(FLOW_GRT_ODB): $(FLOW_DIR)/keys/grt $(FLOW_CTS_ODB)
 flow-grt: $(FLOW_GRT_ODB)
 
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/grt flow-force
-	@$(call FLOW_KEY,DETAILED_ROUTE_ITERATIONS) $< flow/route.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
+	@$(call FLOW_KEY,DETAILED_ROUTE_ITERATIONS ROUTE_THREADS) $< flow/route.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
 $(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_GRT_ODB)
 	LMQ_IN=$(FLOW_GRT_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/5_2_route.log; exit 1; }
@@ -173,11 +173,14 @@ flow-trunks: $(FLOW_TRUNKS_ODB)
 # ECO
 # The last setup and hold misses, repaired on the extracted wires of the routed database.
 FLOW_ECO_ODB := $(FLOW_DIR)/5_eco.odb
+$(FLOW_ROUTE_ODB) $(FLOW_ECO_ODB): private FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/keys/eco: $(FLOW_DIR)/keys/route flow-force
-	@$(call FLOW_KEY,) $< flow/eco.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
+	@$(call FLOW_KEY,ROUTE_THREADS) $< flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
 $(FLOW_ECO_ODB): $(FLOW_DIR)/keys/eco $(FLOW_ROUTE_ODB)
-	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/eco.tcl > $(FLOW_DIR)/5_eco.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/5_eco.log; exit 1; }
+	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_OUT=$(FLOW_DIR)/5_route.spef $(FLOW_STAGE) flow/extract.tcl \
+		> $(FLOW_DIR)/5_route_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/5_route_spef.log; exit 1; }
+	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_SPEF=$(FLOW_DIR)/5_route.spef LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/eco.tcl \
+		> $(FLOW_DIR)/5_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco.log; exit 1; }
 flow-eco: $(FLOW_ECO_ODB)
 
 # FINAL DATABASE AND HAND-OFF VIEWS

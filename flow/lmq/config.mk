@@ -56,6 +56,9 @@ export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 25
 # The detailed router runs to its own limit of 64 iterations and stops earlier once no violation is left. Capped at
 # two iterations, the third pass left 30,141 violations over the CAM.
 export DETAILED_ROUTE_ITERATIONS = 64
+# The router's result depends on its thread count, so the route and the ECO run at twelve threads whatever the
+# rest of the flow takes.
+export ROUTE_THREADS = 12
 # The clock trunks alone take six iterations (0 to 5). Both runs of the trunk stage take about 28 minutes at four
 # threads.
 export TRUNK_ROUTE_ITERATIONS = 5

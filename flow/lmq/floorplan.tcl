@@ -105,8 +105,14 @@ set pair_width [expr {2 * $macro_width + $channel}]
 set bank_width [expr {4 * $pair_width + 3 * $bank_gap}]
 set bank_height [expr {2 * $macro_height + $bank_gap}]
 set bank_x [on_sites [expr {$width - $margin - $bank_right_space - $bank_width}]]
+# The bank sits below the band's middle. Over a macro only M6 runs horizontally, so the wires from the upper-left
+# quarter to the right part of the lower band pass the notch corner above the bank, where the global route of the
+# centred bank put about 100 M4 wires in every 4.32 um of height. Of the drops on the row grid, 6.48 um keeps the
+# single row between the bank's rows where it was against the M8 straps. At 4.32 um pdngen could not join the core
+# grid's M5 there to M8, and at 2.16 um its repair stacks came against reserved M6 tracks.
+set bank_drop 6.48
 set band_middle [expr {($margin + $notch_y - $margin) / 2}]
-set bank_y [on_rows [expr {$band_middle - $bank_height / 2}]]
+set bank_y [on_rows [expr {$band_middle - $bank_height / 2 - $bank_drop}]]
 dict for {thread pair} $store_data {
     set x [on_sites [expr {$bank_x + ($thread % 4) * ($pair_width + $bank_gap)}]]
     set y [on_rows [expr {$bank_y + ($thread / 4) * ($macro_height + $bank_gap)}]]
