@@ -184,5 +184,5 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO and views |
 | `scripts/` | the floorplan and flow checks, the own sign-off scripts (scan shift, reset X, rules, clock, cells) and the CI summary |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, protocol chapter and design review |
+| `doc/` | specification, interface, protocol chapter, design review and integration notes |
 | `runs/` | the run table and the records of runs that decided something |
