@@ -11,11 +11,12 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all views test early ci signoff tools
 
 # Every result that the committed files define: the routed block and its hand-off views
-all: flow-final
+all: flow-final views-database
 
-# Hand-off views of the routed block: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
-views: flow-final
-	@ls -l $(FLOW_FINAL_GDS) $(FLOW_DIR)/6_final.{lef,v,spef,sdc} $(FLOW_FINAL_LIBS)
+# Hand-off views of the routed block in build/views: GDS, DEF, abstract LEF, netlists, SPEF and SDC, timing models
+# at SS and FF, and the rule-check results of sign-off. Those results come after all, so
+# make signoff gathers them last.
+views: views-database views-reports
 
 # Packages that the protocol models need, from Debian
 tools:
@@ -44,4 +45,5 @@ signoff: all
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lmq || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) views-reports || status=1; \
 	exit $$status

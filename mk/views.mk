@@ -1,0 +1,64 @@
+# HAND-OFF VIEWS
+# Every view comes from the final database. The kit has one set of extraction rules (rcx_patterns.rules), so the
+# slow and the fast SPEF are both the final stage's one extraction, and the corners differ in their cell libraries
+# only. The timing models are written per mode with the mode's case analysis held, as sign-off holds it. The final
+# stage's models free the scan controls as the flow does, so they merge both modes (at SS, 469 ps of setup on rst_n
+# through the scan reset bypass, against -217 ps in func).
+VIEWS_DIR ?= build/views
+VIEWS_LOG := $(VIEWS_DIR)/logs
+VIEWS_MODES := func shift
+VIEWS_COPIES := $(addprefix $(VIEWS_DIR)/lmq,.gds .odb .def _SS.spef _FF.spef)
+VIEWS_NETLISTS := $(addprefix $(VIEWS_DIR)/lmq,.v _physical.v _pg.v)
+VIEWS_LEF := $(VIEWS_DIR)/lmq.lef
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/lmq_$(mode).sdc)
+VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/lmq_$(mode)_SS.lib $(VIEWS_DIR)/lmq_$(mode)_FF.lib)
+VIEWS_TIMER := flow/final_timer.tcl $(FLOW_COMMON)
+VIEWS_SPEF := $(FLOW_DIR)/6_final.spef
+VIEWS_CORNER = $(if $(filter SS,$(1)),WC,BC)
+
+.PHONY: views-database views-reports
+views-database: $(VIEWS_COPIES) $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_LIBS)
+
+# DATABASE, GDS, DEF AND SPEF
+$(VIEWS_DIR)/lmq.gds: $(FLOW_FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@.new && mv $@.new $@
+$(VIEWS_DIR)/lmq.odb $(VIEWS_DIR)/lmq.def: $(FLOW_FINAL_ODB)
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/6_final$(suffix $@) $@.new && mv $@.new $@
+$(VIEWS_DIR)/lmq_%.spef: $(FLOW_FINAL_ODB)
+	@mkdir -p $(dir $@)
+	cp $(VIEWS_SPEF) $@.new && mv $@.new $@
+
+# NETLISTS AND ABSTRACT
+$(VIEWS_NETLISTS) $(VIEWS_LEF) &: $(FLOW_FINAL_ODB) flow/views.tcl flow/abstract_lef.tcl scripts/reserved_tracks.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_LOG)
+	LMQ_IN=$(FLOW_FINAL_ODB) LMQ_VIEWS=$(VIEWS_DIR) $(FLOW_STAGE) flow/views.tcl > $(VIEWS_LOG)/views.log 2>&1 \
+		|| { tail -20 $(VIEWS_LOG)/views.log; exit 1; }
+
+# SDC AND TIMING MODELS
+# The SDC keeps the outside drivers, and the models are written without them, so each takes a session of its own.
+$(VIEWS_DIR)/lmq_%.sdc: $(FLOW_FINAL_ODB) flow/views_timing.tcl $(VIEWS_TIMER)
+	@mkdir -p $(VIEWS_LOG)
+	LMQ_IN=$< LMQ_SPEF=$(VIEWS_SPEF) LMQ_MODE=$* CORNER=WC LMQ_SDC=$@ $(FLOW_STAGE) flow/views_timing.tcl \
+		> $(VIEWS_LOG)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOG)/sdc_$*.log; exit 1; }
+$(VIEWS_DIR)/lmq_%.lib: $(FLOW_FINAL_ODB) flow/views_timing.tcl $(VIEWS_TIMER)
+	@mkdir -p $(VIEWS_LOG)
+	LMQ_IN=$< LMQ_SPEF=$(VIEWS_SPEF) LMQ_MODE=$(word 1,$(subst _, ,$*)) \
+		CORNER=$(call VIEWS_CORNER,$(word 2,$(subst _, ,$*))) LMQ_NO_DRIVERS=1 LMQ_LIB=$@ \
+		$(FLOW_STAGE) flow/views_timing.tcl > $(VIEWS_LOG)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_LOG)/lib_$*.log; exit 1; }
+
+# RULE-CHECK RESULTS
+# Gathered as they stand: the sign-off command's report and rule checks, the router's violations of the final
+# route and the own scripts' logs. They exist only after make signoff, and a missing one stops the hand-off.
+VIEWS_SIGNOFF ?= build/signoff/lmq
+VIEWS_SIGNOFF_FILES := report.json drc/violations.txt routing/violations.txt
+VIEWS_CHECK_LOGS := $(addprefix $(CHECK_DIR)/,$(addsuffix .log,check_scan check_reset_x check_rules check_clock check_cells))
+views-reports:
+	@for file in $(addprefix $(VIEWS_SIGNOFF)/,$(VIEWS_SIGNOFF_FILES)) $(FLOW_DIR)/reports/5_2_route_drc.rpt \
+		$(VIEWS_CHECK_LOGS); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
+	rm -rf $(VIEWS_DIR)/reports
+	mkdir -p $(VIEWS_DIR)/reports/signoff/drc $(VIEWS_DIR)/reports/signoff/routing $(VIEWS_DIR)/reports/checks
+	for file in $(VIEWS_SIGNOFF_FILES); do cp $(VIEWS_SIGNOFF)/$$file $(VIEWS_DIR)/reports/signoff/$$file; done
+	cp $(FLOW_DIR)/reports/5_2_route_drc.rpt $(VIEWS_DIR)/reports/
+	cp $(CHECK_DIR)/*.log $(VIEWS_DIR)/reports/checks/
