@@ -36,10 +36,11 @@ endef
 
 # Every check runs, whatever an earlier one found.
 checks:
-	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-rules check-clock check-cells
+	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-rules check-clock check-cells check-views
 
 checks-test:
-	@$(MAKE) --no-print-directory -k check-scan-test check-reset-x-test check-rules-test check-clock-test check-cells-test
+	@$(MAKE) --no-print-directory -k check-scan-test check-reset-x-test check-rules-test check-clock-test check-cells-test \
+		check-views-test
 
 # SCAN SHIFT
 check-scan:

@@ -16,7 +16,7 @@ VIEWS_TIMER := flow/final_timer.tcl $(FLOW_COMMON)
 VIEWS_SPEF := $(FLOW_DIR)/6_final.spef
 VIEWS_CORNER = $(if $(filter SS,$(1)),WC,BC)
 
-.PHONY: views-database views-reports
+.PHONY: views-database views-reports check-views check-views-test
 views-database: $(VIEWS_COPIES) $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_LIBS)
 
 # DATABASE, GDS, DEF AND SPEF
@@ -53,7 +53,8 @@ $(VIEWS_DIR)/lmq_%.lib: $(FLOW_FINAL_ODB) flow/views_timing.tcl $(VIEWS_TIMER)
 # route and the own scripts' logs. They exist only after make signoff, and a missing one stops the hand-off.
 VIEWS_SIGNOFF ?= build/signoff/lmq
 VIEWS_SIGNOFF_FILES := report.json drc/violations.txt routing/violations.txt
-VIEWS_CHECK_LOGS := $(addprefix $(CHECK_DIR)/,$(addsuffix .log,check_scan check_reset_x check_rules check_clock check_cells))
+VIEWS_CHECK_LOGS := $(addprefix $(CHECK_DIR)/,$(addsuffix .log,check_scan check_reset_x check_rules check_clock check_cells \
+	check_views))
 views-reports:
 	@for file in $(addprefix $(VIEWS_SIGNOFF)/,$(VIEWS_SIGNOFF_FILES)) $(FLOW_DIR)/reports/5_2_route_drc.rpt \
 		$(VIEWS_CHECK_LOGS); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
@@ -62,3 +63,15 @@ views-reports:
 	for file in $(VIEWS_SIGNOFF_FILES); do cp $(VIEWS_SIGNOFF)/$$file $(VIEWS_DIR)/reports/signoff/$$file; done
 	cp $(FLOW_DIR)/reports/5_2_route_drc.rpt $(VIEWS_DIR)/reports/
 	cp $(CHECK_DIR)/*.log $(VIEWS_DIR)/reports/checks/
+
+# CHECK OF THE VIEWS
+CHECK_VIEWS = python3 scripts/check_views.py
+check-views:
+	$(call check_run,check_views,$(CHECK_VIEWS) $(VIEWS_DIR))
+
+# A copy of the views loses a pin and fills a reserved slot in its LEF, puts an obstruction in the notch and
+# loses a pin of the fast model.
+check-views-test:
+	python3 tests/cases/views_damage.py views $(VIEWS_DIR) $(CHECK_DIR)/views_test
+	$(call check_fails,check_views,$(CHECK_VIEWS) $(CHECK_DIR)/views_test,$(CHECK_DIR)/views_test.log,\
+		'LEF lacks ld_valid' 'reserved M6 track at 3.216 um' 'notch' 'lmq_func_FF.lib lacks drain_data\[0\]')
