@@ -14,7 +14,7 @@ include $(sort $(wildcard mk/*.mk))
 all: flow-final views-database
 
 # Hand-off views of the routed block in build/views: GDS, DEF, abstract LEF, netlists, SPEF and SDC, timing models
-# at SS and FF, and the rule-check results of sign-off. Those results come after all, so
+# at SS and FF checked against the block, and the rule-check results of sign-off. Those results come after all, so
 # make signoff gathers them last.
 views: views-database views-reports
 

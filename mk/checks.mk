@@ -40,7 +40,7 @@ checks:
 
 checks-test:
 	@$(MAKE) --no-print-directory -k check-scan-test check-reset-x-test check-rules-test check-clock-test check-cells-test \
-		check-views-test
+		check-views-test model-check-test
 
 # SCAN SHIFT
 check-scan:

@@ -12,12 +12,13 @@ VIEWS_NETLISTS := $(addprefix $(VIEWS_DIR)/lmq,.v _physical.v _pg.v)
 VIEWS_LEF := $(VIEWS_DIR)/lmq.lef
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/lmq_$(mode).sdc)
 VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/lmq_$(mode)_SS.lib $(VIEWS_DIR)/lmq_$(mode)_FF.lib)
+VIEWS_FIGURES := $(VIEWS_DIR)/model_check/SS.tsv $(VIEWS_DIR)/model_check/FF.tsv
 VIEWS_TIMER := flow/final_timer.tcl $(FLOW_COMMON)
 VIEWS_SPEF := $(FLOW_DIR)/6_final.spef
 VIEWS_CORNER = $(if $(filter SS,$(1)),WC,BC)
 
-.PHONY: views-database views-reports check-views check-views-test
-views-database: $(VIEWS_COPIES) $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_LIBS)
+.PHONY: views-database views-reports model-check model-check-test check-views check-views-test
+views-database: $(VIEWS_COPIES) $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_LIBS) model-check
 
 # DATABASE, GDS, DEF AND SPEF
 $(VIEWS_DIR)/lmq.gds: $(FLOW_FINAL_GDS)
@@ -47,6 +48,26 @@ $(VIEWS_DIR)/lmq_%.lib: $(FLOW_FINAL_ODB) flow/views_timing.tcl $(VIEWS_TIMER)
 	LMQ_IN=$< LMQ_SPEF=$(VIEWS_SPEF) LMQ_MODE=$(word 1,$(subst _, ,$*)) \
 		CORNER=$(call VIEWS_CORNER,$(word 2,$(subst _, ,$*))) LMQ_NO_DRIVERS=1 LMQ_LIB=$@ \
 		$(FLOW_STAGE) flow/views_timing.tcl > $(VIEWS_LOG)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_LOG)/lib_$*.log; exit 1; }
+
+# MODEL AGAINST BLOCK
+# The block's figures take a timer session a corner. The comparison runs every time, so that a miss is never
+# hidden behind a table written earlier.
+$(VIEWS_DIR)/model_check/%.tsv: $(FLOW_FINAL_ODB) scripts/model_check.tcl $(VIEWS_TIMER)
+	@mkdir -p $(dir $@)
+	LMQ_IN=$< LMQ_SPEF=$(VIEWS_SPEF) LMQ_MODE=func CORNER=$(call VIEWS_CORNER,$*) LMQ_FIGURES=$@.new \
+		LMQ_REPORT=$(dir $@)$*.rpt $(FLOW_STAGE) scripts/model_check.tcl > $(dir $@)$*.log 2>&1 \
+		|| { tail -20 $(dir $@)$*.log; exit 1; }
+	mv $@.new $@
+MODEL_CHECK = python3 scripts/model_check.py --figures $(VIEWS_FIGURES) --sdc $(VIEWS_DIR)/lmq_func.sdc
+model-check: $(VIEWS_FIGURES) $(VIEWS_DIR)/lmq_func_SS.lib $(VIEWS_DIR)/lmq_func_FF.lib $(VIEWS_DIR)/lmq_func.sdc
+	$(MODEL_CHECK) --lib SS=$(VIEWS_DIR)/lmq_func_SS.lib FF=$(VIEWS_DIR)/lmq_func_FF.lib --out $(VIEWS_DIR)/model_check.txt
+
+# ld_valid's setup in a copy of the slow model is moved 200 ps later.
+model-check-test:
+	@mkdir -p $(CHECK_DIR)/model_test
+	python3 tests/cases/views_damage.py model $(VIEWS_DIR)/lmq_func_SS.lib $(CHECK_DIR)/model_test/lmq_func_SS.lib
+	$(call check_fails,model_check,$(MODEL_CHECK) --lib SS=$(CHECK_DIR)/model_test/lmq_func_SS.lib \
+		FF=$(VIEWS_DIR)/lmq_func_FF.lib --out $(CHECK_DIR)/model_test/model_check.txt,$(CHECK_DIR)/model_test.log,'SS ld_valid setup')
 
 # RULE-CHECK RESULTS
 # Gathered as they stand: the sign-off command's report and rule checks, the router's violations of the final

@@ -55,7 +55,21 @@ def damage_views(source, target):
         file.write(model)
 
 
+def damage_model(source, target):
+    # ld_valid's setup moves 200 ps later
+    with open(source) as file:
+        text = file.read()
+    at = text.find('pin("ld_valid")')
+    setup = text.find("timing_type : setup_rising;", at)
+    end = text.find("}\n      }", setup)
+    if at < 0 or setup < 0 or end < 0:
+        sys.exit("views_damage: setup of ld_valid not found")
+    shifted = re.sub(r'values\("([-\d.]+)"\)', lambda m: f'values("{float(m.group(1)) + 200:.5f}")', text[setup:end])
+    with open(target, "w") as file:
+        file.write(text[:setup] + shifted + text[end:])
+
+
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] != "views":
-        sys.exit("usage: views_damage.py views SOURCE_DIR TARGET_DIR")
-    damage_views(sys.argv[2], sys.argv[3])
+    if len(sys.argv) != 4 or sys.argv[1] not in ("views", "model"):
+        sys.exit("usage: views_damage.py views SOURCE_DIR TARGET_DIR | model SOURCE_LIB TARGET_LIB")
+    (damage_views if sys.argv[1] == "views" else damage_model)(sys.argv[2], sys.argv[3])
