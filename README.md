@@ -144,6 +144,9 @@ Known weaknesses:
 - Each pair of store-data macros faces its pins across an 8.7 um channel under the macro grid's stacks, which is where
   the detailed route of closure-2 has its last violations.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
+- The hand-off's timing models carry no derate and read up to 27.3 ps optimistic against the block's own figures, and
+  OpenROAD's global router widens the abstract's obstructions enough to close its reserved-track slots (record Hand-off
+  views of closure run 2).
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
   1.0 um; the deck of the third pass did not flag it.
@@ -164,7 +167,8 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | clock tree, global route with repair, detailed route and fill, the final database with GDS and views |
 | `make flow-trunks` | the clock trunks routed alone on M5 to M7 from the global route, with FIXED wiring (not yet the route's start) |
 | `make flow-eco`, `make flow-final FLOW_FINAL_FROM=eco` | the timing ECO on the routed database, and the final database taken from it once the route is clean |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/views` (record Hand-off views of closure run 2): GDS, DEF, abstract LEF, netlists, SPEF, SDC and timing models of each mode at SS and FF, the model checked against the block (`make model-check`), and the sign-off's rule-check results |
+| `make check-views`, `make check-views-test` | the check of the views (in `make checks`), and the check on a damaged copy |
 | `make checks`, `make checks-test` | the project's own sign-off scripts on the final database, and each on its bad input |
 | `make signoff` | the whole flow, `signoff run signoff/lmq.toml`, then the project's own scripts |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
@@ -182,7 +186,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `model/` | the Murphi models |
 | `constraints/` | SDC by mode, by clock and interface |
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO and views |
-| `scripts/` | the floorplan and flow checks, the own sign-off scripts (scan shift, reset X, rules, clock, cells) and the CI summary |
+| `scripts/` | the floorplan and flow checks, the own sign-off scripts (scan shift, reset X, rules, clock, cells, views), the model check and the CI summary |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, protocol chapter and design review |
 | `runs/` | the run table and the records of runs that decided something |
