@@ -855,7 +855,11 @@ height. Over a macro only M6 runs horizontally, so the wires from the upper-left
 lower band pass the notch corner above the bank. With the bank centred that band was 9.7 um high and its global route
 the fullest on M4 around the corner (record Closure run 3). It is now 16.1 um, and 5.4 um remain below the bank for the
 drain pins' registers. The drop is a whole number of rows that keeps the single row between the bank's rows in the same
-place against the M8 straps, which the power grid needs there.
+place against the M8 straps, which the power grid needs there. Cells keep 4.32 um beyond the halo from the bank's left edge
+(a placement blockage over the height of both rows, made after the tap cells so that it does not cut the rows). The
+read data of the threads on the right cross the bank on M6 to the forwarding logic on its left, and with cells against
+the halo they all came down from M6 at the edge of the leftmost macros, where the router left its last violations
+(records Closure run 3 and Closure run 4).
 
 The two merge-list macros stand the same way on the bottom edge of the core, left of the bank with one pair's width and
 a channel between them and the bank, their pins facing each other across one channel.
@@ -1092,7 +1096,17 @@ A clock gate with more than 48 flops is copied once for every further 45 before 
 clocks one group of neighbouring flops (k-means on the clock pin positions). The copies share the gate's clock, enable
 and test enable. Without them the trees below the largest gates (the load match stage, 117 flops, and the forward read
 register, 256) were three and four levels deep, and the tree builder delayed every other branch to match them, which
-put the insertion delay at 384 to 429 ps.
+put the insertion delay at 384 to 429 ps. A gate whose flops stretch over more than 50 um is copied as well, once for
+every further 50 um. A miss entry's gate clocks its line flops beside the comparators in the upper-left quarter and
+its owner flops near the drain, up to 100 um apart, and that one leaf net set the latest arrival of the tree and a
+clock-pin slew of 104 ps at SS.
+
+The tree builder balances the gated branches against the ungated ones with delay buffers, by its own delay model and
+before the leaf buffers, root buffers and macro buffers move. On the placed tree the padded branches then come out
+latest. Once the tree stands, the delay buffer nearest the sink on the latest path is taken out, one at a time, and
+put back if that sink's arrival does not fall, the latest arrival rises, or the spread of arrivals grows once it is
+under 65 ps, which leaves the routed wires 15 ps of the skew limit. In closure run 3 the padded branches reached
+377.7 ps and the unpadded ones at most 329.2 ps (placement estimate at SS, record Closure run 3).
 
 The macros' clock pins leave the clock net before the tree is built, because the builder would otherwise clock them
 from a tree of their own well ahead of the flops. Each macro then gets a BUFx12 beside its pins, hung on the net that

@@ -22,11 +22,13 @@ foreach inst [$block getInsts] {
 # delay of the whole block (the 117 flops of the load match stage, four levels). Each gate with more than 48 flops is
 # copied once for every further 45, and each copy clocks one group of neighbouring flops, so that the tree below any
 # gate keeps to two levels. The copies share the gate's clock, enable and test enable.
-# A gate whose flops stretch over more than 100 um is copied once for every further 100 um as well. The 31 flops of
+# A gate whose flops stretch over more than 50 um is copied once for every further 50 um as well. The 31 flops of
 # the configuration gate span 141 um along the middle of the block, and their tree took three levels, which made the
-# tree builder add a balancing buffer to nearly every other gated branch.
+# tree builder add a balancing buffer to nearly every other gated branch. A miss entry's gate clocks its line flops
+# beside the comparators in the upper-left quarter and its owner flops 90 um to the right, and at 100 um that one
+# leaf net set the latest clock arrival and a clock-pin slew of 104 ps at SS (record Closure run 3).
 set group_size 45
-set group_span [expr {100 * $dbu}]
+set group_span [expr {50 * $dbu}]
 set cloned 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -287,6 +289,125 @@ estimate_parasitics -placement
 # TIMING WITH THE TREE
 set clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# DELAY BUFFERS
+# The tree builder pads the shorter branches with delay buffers by its own delay model, before the moves above. On
+# the placed tree the padded branches then came out latest: the 111 flops of closure run 3 without a delay buffer on
+# their path took at most 329 ps at SS, and padded ones 374 ps. While the latest path holds a delay buffer, the one
+# nearest its sink is taken out, and put back if that sink's arrival does not fall, the latest arrival rises or the
+# spread of the arrivals grows, once it is within a margin that leaves the routed wires 15 ps of the skew limit.
+set spread_limit 65.0
+set clock_sinks {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF)} $master]} {
+            lappend clock_sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {[regexp {^BUF} $master] || [string match ICG* $master]} {
+            set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+}
+proc arrivals {} {
+    set latest ""
+    set earliest ""
+    foreach pin $::clock_sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $pin]
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return [list {*}$latest $earliest]
+}
+proc delay_buffers_above {pin} {
+    set found {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $found
+        }
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend found $inst
+        }
+        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+}
+proc take_out {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    set saved [list [$inst getName] [$inst getMaster] [$inst getLocation] [$input getName] [$output getName] $loads]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    return $saved
+}
+proc put_back {saved} {
+    lassign $saved name master location input output loads
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block $output]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$::block findNet $input]
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+}
+set kept {}
+set removed 0
+lassign [arrivals] latest latest_pin earliest
+puts [format "clk arrivals before: latest %.1f ps, earliest %.1f ps" $latest $earliest]
+while {1} {
+    set candidates {}
+    foreach inst [delay_buffers_above $latest_pin] {
+        if {[lsearch -exact $kept [$inst getName]] < 0} {
+            lappend candidates $inst
+        }
+    }
+    if {![llength $candidates]} break
+    set saved [take_out [lindex $candidates 0]]
+    estimate_parasitics -placement
+    lassign [arrivals] new_latest new_pin new_earliest
+    set own [get_property $latest_pin arrival_max_rise]
+    if {$own > $latest - 0.5 || $new_latest > $latest + 0.1
+        || $new_latest - $new_earliest > max($spread_limit, $latest - $earliest)} {
+        put_back $saved
+        estimate_parasitics -placement
+        lappend kept [lindex $saved 0]
+        continue
+    }
+    incr removed
+    puts [format "delay buffer %s out: latest %.1f ps, earliest %.1f ps" [lindex $saved 0] $new_latest $new_earliest]
+    lassign [list $new_latest $new_pin $new_earliest] latest latest_pin earliest
+}
+puts [format "clk arrivals after taking out %d delay buffers: latest %.1f ps at %s, earliest %.1f ps" \
+    $removed $latest [get_full_name $latest_pin] $earliest]
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $reports/4_1_tree.skew.rpt
 report_stage 4_1_tree

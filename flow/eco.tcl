@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized, so that only

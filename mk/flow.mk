@@ -175,7 +175,7 @@ flow-trunks: $(FLOW_TRUNKS_ODB)
 FLOW_ECO_ODB := $(FLOW_DIR)/5_eco.odb
 $(FLOW_ROUTE_ODB) $(FLOW_ECO_ODB): private FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/keys/eco: $(FLOW_DIR)/keys/route flow-force
-	@$(call FLOW_KEY,ROUTE_THREADS) $< flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
+	@$(call FLOW_KEY,ROUTE_THREADS ECO_SETUP_MARGIN) $< flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
 $(FLOW_ECO_ODB): $(FLOW_DIR)/keys/eco $(FLOW_ROUTE_ODB)
 	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_OUT=$(FLOW_DIR)/5_route.spef $(FLOW_STAGE) flow/extract.tcl \
 		> $(FLOW_DIR)/5_route_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/5_route_spef.log; exit 1; }
@@ -185,9 +185,8 @@ flow-eco: $(FLOW_ECO_ODB)
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 # 6_final.odb comes with its DEF, netlist, SDC, abstract LEF and SPEF. The Liberty views take one session a corner.
-# While the router leaves violations, the final database is the routed one: the ECO's detailed route on such a
-# database began with 1.58 million violations. FLOW_FINAL_FROM = eco puts the ECO back once the route is clean.
-FLOW_FINAL_FROM ?= route
+# The final database comes from the timing ECO. FLOW_FINAL_FROM = route takes the routed database as it is.
+FLOW_FINAL_FROM ?= eco
 FLOW_FINAL_INPUT = $(if $(filter eco,$(FLOW_FINAL_FROM)),$(FLOW_ECO_ODB),$(FLOW_ROUTE_ODB))
 $(FLOW_DIR)/keys/final: $(FLOW_DIR)/keys/$(FLOW_FINAL_FROM) flow-force
 	@$(call FLOW_KEY,FLOW_FINAL_FROM) $< flow/final.tcl flow/liberty.tcl flow/report.tcl flow/image.tcl flow/padding.tcl

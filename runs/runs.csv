@@ -54,3 +54,8 @@ closure-2-route,87dc19a,12,detailed route uncapped (stopped in iteration 13),596
 closure-2-route11,87dc19a,12,detailed route iterations 0 to 11,59687,52031,9713,9048,60.1,,,,0,89,closure-2.rst
 closure-2-trunks,87dc19a,12,clock trunks alone (make flow-trunks),,,,,,,,,,293,closure-2.rst
 closure-2-final,87dc19a,12,final database from closure-2-route11 (extracted SS),59687,52031,9713,9048,,-102.9,-1183.1,13.0,0,89,closure-2.rst
+closure-3-grt,87dc19a,12,global route with repair (bank dropped 6.48 um),60172,52031,9713,9087,60.3,-2.8,-5.6,,0,,closure-3.rst
+closure-3-route,87dc19a,12,detailed route stopped in iteration 6 (twelve threads),60172,52031,9713,9087,60.3,,,,0,55,closure-3.rst
+closure-4a-grt,87dc19a,12,global route with repair (gate copies at 50 um and delay buffers taken out),60114,52026,9713,9095,60.3,0.4,0.0,,0,,closure-4.rst
+closure-4a-route,87dc19a,12,detailed route stopped in iteration 2 (six threads),60114,52026,9713,9095,60.3,,,,0,3312,closure-4.rst
+closure-4-grt,87dc19a,12,global route with repair (and 4.32 um keep-out left of the bank),60359,52029,9713,9130,60.5,1.1,0.0,,0,,closure-4.rst

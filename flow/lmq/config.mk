@@ -59,6 +59,9 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # The router's result depends on its thread count, so the route and the ECO run at twelve threads whatever the
 # rest of the flow takes.
 export ROUTE_THREADS = 12
+# The ECO repairs setup to 10 ps, because the nets that it routes again come back with other wires: on closure-2's
+# route a repair to +0.7 ps read -2.1 ps once those nets were routed and extracted (record Closure run 3).
+export ECO_SETUP_MARGIN = 10
 # The clock trunks alone take six iterations (0 to 5). Both runs of the trunk stage take about 28 minutes at four
 # threads.
 export TRUNK_ROUTE_ITERATIONS = 5

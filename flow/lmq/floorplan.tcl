@@ -120,6 +120,15 @@ dict for {thread pair} $store_data {
     place_macro_at [dict get $pair high] [on_sites [expr {$x + $macro_width + $channel}]] $y R0
 }
 
+# Over the bank only M6 runs horizontally, and the read data of the threads to the right reach the forwarding
+# logic left of the bank over its leftmost macros. With cells up against the halo there, the wires dropped from M6
+# to their pins at the macros' edge, where the detailed router left its last violations in closure runs 2 and 3.
+# Cells keep a further 4.32 um from the bank's left edge, so that those wires come down clear of the macros.
+set bank_keepout 4.32
+set keepout_right [expr {$bank_x - $halo - 0.54}]   ;# clear of the rows' end caps
+lappend keepouts [list [expr {$keepout_right - $bank_keepout}] [expr {$bank_y - $halo}] $keepout_right \
+    [expr {$bank_y + $bank_height + $halo}]]
+
 # Merged-load list on the bottom edge, left of the bank, pins facing across one channel.
 set merge_list [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $merge_list]
 set merge_x [on_sites [expr {$bank_x - $channel - $pair_width}]]

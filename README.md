@@ -16,7 +16,8 @@ sign-off run, with a detailed route stopped after two iterations over a congeste
 a designed array with its drain read in groups of adjacent entries and builds a grid over each macro; its global route
 has no overflow, and its detailed route comes down to 89 violations after twelve iterations, all in one pin channel of
 the store-data bank. Sign-off on that route passes 23 checks, IR and DRC among them, and lists the rest in
-`signoff/pending` (see Status).
+`signoff/pending` (see Status). Closure runs 3 and 4 move the bank, keep cells off its left edge and rebuild the clock
+tree; their routes are recorded under `runs/`, and the sign-off figures below are still those of closure-2.
 
 ## Targets and results
 
@@ -91,24 +92,33 @@ Closed:
 - The register port's crossings are listed by scheme in `signoff/lmq.toml`.
 
 Open:
-- Detailed routing. The uncapped route of closure-2 (thirteen threads) left 25,340, 4,748, 3,659, 528 and 393
-  violations after its first five iterations, against 71,788, 36,900, 38,005, 16,301 and 11,526 in closure run 1, and
-  77 after iteration 12. Those lie in the channel between the low and high macro of thread 4 in the upper bank row,
-  where 152 pins of each macro face the other across 8.7 um and the macro grid's stacks land on M6 beside them (M6
-  shorts and spacing, record Closure run 2). Iterations 12 and 13 took 22 minutes each on that one tile, so the route
-  was stopped, and the flow and sign-off took the same global route through a route capped at iteration 11 (89
-  violations, 19 shorts in LVS). The next step is that channel (its width, or the M8 straps over the macros), judged
-  at the global route's congestion map. One violation, M2 spacing between two blockages at the notch corner, names no
-  net.
-- The timing ECO stage cannot work on a database with router violations, so the final database is the routed one
-  until the route is clean (`FLOW_FINAL_FROM`). Its extraction reaches the timer through a SPEF read for each loaded
-  corner, and on the third pass's routed database it reads -182.3 ps of setup and -15.9 ps of hold, as sign-off did.
+- Detailed routing. The uncapped route of closure-2 (thirteen threads) left 77 violations after iteration 12, in the
+  pin channel of thread 4's macros in the upper bank row, and was stopped (record Closure run 2); the flow and
+  sign-off took a route capped at iteration 11 (89 violations, 19 shorts in LVS). Closure run 3 dropped the bank
+  6.48 um so that the band above it, which carries the wires past the notch corner, is 16.1 um high; its route came
+  down faster (18,363, 3,429, 3,048, 200, 65 and 55 after iterations 0 to 5) but stalled on the same macro, where the
+  read data of the threads on the right come down from M6 to the forwarding logic at the bank's left edge (record
+  Closure run 3). Closure run 4 keeps cells 4.32 um further from that edge and brings the new clock tree: 18,867,
+  3,557, 2,732, 170, 33 and 29 after iterations 0 to 5, the rest over the upper macros of threads 4 and 5 beside the
+  macro grid's VDD stack landings at y 37.04 um (record Closure run 4). One violation, M2 spacing between blockages at
+  the notch corner, names no net and appears in every run.
+- The timing ECO (`make flow-eco`) now reads the routed wires from an extraction in a session of its own, because
+  extraction in its session dropped the router's patches and its detailed route then began with 1.1 million
+  violations. On closure-2's route it read the sign-off's -102.9 ps and repaired setup to +0.7 ps with 49 resized
+  cells and hold to +5.0 ps with 33 buffers; once the 201 nets it touched were routed again and extracted, setup read
+  -2.1 ps, so it now repairs setup to 10 ps (record Closure run 3). The final database comes from the ECO
+  (`FLOW_FINAL_FROM = eco`). No final database or sign-off run has been made from closure runs 3 and 4 yet.
 - Timing on closure-2's extracted wires (signoff closure-2): -103 ps of setup on 58 endpoints, from the miss thread
   registers into the miss entries' clock gates through a one-drive flop and an AND3x1 with slews over 200 ps, which is
   the ECO's sizing work; -35 ps on the match stage into the store-data read address (-182 ps in the third pass); hold
   -7 ps at FF in `func` and -15 ps in `shift`; 24 slew pins at SS.
 - Clock on closure-2's extracted wires: skew 75.6 ps (limit 80), insertion 351.4 ps (limit 350, missed by 1.4 ps),
-  and clock-pin slew 62.7 ps at TT on 4 pins (limit 60).
+  and clock-pin slew 62.7 ps at TT on 4 pins (limit 60). Closure run 3 found that the tree builder's delay buffers and one
+  leaf net that clocked a miss entry's line and owner flops 90 um apart set the latest arrivals; the tree stage now
+  copies a gate for every 50 um of its flops and takes out delay buffers on the latest paths (records Closure run 3 and
+  Closure run 4). By placement estimate at SS the latest arrival is 310.0 ps on closure-3's placement and 344.1 ps on
+  closure-4's, where the store-data macros' clock pins are latest; a study that hangs each macro's buffer one level
+  higher brought that to 336.1 ps. These are estimates, and the routed wires added 17 ps in closure-2.
 - Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
   shapes of clock trunk nets on M1 to M4 away from their pins, and closure-2 routes the trunks the same way. The trunk
   stage (`make flow-trunks`, record Clock trunks through the detailed route) routes them alone on M5 to M7 with FIXED
@@ -136,11 +146,11 @@ Known weaknesses:
   A write applied before a core reset is still acknowledged during it, its value returns with the full transfer, and an
   injection it armed is cleared by the core reset, as the interface states.
 - The register crossing relies on `clk` being several times faster than `reg_clk`.
-- CI took 2,645 s (44 minutes) at the last landing with its parts run one after another, over the 20 minutes it aims
-  at. `make ci` now runs the source checks, the jitter runs and the flow through global placement side by side, then
-  the early sign-off run and the placed database's gates side by side. The flow through global placement alone took
-  26 minutes on this machine at the last landing, so CI is expected to stay above 20 minutes. The designed CAM placement needs a lower placement density (0.53), and
-  global placement takes about twice the iterations.
+- CI took 1,376 s (23 minutes) at the landing of commit 9d90b8b, with the source checks, the jitter runs and the flow
+  through global placement side by side and then the early sign-off run and the placed database's gates side by side
+  (it took 2,645 s with its parts run one after another). That is still over the 20 minutes it aims at: the flow
+  through global placement alone takes most of it, because the designed CAM placement needs a lower placement density
+  (0.53) and global placement takes about twice the iterations.
 - Each pair of store-data macros faces its pins across an 8.7 um channel under the macro grid's stacks, which is where
   the detailed route of closure-2 has its last violations.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
