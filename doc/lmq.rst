@@ -1109,8 +1109,9 @@ under 65 ps, which leaves the routed wires 15 ps of the skew limit. In closure r
 377.7 ps and the unpadded ones at most 329.2 ps (placement estimate at SS, record Closure run 3).
 
 The macros' clock pins leave the clock net before the tree is built, because the builder would otherwise clock them
-from a tree of their own well ahead of the flops. Each macro then gets a BUFx12 beside its pins, hung on the net that
-drives the nearest ungated leaf buffer of flops. The macro's two clock pins load 50 fF, as much as 80 flops, and on a
+from a tree of their own well ahead of the flops. Each macro then gets a BUFx12 beside its pins, hung one level above
+the nearest ungated leaf buffer of flops, since at the leaf buffer's own level the macro pins were the latest of the
+tree (record Closure run 4). The macro's two clock pins load 50 fF, as much as 80 flops, and on a
 shared leaf they made that leaf's flops 100 ps late. The clock nets above the leaves route on M5 to M7 without a
 non-default rule, because the double spacing of the gated trees' root nets could not be met in the CAM column.
 

@@ -236,7 +236,9 @@ proc gated {net} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, because its two pins load 50 fF, as much as 80 flops.
-# The buffer hangs on the net that drives the nearest ungated leaf buffer of flops, so it stands at their depth.
+# The buffer hangs one level above the nearest ungated leaf buffer of flops. Hung on that leaf buffer's own net, the
+# macros' pins came out latest of the whole tree (343.5 ps at SS by placement estimate in closure run 4) and held the
+# delay buffers above them in place.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -268,6 +270,10 @@ foreach inst [$block getInsts] {
         }
     }
     set parent [[$best findITerm A] getNet]
+    set above [$parent getFirstOutput]
+    if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+        set parent [[[$above getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK

@@ -64,7 +64,7 @@ On closure-4's placement the latest arrivals are the store-data macros' clock pi
 would pull the earliest flops of that tree below the spread limit, so they stay. A study run on the same placement hung
 each macro's buffer one level higher in the tree (on the net that drives the nearest ungated leaf buffer's parent);
 fourteen delay buffers then came out and the latest arrival fell to 336.1 ps at ``drain_be[1]_reg``, earliest
-279.5 ps. That change is not in this run.
+279.5 ps. That change is committed after this run and is not in its route.
 
 Detailed route
 --------------

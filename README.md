@@ -117,8 +117,8 @@ Open:
   leaf net that clocked a miss entry's line and owner flops 90 um apart set the latest arrivals; the tree stage now
   copies a gate for every 50 um of its flops and takes out delay buffers on the latest paths (records Closure run 3 and
   Closure run 4). By placement estimate at SS the latest arrival is 310.0 ps on closure-3's placement and 344.1 ps on
-  closure-4's, where the store-data macros' clock pins are latest; a study that hangs each macro's buffer one level
-  higher brought that to 336.1 ps. These are estimates, and the routed wires added 17 ps in closure-2.
+  closure-4's, where the store-data macros' clock pins are latest; hanging each macro's buffer one level higher, now in
+  the tree stage, brought that to 336.1 ps in a study run. These are estimates, and the routed wires added 17 ps in closure-2.
 - Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
   shapes of clock trunk nets on M1 to M4 away from their pins, and closure-2 routes the trunks the same way. The trunk
   stage (`make flow-trunks`, record Clock trunks through the detailed route) routes them alone on M5 to M7 with FIXED
