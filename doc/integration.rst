@@ -16,8 +16,10 @@ the following items are still open (record Closure run 2, and the pending list o
 - clock insertion is 351.4 ps against the specification's 350 ps, and 4 clock pins exceed 60 ps of slew at TT
 - 751 shapes of clock trunk nets lie on M1 to M4
 
-The outline and the port budgets are fixed. Pin positions, the tree and the grid are those of closure-2, and the
-next route may move the M8 straps over the store-data bank (record Closure run 2, section Detailed route).
+The outline and the port budgets are fixed. Pin positions, the tree and the grid are those of closure-2. Closure run 4,
+the latest routed database, moves the store-data bank 6.48 um down and rebuilds the clock tree; it passes routing, LVS,
+slew and clock-pin slew at sign-off, and its clock insertion delay is 361.2 ps (record Closure run 4). These notes
+have not yet been brought up to that run.
 
 Outline
 -------

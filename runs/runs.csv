@@ -59,3 +59,6 @@ closure-3-route,87dc19a,12,detailed route stopped in iteration 6 (twelve threads
 closure-4a-grt,87dc19a,12,global route with repair (gate copies at 50 um and delay buffers taken out),60114,52026,9713,9095,60.3,0.4,0.0,,0,,closure-4.rst
 closure-4a-route,87dc19a,12,detailed route stopped in iteration 2 (six threads),60114,52026,9713,9095,60.3,,,,0,3312,closure-4.rst
 closure-4-grt,87dc19a,12,global route with repair (and 4.32 um keep-out left of the bank),60359,52029,9713,9130,60.5,1.1,0.0,,0,,closure-4.rst
+closure-4-place,87dc19a,12,placement,56954,51610,9713,8556,57.4,2.4,0.0,,,,closure-4.rst
+closure-4-route,87dc19a,12,detailed route uncapped (twelve threads),60359,52029,9713,9130,60.5,,,,0,0,closure-4.rst
+closure-4-final,87dc19a,12,timing ECO and final database (extracted SS),,52029,9713,9173,,-14.3,-34.6,-41.2,0,0,closure-4.rst

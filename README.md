@@ -6,28 +6,26 @@ of eight threads until they drain to L2, forwards store bytes to younger loads o
 It is hardened as one flat block, `lmq`, on ASAP7 at 800 MHz, inside an L-shaped outline that leaves the upper-right
 quarter to the core's L1 tag array.
 
-![lmq after detailed routing (twelve router iterations), run closure-2-final](runs/closure-2-final.png)
+![lmq after detailed routing without violation and the timing ECO, run closure-4](runs/closure-4-final.png)
 
 The block is not signed off. The RTL was frozen at commit 9a765f2 (twelve store entries per thread) and changed after
 freeze for the review of the as-built drain pipeline and register crossing (RTL of commit 6ae347c), and then in the
 structure of the CAM's drain read, with the same function, for routability (RTL of commit 87dc19a, record Closure run
-2). The L outline is fixed at 205.20 x 128.52 um. The third pass carried the design to GDS and through the whole
-sign-off run, with a detailed route stopped after two iterations over a congested CAM. Closure run 2 places the CAM as
-a designed array with its drain read in groups of adjacent entries and builds a grid over each macro; its global route
-has no overflow, and its detailed route comes down to 89 violations after twelve iterations, all in one pin channel of
-the store-data bank. Sign-off on that route passes 23 checks, IR and DRC among them, and lists the rest in
-`signoff/pending` (see Status). Closure runs 3 and 4 move the bank, keep cells off its left edge and rebuild the clock
-tree; their routes are recorded under `runs/`, and the sign-off figures below are still those of closure-2.
+2). The L outline is fixed at 205.20 x 128.52 um. Closure run 2 placed the CAM as a designed array and built a grid over
+each macro. Closure runs 3 and 4 moved the store-data bank down, kept cells off its left edge and rebuilt the clock
+tree: the detailed route of closure-4 ends without violation after ten iterations, and the timing ECO and final
+database follow it. Sign-off on closure-4 passes routing, LVS, DRC, IR, slew and clock-pin slew, and leaves setup
+(-14.3 ps on 5 endpoints) and a scan-shift hold miss (-41 ps) in `signoff/pending`, with the own scripts' clock
+insertion (361.2 ps against 350) and clock trunk shapes (799) (see Status).
 
 ## Targets and results
 
-Figures come from the run named in the last column. Runs `third-pass-*` are the flow of commit a0db83e (RTL 9a765f2)
-in `build/flow/main`, and `signoff third-pass` is `signoff run signoff/lmq.toml` on its final database and GDS.
-Runs `closure-1-*` are the flow of RTL 6ae347c through global routing, and runs `closure-2-*` the flow of this commit's
-RTL (87dc19a) in `build/flow/main`: `make flow-grt`, `make flow-route DETAILED_ROUTE_ITERATIONS=11` (run
-`closure-2-route11`) and `make flow-final FLOW_FINAL_FROM=route DETAILED_ROUTE_ITERATIONS=11` (run `closure-2-final`).
-`signoff closure-2` is `signoff run signoff/lmq.toml --record` on that final database and GDS, and `checks closure-2` is
-`make checks` on it. `make test` names the test command run on RTL 87dc19a.
+Figures come from the run named in the last column. Runs `closure-4-*` are the flow of commit b3cd4b7 with the RTL of
+87dc19a, built by `make flow-grt`, `make flow-route` (twelve threads) and `make flow-final` (the ECO and the final
+database) in a checkout of their own; commit acdcefb then changes the clock tree stage, which has not been routed.
+`signoff closure-4` is `signoff run signoff/lmq.toml --record` on that final database and GDS, and `checks closure-4` is
+`make views-database checks` on it. Runs `closure-2-*` and `signoff closure-2` are recorded in Closure run 2 and
+`third-pass` in the third pass. `make test` names the test command run on RTL 87dc19a.
 Figures that rest on the macros' model are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which
 the timer derates by 10%.
 
@@ -39,21 +37,21 @@ the timer derates by 10%.
 | load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, `make test` |
 | coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | signoff coverage, `make test` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, `make test` |
-| placed cells | about 50,000 | 56,679 placed (51,610 without buffers and ties), 59,687 after the global route's repair, 12 store entries per thread | `closure-2-place`, `closure-2-grt` |
-| starting utilization | 50% | 57.3% placed, 60.1% after the global route's repair | `closure-2-place`, `closure-2-grt` |
-| SLVT share of cells | at most 32% | 14.34% by `make check-cells` | checks closure-2 |
-| setup at 1.25 ns, SS, 5% OCV | no violation | -103 ps, 58 endpoints (miss thread registers into the miss entries' clock gates; the match stage into the store-data read address at -35 ps) | signoff closure-2 |
-| hold, SS, TT and FF | no violation | -7 ps at FF in `func` (8 endpoints), -15 ps in `shift` (from `scan_in[1]`) | signoff closure-2 |
-| clock-pin slew at TT | 60 ps | 62.7 ps, 4 of 9,713 pins over | signoff closure-2 |
-| clock skew over every sink | 80 ps | 75.6 ps by `make check-clock` on the extracted wires | checks closure-2 |
-| clock insertion delay | 350 ps | 351.4 ps by `make check-clock` on the extracted wires: missed by 1.4 ps | checks closure-2 |
+| placed cells | about 50,000 | 56,954 placed (51,610 without buffers and ties), 60,359 after the global route's repair, 12 store entries per thread | `closure-4-place`, `closure-4-grt` |
+| starting utilization | 50% | 57.4% placed, 60.5% after the global route's repair | `closure-4-place`, `closure-4-grt` |
+| SLVT share of cells | at most 32% | 14.41% by `make check-cells` | checks closure-4 |
+| setup at 1.25 ns, SS, 5% OCV | no violation | -14.3 ps, 5 endpoints (`fill_last_reg` into the drain's fetch clock gate; the match stage into the store-data read address at -8.6 ps), after the ECO's repair to +10.1 ps and the route of the nets it touched | signoff closure-4 |
+| hold, SS, TT and FF | no violation | met in `func`; -41 ps at SS in `shift` (-36 ps TT, -33 ps FF) from `scan_in[1]`, 2 endpoints | signoff closure-4 |
+| clock-pin slew at TT | 60 ps | pass | signoff closure-4 |
+| clock skew over every sink | 80 ps | 77.0 ps by `make check-clock` on the extracted wires | checks closure-4 |
+| clock insertion delay | 350 ps | 361.2 ps by `make check-clock` on the extracted wires: missed by 11.2 ps (351.4 ps in closure-2) | checks closure-4 |
 | port budgets and uncertainty in the SDC | as specified | 23 of 23 sdc items pass | signoff third-pass |
 | register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff third-pass |
-| slew, capacitance and fanout | Liberty limits | 24 pins over the slew limit at SS (worst 0.413 ns), one at TT and FF | signoff closure-2 |
-| detailed routing | no violation | 89 violations after twelve router iterations, all but one in the pin channel of thread 4's macros; the uncapped route left 77 after iteration 12 and was stopped in iteration 13 | signoff closure-2, `closure-2-route` |
-| manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 751 clock trunk shapes on M1 to M4: missed (the trunk stage alone passes, run `closure-2-trunks`) | checks closure-2 |
-| static IR drop | 2.5% per rail | 1.46% on VDD and 1.57% on VSS with the grid over each macro, each macro at the kit view's own power (about 4.4 mW) | signoff closure-2 |
-| DRC, LVS, antennas | clean | DRC: no violation (the deck on 55 of 273 windows); LVS: 19 shorts at the router's violations; antennas not judged (the kit has no antenna rules) | signoff closure-2 |
+| slew, capacitance and fanout | Liberty limits | pass | signoff closure-4 |
+| detailed routing | no violation | none, after ten router iterations (18,867, 3,557, 2,732, 170, 33, 29, 29, 1, 1, 0) and after the ECO's route | signoff closure-4, `closure-4-route` |
+| manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 799 clock trunk shapes on M1 to M4: missed (the trunk stage alone passes, run `closure-2-trunks`) | checks closure-4 |
+| static IR drop | 2.5% per rail | 1.25% on VDD and 1.43% on VSS, each macro at the kit view's own power (about 4.4 mW) | signoff closure-4 |
+| DRC, LVS, antennas | clean | DRC: pass (the deck on 55 of 273 windows); LVS: pass; antennas not judged (the kit has no antenna rules) | signoff closure-4 |
 
 ## Status
 
@@ -91,44 +89,43 @@ Closed:
   view's own power, is 1.46% on VDD and 1.57% on VSS (limit 2.5%), and its DRC deck finds no violation.
 - The register port's crossings are listed by scheme in `signoff/lmq.toml`.
 
+Closed in closure runs 3 and 4:
+- Detailed routing (records Closure run 2 to Closure run 4). Closure-2's route stalled in the pin channel of thread
+  4's macros. Closure run 3 dropped the bank 6.48 um so that the band above it, which carries the wires past the notch
+  corner, is 16.1 um high, and stalled on the same macro, where the read data of the threads on the right came down
+  from M6 to the forwarding logic at the bank's left edge. Closure run 4 keeps cells 4.32 um further from that edge:
+  its route ends without violation after ten iterations (73 minutes at twelve threads), and sign-off passes routing,
+  LVS and DRC on it.
+- The timing ECO (`make flow-eco`) reads the routed wires from an extraction in a session of its own, because
+  extraction in its own session dropped the router's patches and its detailed route then began with 1.1 million
+  violations (record Closure run 3). On closure-4 it took setup from -56.4 to +10.1 ps, hold from -8.8 to +5.0 ps and
+  the slew violations from 21 to 0, and its route of the 241 nets it touched ended without violation. The final
+  database comes from the ECO (`FLOW_FINAL_FROM = eco`).
+
 Open:
-- Detailed routing. The uncapped route of closure-2 (thirteen threads) left 77 violations after iteration 12, in the
-  pin channel of thread 4's macros in the upper bank row, and was stopped (record Closure run 2); the flow and
-  sign-off took a route capped at iteration 11 (89 violations, 19 shorts in LVS). Closure run 3 dropped the bank
-  6.48 um so that the band above it, which carries the wires past the notch corner, is 16.1 um high; its route came
-  down faster (18,363, 3,429, 3,048, 200, 65 and 55 after iterations 0 to 5) but stalled on the same macro, where the
-  read data of the threads on the right come down from M6 to the forwarding logic at the bank's left edge (record
-  Closure run 3). Closure run 4 keeps cells 4.32 um further from that edge and brings the new clock tree: 18,867,
-  3,557, 2,732, 170, 33 and 29 after iterations 0 to 5, the rest over the upper macros of threads 4 and 5 beside the
-  macro grid's VDD stack landings at y 37.04 um (record Closure run 4). One violation, M2 spacing between blockages at
-  the notch corner, names no net and appears in every run.
-- The timing ECO (`make flow-eco`) now reads the routed wires from an extraction in a session of its own, because
-  extraction in its session dropped the router's patches and its detailed route then began with 1.1 million
-  violations. On closure-2's route it read the sign-off's -102.9 ps and repaired setup to +0.7 ps with 49 resized
-  cells and hold to +5.0 ps with 33 buffers; once the 201 nets it touched were routed again and extracted, setup read
-  -2.1 ps, so it now repairs setup to 10 ps (record Closure run 3). The final database comes from the ECO
-  (`FLOW_FINAL_FROM = eco`). No final database or sign-off run has been made from closure runs 3 and 4 yet.
-- Timing on closure-2's extracted wires (signoff closure-2): -103 ps of setup on 58 endpoints, from the miss thread
-  registers into the miss entries' clock gates through a one-drive flop and an AND3x1 with slews over 200 ps, which is
-  the ECO's sizing work; -35 ps on the match stage into the store-data read address (-182 ps in the third pass); hold
-  -7 ps at FF in `func` and -15 ps in `shift`; 24 slew pins at SS.
-- Clock on closure-2's extracted wires: skew 75.6 ps (limit 80), insertion 351.4 ps (limit 350, missed by 1.4 ps),
-  and clock-pin slew 62.7 ps at TT on 4 pins (limit 60). Closure run 3 found that the tree builder's delay buffers and one
-  leaf net that clocked a miss entry's line and owner flops 90 um apart set the latest arrivals; the tree stage now
-  copies a gate for every 50 um of its flops and takes out delay buffers on the latest paths (records Closure run 3 and
-  Closure run 4). By placement estimate at SS the latest arrival is 310.0 ps on closure-3's placement and 344.1 ps on
-  closure-4's, where the store-data macros' clock pins are latest; hanging each macro's buffer one level higher, now in
-  the tree stage, brought that to 336.1 ps in a study run. These are estimates, and the routed wires added 17 ps in closure-2.
+- Setup on closure-4: -14.3 ps on 5 endpoints, because the nets that the ECO touched came back 24 ps worse once routed
+  and extracted. A second ECO pass, or a margin set from this run, is the next step.
+- Hold in shift mode: -41 ps at SS from `scan_in[1]` into one flop of the drain's skid buffer (2 endpoints). The ECO
+  repairs hold under the functional constraints only; a pass under the shift constraints is the next step.
+- Clock insertion delay: 361.2 ps on closure-4's extracted wires (skew 77.0 ps). Closure run 3 found that the tree
+  builder's delay buffers and one leaf net that clocked a miss entry's line and owner flops 90 um apart set the latest
+  arrivals; the tree stage now copies a gate for every 50 um of its flops and takes out delay buffers on the latest
+  paths, which also brought the clock-pin slew at TT within 60 ps. On closure-4's placement the store-data macros'
+  clock pins came out latest (344.1 ps by placement estimate); hanging each macro's buffer one level higher, committed
+  after that run, brought the estimate to 336.1 ps in a study run, not yet routed. The routed wires added 17 ps to the
+  estimate in closure-2 and 17 ps again in closure-4.
 - Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
   shapes of clock trunk nets on M1 to M4 away from their pins, and closure-2 routes the trunks the same way. The trunk
   stage (`make flow-trunks`, record Clock trunks through the detailed route) routes them alone on M5 to M7 with FIXED
   wiring, which the router's repair iterations keep, and passes the rule check on the global routes of closure run 1
-  and closure-2 (run `closure-2-trunks`, 63 minutes at two threads). The route does not start from it yet: the router reports nothing between FIXED wiring and the power grid, and the stage
+  and closure-2 (run `closure-2-trunks`, 63 minutes at two threads). Closure-4's route leaves 799 such shapes. The
+  route does not start from the trunk stage yet: the router reports nothing between FIXED wiring and the power grid, and the stage
   leaves 32 such violations, and a full route behind it has not run.
-- The sign-off run of closure-2 (`signoff closure-2`): 23 checks pass, IR and DRC among them; routing, LVS, slack,
-  clocks and electrical stand in `signoff/pending` with their figures, as do the own scripts `check_rules` and
-  `check_clock`. It ran on a route capped at iteration 11 through `make flow-route` and `make flow-final` with
-  `DETAILED_ROUTE_ITERATIONS=11`, not through `make signoff` from an empty build folder, which has not run.
+- The sign-off run of closure-4 (`signoff closure-4`): 23 checks pass, routing, LVS, DRC, IR, electrical and clocks
+  among them; slack stands in `signoff/pending` with its figures, as do the own scripts `check_rules` and
+  `check_clock`. The run ended in `SIGNOFF FAIL` only because four pending rows had no miss left under them, and those
+  rows are removed. It ran through `make flow-grt`, `make flow-route` and `make flow-final` in a checkout of commit
+  b3cd4b7's flow files, not through `make signoff` from an empty build folder, which has not run.
 
 Known weaknesses:
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
@@ -151,8 +148,10 @@ Known weaknesses:
   (it took 2,645 s with its parts run one after another). That is still over the 20 minutes it aims at: the flow
   through global placement alone takes most of it, because the designed CAM placement needs a lower placement density
   (0.53) and global placement takes about twice the iterations.
-- Each pair of store-data macros faces its pins across an 8.7 um channel under the macro grid's stacks, which is where
-  the detailed route of closure-2 has its last violations.
+- Over the store-data bank only M6 runs horizontally, and the read data of the threads on the right cross it to the
+  forwarding logic on its left. The route of closure-4 is clean with cells kept 4.32 um off the bank's left edge, but
+  its last violations stood at the macro grid's VDD stack landings on M6 until iteration 9 (record Closure run 4).
+  One M2 spacing between blockages at the notch corner had stayed to the end of every earlier route.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
 - The hand-off's timing models carry no derate and read up to 27.3 ps optimistic against the block's own figures, and
   OpenROAD's global router widens the abstract's obstructions enough to close its reserved-track slots (record Hand-off
