@@ -34,33 +34,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
-# The notch's obstruction covers every layer, and a wire ending beside its edge breaks that layer's spacing. In
-# both passes of closure run 5 the detailed route of the ECO kept one such marker to its last iteration, on a net
-# that its global route had laid in the column next to the notch's vertical edge, while the block's own route
-# had ended clean. The incremental route therefore sees a band of two gcells along the notch's inner edges at a
-# fifth of its capacity, so that the nets routed again keep off the edge where they can.
-set notch {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M2"} continue
-    if {[$box xMax] == [[$block getDieArea] xMax] && [$box yMax] == [[$block getDieArea] yMax]} {
-        set notch [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    }
-}
-if {![llength $notch]} {
-    error "eco: no notch obstruction on M2 at the die's upper-right corner"
-}
-lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
-set gcells [$block getGCellGrid]
-set band [expr {2.0 * ([lindex [$gcells getGridX] 1] - [lindex [$gcells getGridX] 0]) / $dbu}]
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_region_adjustment [list [expr {$notch_x0 - $band}] $notch_y0 $notch_x0 $notch_y1] \
-        -layer $layer -adjustment 0.8
-    set_global_routing_region_adjustment [list [expr {$notch_x0 - $band}] [expr {$notch_y0 - $band}] $notch_x1 \
-        $notch_y0] -layer $layer -adjustment 0.8
-}
-puts [format "eco: notch at (%.3f, %.3f), band %.3f um" $notch_x0 $notch_y0 $band]
+# The nets that the repair changes are routed again from an incremental global route. Closure run 6 gave that
+# route a band of two gcells along the notch's inner edges at a fifth of its capacity: the guides of the net that
+# kept a marker still crossed the notch corner, and setup at the bank under the notch fell from +11.6 to -2.5 ps,
+# so the band is gone again.
 global_route -start_incremental
 repair_design
 # Setup is repaired by sizing, threshold swaps and pin swaps only. Buffer removal and rebuffering build a net's
