@@ -70,19 +70,22 @@ model-check-test:
 		FF=$(VIEWS_DIR)/lmq_func_FF.lib --out $(CHECK_DIR)/model_test/model_check.txt,$(CHECK_DIR)/model_test.log,'SS ld_valid setup')
 
 # RULE-CHECK RESULTS
-# Gathered as they stand: the sign-off command's report and rule checks, the router's violations of the final
-# route and the own scripts' logs. They exist only after make signoff, and a missing one stops the hand-off.
+# Gathered as they stand: the sign-off command's report and rule checks, the router's violations of the block's
+# route and of each ECO route that the final database went through, and the own scripts' logs. They exist only
+# after make signoff, and a missing one stops the hand-off.
 VIEWS_SIGNOFF ?= build/signoff/lmq
 VIEWS_SIGNOFF_FILES := report.json drc/violations.txt routing/violations.txt
+VIEWS_ROUTE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,5_2_route_drc.rpt $(if $(filter eco eco_2,$(FLOW_FINAL_FROM)),5_eco_drc.rpt) \
+	$(if $(filter eco_2,$(FLOW_FINAL_FROM)),5_eco_2_drc.rpt))
 VIEWS_CHECK_LOGS := $(addprefix $(CHECK_DIR)/,$(addsuffix .log,check_scan check_reset_x check_rules check_clock check_cells \
 	check_views))
 views-reports:
-	@for file in $(addprefix $(VIEWS_SIGNOFF)/,$(VIEWS_SIGNOFF_FILES)) $(FLOW_DIR)/reports/5_2_route_drc.rpt \
+	@for file in $(addprefix $(VIEWS_SIGNOFF)/,$(VIEWS_SIGNOFF_FILES)) $(VIEWS_ROUTE_REPORTS) \
 		$(VIEWS_CHECK_LOGS); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS_DIR)/reports
 	mkdir -p $(VIEWS_DIR)/reports/signoff/drc $(VIEWS_DIR)/reports/signoff/routing $(VIEWS_DIR)/reports/checks
 	for file in $(VIEWS_SIGNOFF_FILES); do cp $(VIEWS_SIGNOFF)/$$file $(VIEWS_DIR)/reports/signoff/$$file; done
-	cp $(FLOW_DIR)/reports/5_2_route_drc.rpt $(VIEWS_DIR)/reports/
+	cp $(VIEWS_ROUTE_REPORTS) $(VIEWS_DIR)/reports/
 	cp $(CHECK_DIR)/*.log $(VIEWS_DIR)/reports/checks/
 
 # CHECK OF THE VIEWS

@@ -70,3 +70,7 @@ closure-5-grt,87dc19a,12,global route with repair,59883,52053,9713,9076.2,60.2,-
 closure-5-route,87dc19a,12,detailed route uncapped (twelve threads),59883,52053,9713,9076.2,60.2,,,,0,0,closure-5.rst
 closure-5-final,87dc19a,12,two timing ECO passes and final database (extracted SS),59915,52053,9713,9082.1,,11.6,0.0,3.8,0,1,closure-5.rst
 closure-6-final,87dc19a,12,two timing ECO passes with the marker reroute and final database (signoff SS),,,9713,9120.9,,-2.5,-7.4,4.7,0,1,closure-6.rst
+closure-7-place,87dc19a,12,placement,56744,51610,9713,8531.7,57.3,5.6,0.0,,,,closure-7.rst
+closure-7-grt,87dc19a,12,global route with repair,59884,52053,9713,9076.9,60.2,-11.0,-15.8,,0,,closure-7.rst
+closure-7-route,87dc19a,12,detailed route uncapped (twelve threads),59884,52053,9713,9076.9,60.2,,,,0,0,closure-7.rst
+closure-7-final,87dc19a,12,two timing ECO passes and final database (signoff SS),59912,52053,9713,9081.6,,12.1,0.0,3.7,0,0,closure-7.rst

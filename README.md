@@ -6,60 +6,50 @@ of eight threads until they drain to L2, forwards store bytes to younger loads o
 It is hardened as one flat block, `lmq`, on ASAP7 at 800 MHz, inside an L-shaped outline that leaves the upper-right
 quarter to the core's L1 tag array.
 
-![lmq after the detailed route and two timing ECO passes, closure run 5](runs/closure-5-final.png)
+![lmq after the detailed route and two timing ECO passes, closure run 7](runs/closure-7-final.png)
 
-The block is not signed off. The RTL was frozen at commit 9a765f2 (twelve store entries per thread) and changed after
-freeze for the review of the as-built drain pipeline and register crossing (RTL of commit 6ae347c), and then in the
-structure of the CAM's drain read, with the same function, for routability (RTL of commit 87dc19a, record Closure run
-2). The L outline is fixed at 205.20 x 128.52 um. Closure run 2 placed the CAM as a designed array and built a grid over
-each macro. Closure runs 3 and 4 moved the store-data bank down, kept cells off its left edge and rebuilt the clock
-tree: the detailed route of closure-4 ends without violation after ten iterations, and the timing ECO and final
-database follow it. Sign-off on closure-4 passes routing, LVS, DRC, IR, slew and clock-pin slew, and leaves setup
-(-14.3 ps on 5 endpoints) and a scan-shift hold miss (-41 ps) in `signoff/pending`, with the own scripts' clock
-insertion (361.2 ps against 350) and clock trunk shapes (799) (see Status).
+The block is not signed off. The sign-off command passes on the release database (SIGNOFF PASS), but the project's
+rule check still finds 753 clock-trunk shapes on M1 to M4, against the specification's rule that trunks route on M5
+to M7 (see Status). Release 1.0 (doc/release.rst) hands the block over as it stands.
 
-**Latest runs (records Closure run 5 and Closure run 6).** Closure run 5 is `make signoff` from an empty build
-folder at commit 6f32304 (4 h): setup +11.6 ps at SS and hold met in both modes, clock insertion 341.3 ps and skew
-66.9 ps by `make check-clock`, IR 1.35% and 2.11%, DRC and LVS pass; open are one routing marker that the timing ECO's
-route left against the notch obstruction, and 833 clock trunk shapes on M1 to M4 (`check_rules`). Closure run 6
-(commit 9de4a55, 3 h 17 min) tried to clear the marker in the ECO; the marker stayed on another net, and setup read
--2.5 ps on 6 endpoints. `signoff/pending` lists both runs' misses. The table below still gives closure-4's figures
-where not updated.
+Every figure below comes from closure run 7 (record Closure run 7), one `make signoff` from an empty build folder in
+a fresh clone of commit f5e0d7a, which took 1 h 32 min. The RTL is that of commit 87dc19a: frozen at 9a765f2 with
+twelve store entries per thread, changed after freeze for the review of the as-built drain pipeline and register
+crossing (D1 to D4), and then in the structure of the CAM's drain read for routability, with the same function. The
+sign-off command within that run failed only because signoff/pending still listed routing and slack, which no longer
+missed. With those rows removed, `signoff run signoff/lmq.toml --record` on the same build gave SIGNOFF PASS and wrote
+runs/signoff.csv. Figures that rest on the macro's model are estimates, because the kit ships only a typical view of
+`fakeregfile_32x46`, which the timer derates by 10%.
 
 ## Targets and results
 
-Figures come from the run named in the last column. Runs `closure-4-*` are the flow of commit b3cd4b7 with the RTL of
-87dc19a, built by `make flow-grt`, `make flow-route` (twelve threads) and `make flow-final` (the ECO and the final
-database) in a checkout of their own; commit acdcefb then changes the clock tree stage, which has not been routed.
-`signoff closure-4` is `signoff run signoff/lmq.toml --record` on that final database and GDS, and `checks closure-4` is
-`make views-database checks` on it. Runs `closure-2-*` and `signoff closure-2` are recorded in Closure run 2 and
-`third-pass` in the third pass. `make test` names the test command run on RTL 87dc19a.
-Figures that rest on the macros' model are estimates: the kit ships only a typical view of `fakeregfile_32x46`, which
-the timer derates by 10%.
-
-| target | specification | measured | run |
+| target | specification | measured in closure run 7 | by |
 |---|---|---|---|
-| lookups per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, `make test` |
-| commits per 1,000 cycles | 1000 | 1000 (and 1000 for one thread that loads and stores every cycle, case `drain_one_thread_loads`) | signoff bench, `make test` |
-| fill beats per 1,000 cycles | 1000 | 1000 | signoff bench, run `workload`, `make test` |
-| load to forwarded data | at most 5 cycles | 4 cycles | signoff bench, run `workload`, `make test` |
-| coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | signoff coverage, `make test` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, `make test` |
-| placed cells | about 50,000 | 56,954 placed (51,610 without buffers and ties), 60,359 after the global route's repair, 12 store entries per thread | `closure-4-place`, `closure-4-grt` |
-| starting utilization | 50% | 57.4% placed, 60.5% after the global route's repair | `closure-4-place`, `closure-4-grt` |
-| SLVT share of cells | at most 32% | 14.41% by `make check-cells` | checks closure-4 |
-| setup at 1.25 ns, SS, 5% OCV | no violation | +11.6 ps after two ECO passes (closure run 5); -2.5 ps on 6 endpoints in closure run 6, after its extra reroute at the notch | signoff closure run 5, signoff closure run 6 |
-| hold, SS, TT and FF | no violation | met in `func` and `shift` (+3.8 ps at FF in closure run 5, +4.7 ps in closure run 6) | signoff closure run 5, signoff closure run 6 |
-| clock-pin slew at TT | 60 ps | pass | signoff closure-4 |
-| clock skew over every sink | 80 ps | 66.9 ps by `make check-clock` on the extracted wires | checks closure run 5 |
-| clock insertion delay | 350 ps | 341.3 ps by `make check-clock` on the extracted wires | checks closure run 5 |
-| port budgets and uncertainty in the SDC | as specified | 23 of 23 sdc items pass | signoff third-pass |
-| register-port crossings | listed by scheme | 6 of 6 crossing items pass | signoff third-pass |
-| slew, capacitance and fanout | Liberty limits | pass | signoff closure-4 |
-| detailed routing | no violation | the detailed route ends clean (closure run 5, iteration 17); the timing ECO's route leaves one M2 spacing marker against the notch obstruction in closure runs 5 and 6: missed | signoff closure run 5, signoff closure run 6 |
-| manufacturability rules in the routed database | zero violations | padding 0 and reserved tracks 0; 833 clock trunk shapes on M1 to M4 (819 in closure run 6): missed (the trunk stage alone passes, run `closure-2-trunks`) | checks closure run 5, checks closure run 6 |
-| static IR drop | 2.5% per rail | 1.35% on VDD and 2.11% on VSS, each macro at the kit view's own power (about 4.4 mW) | signoff closure run 5 |
-| DRC, LVS, antennas | clean | DRC: pass (the deck on 55 of 273 windows); LVS: pass; antennas not judged (the kit has no antenna rules) | signoff closure-4 |
+| lookups per 1,000 cycles | 1000 | 1000 | sign-off bench, run `workload` |
+| commits per 1,000 cycles | 1000 | 1000 (and 1000 for one thread that loads and stores every cycle, case `drain_one_thread_loads`) | sign-off bench |
+| fill beats per 1,000 cycles | 1000 | 1000 | sign-off bench, run `workload` |
+| load to forwarded data | at most 5 cycles | 4 cycles | sign-off bench, run `workload` |
+| coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | sign-off coverage |
+| mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 in control | sign-off mutants |
+| placed cells | about 50,000 | 56,744 placed (51,610 without buffers and ties), 59,912 in the final database | flow reports |
+| starting utilization | 50% | 57.3% placed, 60.3% in the final database | flow reports, `check_cells` |
+| die area | at most 26,372.4 um2 | 26,372.3 um2 (205.20 x 128.52 um, notch 102.60 x 64.26 um) | sign-off goals |
+| SLVT share of cells | at most 32% | 14.81% | `check_cells` |
+| setup at 1.25 ns, SS, 5% OCV | no violation | +12.1 ps in `func`, +224 ps in `shift` | sign-off slack |
+| hold, SS, TT and FF | no violation | +3.7 ps at FF, +8.9 ps at TT, +11.1 ps at SS, in both modes | sign-off slack |
+| clock-pin slew at TT | 60 ps | 31.1 ps | sign-off clocks |
+| clock skew over every sink | 80 ps | 65.9 ps (`clk`), 15.9 ps (`reg_clk`) on the extracted wires at SS | `check_clock` |
+| clock insertion delay | 350 ps | 342.0 ps (`clk`), 140.1 ps (`reg_clk`) | `check_clock` |
+| port budgets and uncertainty in the SDC | as specified | 23 of 23 items pass; port-register skew 28.6 ps against 62.5 ps | sign-off sdc, clocks |
+| register-port crossings | listed by scheme | 110 crossings, none unlisted | sign-off crossings |
+| slew, capacitance and fanout | Liberty limits | no pin over | sign-off electrical |
+| detailed routing | no violation | 0 after the block's route (iteration 8) and after each ECO route; sign-off routing passes | flow, sign-off routing |
+| clock trunks on M5 to M7 | zero violations | 753 trunk shapes on M1 to M4 away from their pins: missed | `check_rules` |
+| one site of padding | zero violations | 0 | `check_rules` |
+| one track in five on M6 and M7 reserved | zero violations | 0 of 5,100,952 shapes on a reserved track, no reserved track in the routing grid | `check_rules` |
+| static IR drop | 2.5% per rail | 1.36% on VDD, 2.15% on VSS, each macro at the kit view's own power (about 4.4 mW) | sign-off ir |
+| DRC, LVS, antennas | clean | DRC pass (the deck on 55 of 273 windows); LVS pass; antennas not judged (the kit has no antenna rules) | sign-off drc, lvs |
+| power at SS, workload | (estimate) | 94.9 mW, 79.9 mW of it in the 18 macros | sign-off power |
 
 ## Status
 
@@ -67,79 +57,38 @@ Closed:
 - The specification (`doc/lmq.rst`), the interface specification (`doc/interface.rst`), the protocol chapter
   (`doc/protocol.rst`) and the design review table (`doc/design_review.rst`), with the plan's review, the second
   review's four cases and the review of the as-built drain pipeline and register crossing (D1 to D5).
-- Two Murphi models of the miss and drain protocol (`make model`), brought up to the drain pick of D1; each
-  counterexample they found is a bench case.
-- The full-size RTL with twelve store entries per thread, frozen at 9a765f2 and changed once after freeze (RTL of
-  6ae347c): the load's thread steps aside at the drain pick only while another thread can be picked (D1), a
-  register-domain reset sends the core nothing until the full transfer that follows it (D2), that transfer disarms an
-  armed injection (D3), a write is acknowledged only after the core has applied it outside reset (D4), and the RTL
-  assertions are quiet until reset has acted.
+- Two Murphi models of the miss and drain protocol (`make model`); each counterexample they found is a bench case.
+- The full-size RTL with twelve store entries per thread (RTL 87dc19a). D1 to D4 each have a bench case.
 - A self-checking testbench with a transaction-level reference model. Every bench run passes, every drawn mutant is
-  caught, and coverage runs in CI. Each of D1 to D3 has a case that fails on RTL 9a765f2 and passes now; the miss
-  path's held-back store and the watermark priority are checked exactly. `make sim-jitter` runs the reset cases with
-  each synchronizer taking a change one cycle late at random.
-- The outline that 50% starting utilization gave at RTL freeze is fixed: a bounding box of 205.20 x 128.52 um
-  (26,372 um2), with a notch of 102.60 x 64.26 um.
-- Constraints for the `func` and `shift` modes, synthesis, the L-shaped floorplan, macro and pin placement, the power
-  grid, the three manufacturability rules applied at build time, scan swap and stitching of 16 chains (ordered by clock
-  gate), placement, the clock tree with repair at SS and FF, and resistance-aware global routing with repair. The
-  reserved tracks are taken out of the M6 and M7 routing grid, so both routers see them as taken.
-- The store CAM is placed as a designed array (`flow/lmq/cam_place.tcl`, record Designed placement of the store CAM):
-  each thread's twelve entries stand as columns in a band of the left side, each entry's flops and clock gates held
-  together through global placement. Every stage writes its cell area per 10 um tile.
-- The CAM's drain read is built to follow that array (RTL 87dc19a, record Closure run 2): each thread reads its
-  entries in three groups of four adjacent columns, chained towards the drain logic, and synthesis maps each group on
-  its own. The placed wire fell from 695.5 to 510.6 mm, the largest 10 um tile after placement is 67.7% and lies
-  outside the CAM, and the global route ends without overflow (715 mm against 977 mm in closure run 1). The detailed
-  route has no violation left in the CAM from its fifth iteration on.
-- Each macro has a grid of its own (record Power grid over the macros): four pairs of M5 straps over its rails and
-  four-cut stacks to M8, which has half the pitch it had. Sign-off's static drop on closure-2, each macro at the kit
-  view's own power, is 1.46% on VDD and 1.57% on VSS (limit 2.5%), and its DRC deck finds no violation.
-- The register port's crossings are listed by scheme in `signoff/lmq.toml`.
-
-Closed in closure runs 3 and 4:
-- Detailed routing (records Closure run 2 to Closure run 4). Closure-2's route stalled in the pin channel of thread
-  4's macros. Closure run 3 dropped the bank 6.48 um so that the band above it, which carries the wires past the notch
-  corner, is 16.1 um high, and stalled on the same macro, where the read data of the threads on the right came down
-  from M6 to the forwarding logic at the bank's left edge. Closure run 4 keeps cells 4.32 um further from that edge:
-  its route ends without violation after ten iterations (73 minutes at twelve threads), and sign-off passes routing,
-  LVS and DRC on it.
-- The timing ECO (`make flow-eco`) reads the routed wires from an extraction in a session of its own, because
-  extraction in its own session dropped the router's patches and its detailed route then began with 1.1 million
-  violations (record Closure run 3). On closure-4 it took setup from -56.4 to +10.1 ps, hold from -8.8 to +5.0 ps and
-  the slew violations from 21 to 0, and its route of the 241 nets it touched ended without violation. The final
-  database comes from the ECO (`FLOW_FINAL_FROM = eco`).
+  caught, and coverage runs in CI. `make sim-jitter` runs the reset cases with each synchronizer taking a change one
+  cycle late at random.
+- The flow: constraints for `func` and `shift`, synthesis, the L-shaped floorplan, macro and pin placement, the power
+  grid with a grid of its own over each macro, scan swap and stitching of 16 chains, the store CAM placed as a designed
+  array (`flow/lmq/cam_place.tcl`), the clock tree, resistance-aware global routing with repair, the detailed route and
+  a timing ECO in two passes on the extracted wires of the routed database (`make flow-eco`).
+- Closure to the sign-off command's PASS (records Closure run 2 to Closure run 7): routing, setup and hold in both
+  modes, slew and clock-pin slew, clock insertion and skew, IR drop, DRC and LVS.
+- Hand-off views built by `make views` from the final database (see Hand-off views).
 
 Open:
-- Setup on closure-4: -14.3 ps on 5 endpoints, because the nets that the ECO touched came back 24 ps worse once routed
-  and extracted. A second ECO pass, or a margin set from this run, is the next step.
-- Hold in shift mode: -41 ps at SS from `scan_in[1]` into one flop of the drain's skid buffer (2 endpoints). The ECO
-  repairs hold under the functional constraints only; a pass under the shift constraints is the next step.
-- Clock insertion delay: 361.2 ps on closure-4's extracted wires (skew 77.0 ps). Closure run 3 found that the tree
-  builder's delay buffers and one leaf net that clocked a miss entry's line and owner flops 90 um apart set the latest
-  arrivals; the tree stage now copies a gate for every 50 um of its flops and takes out delay buffers on the latest
-  paths, which also brought the clock-pin slew at TT within 60 ps. On closure-4's placement the store-data macros'
-  clock pins came out latest (344.1 ps by placement estimate); hanging each macro's buffer one level higher, committed
-  after that run, brought the estimate to 336.1 ps in a study run, not yet routed. The routed wires added 17 ps to the
-  estimate in closure-2 and 17 ps again in closure-4.
-- Manufacturability rules: padding and reserved tracks hold, but the detailed router of the third pass left 1,580
-  shapes of clock trunk nets on M1 to M4 away from their pins, and closure-2 routes the trunks the same way. The trunk
-  stage (`make flow-trunks`, record Clock trunks through the detailed route) routes them alone on M5 to M7 with FIXED
-  wiring, which the router's repair iterations keep, and passes the rule check on the global routes of closure run 1
-  and closure-2 (run `closure-2-trunks`, 63 minutes at two threads). Closure-4's route leaves 799 such shapes. The
-  route does not start from the trunk stage yet: the router reports nothing between FIXED wiring and the power grid, and the stage
-  leaves 32 such violations, and a full route behind it has not run.
-- The sign-off run of closure-4 (`signoff closure-4`): 23 checks pass, routing, LVS, DRC, IR, electrical and clocks
-  among them; slack stands in `signoff/pending` with its figures, as do the own scripts `check_rules` and
-  `check_clock`. The run ended in `SIGNOFF FAIL` only because four pending rows had no miss left under them, and those
-  rows are removed. It ran through `make flow-grt`, `make flow-route` and `make flow-final` in a checkout of commit
-  b3cd4b7's flow files, not through `make signoff` from an empty build folder, which has not run.
+- Clock trunk shapes on M1 to M4: 753 in closure run 7 (`check_rules`, row in `signoff/pending`). The detailed route
+  routes the trunk nets with all the others, and the router has no layer range of its own for a net. The trunk stage
+  (`make flow-trunks`) routes the trunks alone on M5 to M7 with FIXED wiring and passes the rule check on the global
+  route, but the route does not start from it, because the router checks nothing between FIXED wiring and the power
+  grid and the stage leaves 32 such violations. Rerouting the trunks alone after the route failed twice (records Clock
+  trunks through the detailed route, Closure run 5). Three attempts have not closed the rule, and it stays open.
 
 Known weaknesses:
+- The timing ECO routes the nets it changes from an incremental global route that may end over capacity. In closure
+  runs 5 and 6 that route laid one net's guides through the notch corner, and the ECO's detailed route kept one M2
+  spacing marker against the notch obstruction (records Closure run 5 and Closure run 6). Closure run 7 has no such
+  marker only because no net that its ECO touched ran beside the notch's edge.
+- The global route's repair did not repeat exactly between closure runs 5 and 7, with the same inputs and thread
+  counts on two machines, so the later stages differ from run to run.
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
   leave out ECC, thread enables, resets, the writeback queue and the drain watermark (see the chapter Miss and drain
   protocol), and with one store in flight they cannot check that the load's thread steps aside only while another
-  thread can be picked. Their pass now rests on a store never being picked in the cycle it is written.
+  thread can be picked.
 - The bench cannot see the drain's reads, so rule 2b keeps a bound rather than an exact outcome, and the interface says
   so. The watermark priority is judged only in steady windows, and the drain-rate check skips ten cycles after each
   allocation.
@@ -148,25 +97,32 @@ Known weaknesses:
   one cycle and never lets two changes resolve in the other order.
 - The D4 case passes on RTL 9a765f2 too: with `reg_clk` at 10 ns a request toggle is applied at least five `clk`
   cycles before the next `reg_clk` edge, and the race appeared only with a 5 ns `reg_clk`, outside the specification.
-  A write applied before a core reset is still acknowledged during it, its value returns with the full transfer, and an
-  injection it armed is cleared by the core reset, as the interface states.
 - The register crossing relies on `clk` being several times faster than `reg_clk`.
-- CI took 1,376 s (23 minutes) at the landing of commit 9d90b8b, with the source checks, the jitter runs and the flow
-  through global placement side by side and then the early sign-off run and the placed database's gates side by side
-  (it took 2,645 s with its parts run one after another). That is still over the 20 minutes it aims at: the flow
-  through global placement alone takes most of it, because the designed CAM placement needs a lower placement density
-  (0.53) and global placement takes about twice the iterations.
-- Over the store-data bank only M6 runs horizontally, and the read data of the threads on the right cross it to the
-  forwarding logic on its left. The route of closure-4 is clean with cells kept 4.32 um off the bank's left edge, but
-  its last violations stood at the macro grid's VDD stack landings on M6 until iteration 9 (record Closure run 4).
-  One M2 spacing between blockages at the notch corner had stayed to the end of every earlier route.
+- CI took 1,376 s (23 minutes) at the landing of commit 9d90b8b, over the 20 minutes it aims at: the flow through
+  global placement takes most of it, because the designed CAM placement needs a lower placement density (0.53).
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
-- The hand-off's timing models carry no derate and read up to 27.3 ps optimistic against the block's own figures, and
-  OpenROAD's global router widens the abstract's obstructions enough to close its reserved-track slots (record Hand-off
-  views of closure run 2).
+- The hand-off's timing models carry no derate. On closure run 7 they differ from the block's own figures by up to
+  25.8 ps on the ports that `make model-check` compares, each within its bound of 10 ps and 5% of the path (table in
+  `build/views/model_check.txt`, copied into the integration notes), and OpenROAD's global router widens the abstract's obstructions enough to close its
+  reserved-track slots (record Hand-off views of closure run 2).
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
-  1.0 um; the deck of the third pass did not flag it.
+  1.0 um. The sign-off DRC of closure run 7 did not flag it, but its deck ran on 55 of the die's 273 windows.
+
+## Hand-off views
+
+`make views`, which `make signoff` runs, writes the views of the final database to `build/views`. None of them is
+committed.
+
+| view | files in `build/views` |
+|---|---|
+| layout | `lmq.gds` (the kit's cells merged; the macro's cell is empty, because the kit has no layout of it), `lmq.odb`, `lmq.def` |
+| netlists | `lmq.v`, `lmq_physical.v` (with fill and tap cells), `lmq_pg.v` (with supply pins, as LVS reads it) |
+| parasitics | `lmq_SS.spef`, `lmq_FF.spef` (one extraction, because the kit has one set of rules) |
+| constraints | `lmq_func.sdc`, `lmq_shift.sdc`, with the port budgets, as signed off |
+| abstract | `lmq.lef`: the L outline, pins on their edges, obstructions on M1 to M7 with the reserved M6 and M7 tracks open, power pins on M9 |
+| timing models | `lmq_func_SS.lib`, `lmq_func_FF.lib`, `lmq_shift_SS.lib`, `lmq_shift_FF.lib`, and `model_check.txt`, the models against the block's own timing |
+| rule-check results | `reports/`: the sign-off report and its DRC and routing markers, the router's reports of the block's route and of both ECO routes, and the own scripts' logs |
 
 ## Building
 
