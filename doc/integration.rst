@@ -7,19 +7,10 @@ and the clocks, resets, register port and writeback leave through the top edge. 
 `reg_clk` at 10 ns, has 16 scan chains, and takes its supply from M9 straps that are its power pins.
 
 Figures come from two kinds of source. Budgets and limits are those of the Antbird-LMQ specification and of the
-block's constraints. Everything measured comes from run closure-2, which is the final database of RTL 87dc19a (run
-closure-2-final), the sign-off run on it and the project's own checks on it. Run closure-2 is not signed off, and
-the following items are still open (record Closure run 2, and the pending list of the sign-off configuration):
-
-- 89 router violations in the pin channel between the two macros of thread 4, and 19 shorts in LVS
-- setup at SS misses by 103 ps on 58 endpoints, hold at FF by 7 ps and hold in shift mode by 15 ps
-- clock insertion is 351.4 ps against the specification's 350 ps, and 4 clock pins exceed 60 ps of slew at TT
-- 751 shapes of clock trunk nets lie on M1 to M4
-
-The outline and the port budgets are fixed. Pin positions, the tree and the grid are those of closure-2. Closure run 4,
-the latest routed database, moves the store-data bank 6.48 um down and rebuilds the clock tree; it passes routing, LVS,
-slew and clock-pin slew at sign-off, and its clock insertion delay is 361.2 ps (record Closure run 4). These notes
-have not yet been brought up to that run.
+block's constraints. Everything measured comes from closure run 7, one `make signoff` from an empty build folder at
+commit f5e0d7a (RTL 87dc19a), which is the database of release 1.0: its final database, the sign-off run on it and
+the project's own checks on it (record Closure run 7). The sign-off command passes on that database. The block is
+not signed off, because 753 shapes of clock trunk nets lie on M1 to M4 (see Reserved tracks and clock layers).
 
 Outline
 -------
@@ -56,7 +47,7 @@ Pins
 Pins are on M4 on the vertical edges and on M5 on the horizontal ones. Each pin is 0.024 um wide and reaches 0.24 um
 into the outline, with its centre on the 0.048 um track grid of its layer. Buses are laid out in bit order. The table
 lists the ports of each edge in order, from bottom to top or from left to right, with the first and last pin centre
-along the edge as placed in closure run 5.
+along the edge as placed in closure run 7.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +194,10 @@ Clocks
 ------
 
 Both clocks enter on the top edge and are asynchronous to each other. Each has its own tree, built from the pin, whose
-first buffers stand under the clock pin, so the core's driver sees only the short wire to them. The figures below are
-from run closure-2 on its extracted wires. Earliest, latest and skew are measured by `make check-clock` over every
-flop and macro clock pin at SS with the late derate. The mean arrival at the registers comes from the sign-off run,
-midway between early and late.
+first buffers stand under the clock pin, so the core's driver sees only the short wire to them. Earliest, latest and
+skew are measured by `make check-clock` over every flop and macro clock pin at SS with the late derate, on the
+extracted wires of closure run 7. The mean arrival at the registers comes from the sign-off run, midway between early
+and late.
 
 .. list-table::
    :header-rows: 1
@@ -221,22 +212,21 @@ midway between early and late.
    * - `clk`
      - 1.25 ns
      - 9,642 (36 macro clock pins)
-     - 275.8 to 351.4
-     - 75.6
-     - 291.9 / 223.1 / 185.3
+     - 276.2 to 342.0
+     - 65.9
+     - 295.0 / 227.2 / 189.9
    * - `reg_clk`
      - 10 ns
      - 107
-     - 119.7 to 137.2
-     - 17.5
-     - 123.9 / 93.2 / 76.3
+     - 124.2 to 140.1
+     - 15.9
+     - 127.0 / 95.7 / 78.5
 
-The specification's limits for `clk` are 80 ps of skew and 350 ps of insertion delay, and closure-2 misses the
-latter by 1.4 ps. The five latest sinks are macro clock pins of the store-data bank. The port budgets count from the
-mean arrival, so the core's tree should reach the `clk` pin earlier than its own registers by that mean at each
-corner. The port registers of `clk` lie within 26.2 ps of the mean at SS (789 registers, against the sign-off limit
-of 62.5 ps), and those of `reg_clk` within 11.6 ps. These figures will move with the timing ECO, which has not run on
-closure-2.
+The specification's limits for `clk` are 80 ps of skew and 350 ps of insertion delay. The latest sinks are the
+miss-request port registers and the earliest the store-data macros' clock pins. The port budgets count from the mean
+arrival, so the core's tree should reach the `clk` pin earlier than its own registers by that mean at each corner.
+The port registers of `clk` lie within 28.6 ps of the mean at SS (789 registers, against the sign-off limit of
+62.5 ps), and those of `reg_clk` within 10.4 ps. The worst clock-pin slew at TT is 31.1 ps.
 
 Register-port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +234,7 @@ Register-port crossing
 Two toggle handshakes cross between the domains, one carrying register messages to the core and one returning the
 status. Their toggles, and the mark that asks for a full transfer after a register reset, pass two-flop synchronizers.
 The held data words are bounded by a maximum delay of 1.25 ns without clock latency in both directions, with no hold
-check between the clocks (the functional-mode constraints, section Clock crossings). The sign-off run of closure-2
+check between the clocks (the functional-mode constraints, section Clock crossings). The sign-off run of closure run 7
 lists 110 crossings by scheme and finds none unlisted: 6 through synchronizers, 102 data bits qualified by the
 handshakes (75 towards the core and 27 back) and 2 at the core reset.
 
@@ -267,7 +257,7 @@ clock after its pin falls and leaves it within three edges after the pin rises, 
 is held. The interface specification sets no order between the two resets. Loads and stores are accepted only once
 both domains are out of reset and the core has applied the full register transfer that follows.
 
-In the reset-X check of closure-2 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
+In the reset-X check of closure run 7 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
 `rst_n` released first and `reg_rst_n` about half a `reg_clk` cycle later), `ld_ready` rose 33 `clk` cycles after the
 release of `reg_rst_n`, and no control output was unknown in the 512 `clk` cycles that followed, with zero or unknown
 payload inputs.
@@ -360,16 +350,14 @@ operation and high in shift mode, where both clocks run at 10 ns.
      - `reg_clk`
      - 107
 
-Chain 15 holds the register side of the block, and the chains hold 9,713 flops in all (run closure-2).
-The scan shift check of closure-2 shifted 21,008 bits through all 16 chains of the final netlist in 1,954 cycles
+Chain 15 holds the register side of the block, and the chains hold 9,713 flops in all (closure run 7).
+The scan shift check of closure run 7 shifted 21,008 bits through all 16 chains of the final netlist in 1,954 cycles
 without error, at zero delay.
 
 Some points are not covered:
 
 - The constraints have two modes and hold `scan_en` and `scan_mode` constant in each, so the change of `scan_en`
   between shift and capture is not timed, and there is no capture mode.
-- In shift mode `scan_in[1]` misses hold by 15 ps at TT into the first flop of chain 1, which the timing ECO has not
-  yet repaired. Until it does, the tester's path to that pin needs 15 ps of hold beyond the zero minimum delay.
 - The sign-off equivalence check compares the netlist with `scan_en` and `scan_mode` low only.
 
 Power
@@ -377,7 +365,7 @@ Power
 
 The block's supply pins are its M9 straps, 16 of VDD and 16 of VSS. Below them an M8 mesh joins M5 straps across the
 logic and a grid of M5 straps over each macro, with rails on M1 and M2. M6 and M7 hold only the landings of the M5 to M8
-stacks. The table gives the two upper layers as built in run closure-2. Strap positions follow the grid settings of the
+stacks. The table gives the two upper layers as built in closure run 7. Strap positions follow the grid settings of the
 flow, which place every M8 strap centre at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks, and the
 first M9 strap centre 2.0 um inside the core edge.
 
@@ -407,10 +395,10 @@ first M9 strap centre 2.0 um inside the core edge.
      - VSS x 4.16, VDD x 6.08
      - 16 straps of each net, from y 2.15 to 126.37 left of the notch and to 63.26 below it
 
-A thin VDD strap (0.10 um) on M8 at y 33.16 serves the single cell row between the two macro rows of the bank. The
+A thin VDD strap (0.10 um) on M8 at y 26.76 serves the single cell row between the two macro rows of the bank. The
 VDD and VSS straps of a pair are 0.32 um apart on M8 and M9, where the wide-metal rule of the kit's technology LEF
-asks 1.0 um. The sign-off DRC of closure-2 reported no violation, but it ran on 55 of 273 windows and leaves out 17
-rules that stock blocks break too.
+asks 1.0 um. The sign-off DRC of closure run 7 reported no violation, but it ran on 55 of 273 windows and leaves out
+18 rules that stock blocks break too.
 
 The core's grid should continue the M9 straps at the same x positions, because the block's drop is measured from
 ideal supplies at exactly those shapes.
@@ -421,23 +409,24 @@ IR drop
 The specification's static budget is 2.5% of 0.63 V, 15.75 mV per rail at SS, and the block takes the whole of it as
 a single level (Antbird-LMQ specification, section Power grid). Drops add across levels. The drop of the core's and
 the chip's grids down to the block's M9 pins comes on top of the block's own, and the specification leaves nothing
-for it. On closure-2 the block used 9.19 mV and 9.87 mV, which would leave the levels above 6.56 mV on VDD and
-5.88 mV on VSS if the chip keeps 2.5% from bump to cell. The split between levels has to be agreed with the core.
+for it. In closure run 7 the block used 8.57 mV on VDD and 13.52 mV on VSS, which would leave the levels above
+7.18 mV on VDD and only 2.23 mV on VSS if the chip keeps 2.5% from bump to cell. The split between levels has to be
+agreed with the core, and VSS is the rail that limits it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - figure, sign-off run of closure-2
+   * - figure, sign-off run of closure run 7
      - value
    * - static drop on VDD
-     - 1.46% (9.19 mV), worst at (162.86, 40.77) over the bank
+     - 1.36% (8.57 mV), worst at (116.75, 44.01), a macro clock buffer in the bank
    * - static drop on VSS
-     - 1.57% (9.87 mV), worst at (162.43, 41.04)
+     - 2.15% (13.52 mV), worst at (132.41, 27.00), a clock buffer in the bank's middle row
    * - supply assumed at the pins
      - ideal, over the 16 M9 pin shapes of each net
    * - power at SS in the workload run
-     - 95.0 mW (about 151 mA per rail), 79.9 mW of it in the 18 macros
+     - 94.9 mW (about 151 mA per rail), 79.9 mW of it in the 18 macros
 
 Reserved tracks and clock layers
 --------------------------------
@@ -446,18 +435,20 @@ Every fifth track of the kit's M6 and M7 grid (0.064 um pitch, 0.032 um wires), 
 belongs to the core across the whole block. The M6 tracks run horizontally at y = 0.016 + 0.32k um, 402 of them over
 the height, and the M7 tracks vertically at x = 0.016 + 0.32k um, 642 over the width. The block has no wire, via, pin
 or power shape nearer to one of them than half a wire width plus the layer spacing, and they are not in its routing
-grid. The rule check of closure-2 found no shape on a reserved track among 5,128,512 and no reserved track left in
-the routing grid.
+grid. The rule check of closure run 7 found no shape on a reserved track among 5,100,952 and no reserved track left
+in the routing grid.
 
 The clearance was set for a wire of the default width on the track. No core wire on these tracks has been placed in
 any run, so the coupling between such wires and the block's wires beside them is in neither the block's parasitics
 nor its timing.
 
-The block routes its signals and clocks on M2 to M7 and nothing above M7 (sign-off of closure-2). Inside the block
+The block routes its signals and clocks on M2 to M7 and nothing above M7 (sign-off of closure run 7). Inside the block
 the clock nets from the pin down to the last stage before the flops route on M5 to M7 (Antbird-LMQ specification,
 section Manufacturability rules). The clock pins are on M5, so the core's clock wiring can reach them within the same
-layers. Closure-2 does not meet the rule yet. Its detailed route left 751 shapes of trunk nets on M1 to M4 away from
-their pins, among them wires of the first net below `clk` and of the `reg_clk` net near its pin.
+layers. Release 1.0 does not meet the rule. The detailed route of closure run 7 left 753 shapes of trunk nets on M1
+to M4 away from their pins. Seen from the top, these shapes are ordinary block wiring under the block's obstruction,
+but the trunk wires that they belong to are more resistive than the rule intends, which the block's own timing and
+clock figures already include.
 
 L1 install window
 -----------------
@@ -476,13 +467,14 @@ Estimates from the macro view
 -----------------------------
 
 The kit ships one typical Liberty view of `fakeregfile_32x46`, which the constraints derate by 10% at every corner,
-and sign-off takes each macro's power from that view (about 4.4 mW). The following figures of closure-2 rest on it
-and are estimates:
+and sign-off takes each macro's power from that view (about 4.4 mW). The following figures of closure run 7 rest on
+it and are estimates:
 
-- every slack through a macro, among them -35 ps from the match stage into the store-data read address at SS and the
-  hold miss of -7 ps at FF into the macros' write data
-- the `clk` insertion delay, whose latest sinks are macro clock pins loaded with the view's pin capacitance
-- the power of the block, 79.9 of its 95.0 mW, and the IR drop above
+- every slack through a macro, among them the worst setup slack, +12.1 ps at SS from the match stage into the
+  store-data read address
+- the `clk` skew, whose earliest sinks are the store-data macros' clock pins, loaded with the view's pin capacitance
+- the power of the block, 79.9 of its 94.9 mW, and the IR drop above
+
 - the Liberty views of the block wherever an arc passes a macro
 
 Hand-off views
@@ -494,5 +486,153 @@ at SS and FF, one SDC for each mode (func and shift), an abstract LEF of the L w
 Liberty models at SS and FF with a table that checks them against the block's own timing. The kit has one set of
 extraction rules, so both SPEF files come from the same extraction. The SDC and the abstract that the final stage
 writes beside its database are not hand-off views. That SDC holds neither mode's case analysis, and that abstract
-covers the whole bounding box on every layer, the notch and the reserved tracks included. The model check of run
-closure-2 is in the run record Hand-off views of closure-2.
+covers the whole bounding box on every layer, the notch and the reserved tracks included.
+
+`make model-check` compares the `func` models with the block's own timing on the extracted wires, port by port. The
+models carry no derate and no clock uncertainty of their own, so a figure may differ by up to 10 ps and 5% of the
+block's clock and data path. Outputs are read at the constraints' load of 10 fF. Closure run 7 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 12 12 12 10
+
+   * - corner
+     - port
+     - check
+     - clock
+     - model (ps)
+     - block (ps)
+     - difference (ps)
+     - bound (ps)
+   * - SS
+     - `ld_valid`
+     - setup
+     - `clk`
+     - -31.0
+     - -18.3
+     - -12.7
+     - 24.8
+   * - SS
+     - `ld_valid`
+     - hold
+     - `clk`
+     - 140.1
+     - 166.0
+     - -25.8
+     - 30.7
+   * - SS
+     - `rst_n`
+     - setup
+     - `clk`
+     - -202.7
+     - -190.6
+     - -12.1
+     - 24.4
+   * - SS
+     - `reg_req`
+     - setup
+     - `reg_clk`
+     - 277.8
+     - 300.2
+     - -22.4
+     - 35.7
+   * - SS
+     - `reg_req`
+     - hold
+     - `reg_clk`
+     - 20.0
+     - 36.7
+     - -16.7
+     - 21.1
+   * - SS
+     - `fwd_valid`
+     - output
+     - `clk`
+     - 568.3
+     - 577.8
+     - -9.5
+     - 38.9
+   * - SS
+     - `drain_data[0]`
+     - output
+     - `clk`
+     - 458.9
+     - 465.2
+     - -6.3
+     - 33.3
+   * - SS
+     - `reg_ack`
+     - output
+     - `reg_clk`
+     - 269.6
+     - 266.3
+     - 3.3
+     - 23.3
+   * - FF
+     - `ld_valid`
+     - setup
+     - `clk`
+     - -49.5
+     - -41.3
+     - -8.1
+     - 19.3
+   * - FF
+     - `ld_valid`
+     - hold
+     - `clk`
+     - 104.6
+     - 119.2
+     - -14.6
+     - 22.7
+   * - FF
+     - `rst_n`
+     - setup
+     - `clk`
+     - -139.5
+     - -131.6
+     - -7.9
+     - 19.1
+   * - FF
+     - `reg_req`
+     - setup
+     - `reg_clk`
+     - 128.4
+     - 140.2
+     - -11.9
+     - 23.7
+   * - FF
+     - `reg_req`
+     - hold
+     - `reg_clk`
+     - 30.4
+     - 39.2
+     - -8.8
+     - 16.5
+   * - FF
+     - `fwd_valid`
+     - output
+     - `clk`
+     - 335.5
+     - 343.8
+     - -8.3
+     - 27.2
+   * - FF
+     - `drain_data[0]`
+     - output
+     - `clk`
+     - 273.6
+     - 279.4
+     - -5.8
+     - 24.0
+   * - FF
+     - `reg_ack`
+     - output
+     - `reg_clk`
+     - 151.9
+     - 151.5
+     - 0.3
+     - 17.6
+
+Every compared figure lies within its bound. The views also carry the sign-off report, its DRC and routing markers,
+the router's reports of the block's route and of both ECO routes, and the logs of the project's own scripts, under
+build/views/reports/.

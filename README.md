@@ -10,7 +10,7 @@ quarter to the core's L1 tag array.
 
 The block is not signed off. The sign-off command passes on the release database (SIGNOFF PASS), but the project's
 rule check still finds 753 clock-trunk shapes on M1 to M4, against the specification's rule that trunks route on M5
-to M7 (see Status). Release 1.0 (doc/release.rst) hands the block over as it stands.
+to M7 (see Status). The release note (Antbird-LMQ release 1.0) says what release 1.0 hands over as it stands.
 
 Every figure below comes from closure run 7 (record Closure run 7), one `make signoff` from an empty build folder in
 a fresh clone of commit f5e0d7a, which took 1 h 32 min. The RTL is that of commit 87dc19a: frozen at 9a765f2 with
@@ -68,7 +68,8 @@ Closed:
   a timing ECO in two passes on the extracted wires of the routed database (`make flow-eco`).
 - Closure to the sign-off command's PASS (records Closure run 2 to Closure run 7): routing, setup and hold in both
   modes, slew and clock-pin slew, clock insertion and skew, IR drop, DRC and LVS.
-- Hand-off views built by `make views` from the final database (see Hand-off views).
+- Hand-off views built by `make views` from the final database (see Hand-off views), the integration notes and the
+  release note, both brought up to closure run 7.
 
 Open:
 - Clock trunk shapes on M1 to M4: 753 in closure run 7 (`check_rules`, row in `signoff/pending`). The detailed route
@@ -103,8 +104,8 @@ Known weaknesses:
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
 - The hand-off's timing models carry no derate. On closure run 7 they differ from the block's own figures by up to
   25.8 ps on the ports that `make model-check` compares, each within its bound of 10 ps and 5% of the path (table in
-  `build/views/model_check.txt`, copied into the integration notes), and OpenROAD's global router widens the abstract's obstructions enough to close its
-  reserved-track slots (record Hand-off views of closure run 2).
+  `build/views/model_check.txt`, copied into the integration notes). OpenROAD's global router widens the abstract's
+  obstructions enough to close its reserved-track slots (record Hand-off views of closure run 2).
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
   1.0 um. The sign-off DRC of closure run 7 did not flag it, but its deck ran on 55 of the die's 273 windows.
@@ -161,5 +162,5 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO and views |
 | `scripts/` | the floorplan and flow checks, the own sign-off scripts (scan shift, reset X, rules, clock, cells, views), the model check and the CI summary |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, protocol chapter, design review and integration notes |
+| `doc/` | specification, interface, protocol chapter, design review, integration notes and release note |
 | `runs/` | the run table and the records of runs that decided something |
