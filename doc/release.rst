@@ -79,8 +79,8 @@ estimate.
 Open items
 ----------
 
-- Clock trunk shapes on M1 to M4 (753), the one row of signoff/pending. Three attempts have not closed it (records
-  Clock trunks through the detailed route and Closure run 5).
+- Clock trunk shapes on M1 to M4 (753), the one row of signoff/pending. Four attempts have not closed it (records
+  Clock trunks through the detailed route, Closure run 5 and Detailed route from the trunk stage).
 - The timing ECO's incremental global route may lay a guide through the notch corner. It left one M2 spacing marker
   against the notch in closure runs 5 and 6 and none in closure run 7, whose ECO touched no net beside the notch.
 - The weaknesses listed in the README, among them the macro's typical-only view and the DRC deck's partial window

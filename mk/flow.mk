@@ -153,8 +153,9 @@ flow-route: $(FLOW_ROUTE_ODB)
 
 # CLOCK TRUNKS
 # The trunk nets routed alone on M5 to M7 from the global route (record Clock trunks through the detailed route),
-# with FIXED wiring. The detailed route does not start from this database yet: the router reports nothing between
-# FIXED wiring and the power grid, and the stage leaves 32 such violations. Pin access runs in a session of its own,
+# with FIXED wiring. The detailed route does not start from this database: the router reports nothing about FIXED
+# wiring, and a route of the block from it ended clean while sign-off found 5,732 minimum-area markers and 6 shorts
+# on the trunks (record Detailed route from the trunk stage). Pin access runs in a session of its own,
 # because the router reads the trunk script's blockages only when it first loads the block. The second run of the
 # trunk script routes again the trunk nets that the first left on M1 to M4 away from their pins.
 FLOW_TRUNKS_ODB := $(FLOW_DIR)/5_2_trunks.odb

@@ -123,7 +123,8 @@ Own scripts: `check_scan` (21,008 bits through 16 chains in 1,954 cycles), `chec
 Open
 ----
 
-- Clock trunk shapes on M1 to M4 (753), as in every run since the third pass.
+- Clock trunk shapes on M1 to M4 (753), as in every run since the third pass. A route of this run's global route
+  from the trunk stage is recorded in Detailed route from the trunk stage.
 - The ECO's route has no defence against the notch marker of closure runs 5 and 6. Its incremental global route may
   still lay a guide through the notch corner, and only the draw of this run kept the nets that it routed away from
   the notch's edge.

@@ -77,7 +77,10 @@ Open:
   (`make flow-trunks`) routes the trunks alone on M5 to M7 with FIXED wiring and passes the rule check on the global
   route, but the route does not start from it, because the router checks nothing between FIXED wiring and the power
   grid and the stage leaves 32 such violations. Rerouting the trunks alone after the route failed twice (records Clock
-  trunks through the detailed route, Closure run 5). Three attempts have not closed the rule, and it stays open.
+  trunks through the detailed route, Closure run 5). A full route of the block from the trunk stage converged and
+  passed the rule check, but sign-off found 5,732 minimum-area markers, spacing markers against the grid and 6 shorts
+  on the FIXED trunks, which no router iteration had reported (record Detailed route from the trunk stage). Four
+  attempts have not closed the rule, and it stays open.
 
 Known weaknesses:
 - The timing ECO routes the nets it changes from an incremental global route that may end over capacity. In closure
