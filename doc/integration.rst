@@ -8,9 +8,12 @@ and the clocks, resets, register port and writeback leave through the top edge. 
 
 Figures come from two kinds of source. Budgets and limits are those of the Antbird-LMQ specification and of the
 block's constraints. Everything measured comes from closure run 7, one `make signoff` from an empty build folder at
-commit f5e0d7a (RTL 87dc19a), which is the database of release 1.0: its final database, the sign-off run on it and
-the project's own checks on it (record Closure run 7). The sign-off command passes on that database. The block is
-not signed off, because 753 shapes of clock trunk nets lie on M1 to M4 (see Reserved tracks and clock layers).
+commit f5e0d7a (RTL 87dc19a): its final database, the sign-off run on it and the project's own checks on it (record
+Closure run 7). The release run, closure run 8 at commit 63dbb24, built the block again with the same flow files. The
+global router does not repeat exactly, so its figures differ by a few picoseconds, and its clock insertion delay is
+341.1 ps and its static drop 2.13% on VSS (record Closure run 8). The sign-off command passes on both databases. The
+block is not signed off, because shapes of clock trunk nets lie on M1 to M4 (753 and 880, see Reserved tracks and
+clock layers).
 
 Outline
 -------

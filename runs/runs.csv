@@ -74,3 +74,5 @@ closure-7-place,87dc19a,12,placement,56744,51610,9713,8531.7,57.3,5.6,0.0,,,,clo
 closure-7-grt,87dc19a,12,global route with repair,59884,52053,9713,9076.9,60.2,-11.0,-15.8,,0,,closure-7.rst
 closure-7-route,87dc19a,12,detailed route uncapped (twelve threads),59884,52053,9713,9076.9,60.2,,,,0,0,closure-7.rst
 closure-7-final,87dc19a,12,two timing ECO passes and final database (signoff SS),59912,52053,9713,9081.6,,12.1,0.0,3.7,0,0,closure-7.rst
+closure-8-grt,87dc19a,12,global route with repair (release run),59887,52053,9713,9076.9,60.2,-0.9,-1.7,,0,,closure-8.rst
+closure-8-final,87dc19a,12,two timing ECO passes and final database (signoff SS; release run),59919,52053,9713,9081.9,,5.8,0.0,5.2,0,0,closure-8.rst

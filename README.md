@@ -6,50 +6,54 @@ of eight threads until they drain to L2, forwards store bytes to younger loads o
 It is hardened as one flat block, `lmq`, on ASAP7 at 800 MHz, inside an L-shaped outline that leaves the upper-right
 quarter to the core's L1 tag array.
 
-![lmq after the detailed route and two timing ECO passes, closure run 7](runs/closure-7-final.png)
+![lmq after the detailed route and two timing ECO passes, closure run 8](runs/closure-8-final.png)
 
 The block is not signed off. The sign-off command passes on the release database (SIGNOFF PASS), but the project's
-rule check still finds 753 clock-trunk shapes on M1 to M4, against the specification's rule that trunks route on M5
-to M7 (see Status). The release note (Antbird-LMQ release 1.0) says what release 1.0 hands over as it stands.
+rule check still finds clock-trunk shapes on M1 to M4 (880 in the release run), against the specification's rule that
+trunks route on M5 to M7 (see Status). The release note (Antbird-LMQ release 1.0) says what release 1.0 hands over as
+it stands.
 
-Every figure below comes from closure run 7 (record Closure run 7), one `make signoff` from an empty build folder in
-a fresh clone of commit f5e0d7a, which took 1 h 32 min. The RTL is that of commit 87dc19a: frozen at 9a765f2 with
-twelve store entries per thread, changed after freeze for the review of the as-built drain pipeline and register
-crossing (D1 to D4), and then in the structure of the CAM's drain read for routability, with the same function. The
-sign-off command within that run failed only because signoff/pending still listed routing and slack, which no longer
-missed. With those rows removed, `signoff run signoff/lmq.toml --record` on the same build gave SIGNOFF PASS and wrote
-runs/signoff.csv. Figures that rest on the macro's model are estimates, because the kit ships only a typical view of
-`fakeregfile_32x46`, which the timer derates by 10%.
+The figures below come from two runs of `make signoff`, each from an empty build folder in a fresh clone. Closure run
+8 (record Closure run 8) is the release run, at commit 63dbb24, and gave SIGNOFF PASS within the run in 1 h 59 min.
+Closure run 7 (record Closure run 7), at commit f5e0d7a with the same flow files, is the run from which the
+integration notes take their figures. Its sign-off command failed only because signoff/pending still listed routing
+and slack, which no longer missed, and with those rows removed `signoff run signoff/lmq.toml --record` on the same
+build gave SIGNOFF PASS and wrote runs/signoff.csv. The two runs differ from the global route on, because the global
+router does not repeat exactly at eight threads. The RTL is that of commit 87dc19a: frozen at 9a765f2 with twelve
+store entries per thread, changed after freeze for the review of the as-built drain pipeline and register crossing
+(D1 to D4), and then in the structure of the CAM's drain read for routability, with the same function. Figures that
+rest on the macro's model are estimates, because the kit ships only a typical view of `fakeregfile_32x46`, which the
+timer derates by 10%.
 
 ## Targets and results
 
-| target | specification | measured in closure run 7 | by |
-|---|---|---|---|
-| lookups per 1,000 cycles | 1000 | 1000 | sign-off bench, run `workload` |
-| commits per 1,000 cycles | 1000 | 1000 (and 1000 for one thread that loads and stores every cycle, case `drain_one_thread_loads`) | sign-off bench |
-| fill beats per 1,000 cycles | 1000 | 1000 | sign-off bench, run `workload` |
-| load to forwarded data | at most 5 cycles | 4 cycles | sign-off bench, run `workload` |
-| coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | sign-off coverage |
-| mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 in control | sign-off mutants |
-| placed cells | about 50,000 | 56,744 placed (51,610 without buffers and ties), 59,912 in the final database | flow reports |
-| starting utilization | 50% | 57.3% placed, 60.3% in the final database | flow reports, `check_cells` |
-| die area | at most 26,372.4 um2 | 26,372.3 um2 (205.20 x 128.52 um, notch 102.60 x 64.26 um) | sign-off goals |
-| SLVT share of cells | at most 32% | 14.81% | `check_cells` |
-| setup at 1.25 ns, SS, 5% OCV | no violation | +12.1 ps in `func`, +224 ps in `shift` | sign-off slack |
-| hold, SS, TT and FF | no violation | +3.7 ps at FF, +8.9 ps at TT, +11.1 ps at SS, in both modes | sign-off slack |
-| clock-pin slew at TT | 60 ps | 31.1 ps | sign-off clocks |
-| clock skew over every sink | 80 ps | 65.9 ps (`clk`), 15.9 ps (`reg_clk`) on the extracted wires at SS | `check_clock` |
-| clock insertion delay | 350 ps | 342.0 ps (`clk`), 140.1 ps (`reg_clk`) | `check_clock` |
-| port budgets and uncertainty in the SDC | as specified | 23 of 23 items pass; port-register skew 28.6 ps against 62.5 ps | sign-off sdc, clocks |
-| register-port crossings | listed by scheme | 110 crossings, none unlisted | sign-off crossings |
-| slew, capacitance and fanout | Liberty limits | no pin over | sign-off electrical |
-| detailed routing | no violation | 0 after the block's route (iteration 8) and after each ECO route; sign-off routing passes | flow, sign-off routing |
-| clock trunks on M5 to M7 | zero violations | 753 trunk shapes on M1 to M4 away from their pins: missed | `check_rules` |
-| one site of padding | zero violations | 0 | `check_rules` |
-| one track in five on M6 and M7 reserved | zero violations | 0 of 5,100,952 shapes on a reserved track, no reserved track in the routing grid | `check_rules` |
-| static IR drop | 2.5% per rail | 1.36% on VDD, 2.15% on VSS, each macro at the kit view's own power (about 4.4 mW) | sign-off ir |
-| DRC, LVS, antennas | clean | DRC pass (the deck on 55 of 273 windows); LVS pass; antennas not judged (the kit has no antenna rules) | sign-off drc, lvs |
-| power at SS, workload | (estimate) | 94.9 mW, 79.9 mW of it in the 18 macros | sign-off power |
+| target | specification | closure run 8 (release, 63dbb24) | closure run 7 (f5e0d7a) | by |
+|---|---|---|---|---|
+| lookups per 1,000 cycles | 1000 | 1000 | 1000 | sign-off bench, run `workload` |
+| commits per 1,000 cycles | 1000 | 1000 (and 1000 for one thread that loads and stores every cycle, case `drain_one_thread_loads`) | 1000 | sign-off bench |
+| fill beats per 1,000 cycles | 1000 | 1000 | 1000 | sign-off bench, run `workload` |
+| load to forwarded data | at most 5 cycles | 4 cycles | 4 cycles | sign-off bench, run `workload` |
+| coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | the same | sign-off coverage |
+| mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 in control | the same | sign-off mutants |
+| placed cells | about 50,000 | 56,744 placed (51,610 without buffers and ties), 59,919 in the final database | 56,744 and 59,912 | flow reports |
+| starting utilization | 50% | 57.3% placed, 60.3% in the final database | the same | flow reports, `check_cells` |
+| die area | at most 26,372.4 um2 | 26,372.3 um2 (205.20 x 128.52 um, notch 102.60 x 64.26 um) | the same | sign-off goals |
+| SLVT share of cells | at most 32% | 14.71% | 14.81% | `check_cells` |
+| setup at 1.25 ns, SS, 5% OCV | no violation | +5.8 ps in `func`, +237.6 ps in `shift` | +12.1 ps, +224.4 ps | sign-off slack |
+| hold, SS, TT and FF | no violation | +5.2 ps at FF, +10.6 ps at TT, +16.8 ps at SS, in both modes | +3.7, +8.9 and +11.1 ps | sign-off slack |
+| clock-pin slew at TT | 60 ps | 32.6 ps | 31.1 ps | sign-off clocks |
+| clock skew over every sink | 80 ps | 65.5 ps (`clk`), 15.4 ps (`reg_clk`) on the extracted wires at SS | 65.9 ps, 15.9 ps | `check_clock` |
+| clock insertion delay | 350 ps | 341.1 ps (`clk`), 139.6 ps (`reg_clk`) | 342.0 ps, 140.1 ps | `check_clock` |
+| port budgets and uncertainty in the SDC | as specified | 23 of 23 items pass; port-register skew 24.9 ps against 62.5 ps | 23 of 23; 28.6 ps | sign-off sdc, clocks |
+| register-port crossings | listed by scheme | 110 crossings, none unlisted | the same | sign-off crossings |
+| slew, capacitance and fanout | Liberty limits | no pin over | no pin over | sign-off electrical |
+| detailed routing | no violation | 0 after the block's route (iteration 17) and in the final database; the first ECO route ended with one M2 marker at the notch, which the second pass cleared | 0 after the block's route (iteration 8) and after each ECO route | flow, sign-off routing |
+| clock trunks on M5 to M7 | zero violations | 880 trunk shapes on M1 to M4 away from their pins: missed | 753: missed | `check_rules` |
+| one site of padding | zero violations | 0 | 0 | `check_rules` |
+| one track in five on M6 and M7 reserved | zero violations | 0 of 5,098,068 shapes on a reserved track, no reserved track in the routing grid | 0 of 5,100,952 | `check_rules` |
+| static IR drop | 2.5% per rail | 1.35% on VDD, 2.13% on VSS, each macro at the kit view's own power (about 4.4 mW) | 1.36%, 2.15% | sign-off ir |
+| DRC, LVS, antennas | clean | DRC pass (the deck on 55 of 273 windows); LVS pass; antennas not judged (the kit has no antenna rules) | the same | sign-off drc, lvs |
+| power at SS, workload | (estimate) | 94.9 mW, 79.9 mW of it in the 18 macros | the same | sign-off power |
 
 ## Status
 
@@ -66,13 +70,14 @@ Closed:
   grid with a grid of its own over each macro, scan swap and stitching of 16 chains, the store CAM placed as a designed
   array (`flow/lmq/cam_place.tcl`), the clock tree, resistance-aware global routing with repair, the detailed route and
   a timing ECO in two passes on the extracted wires of the routed database (`make flow-eco`).
-- Closure to the sign-off command's PASS (records Closure run 2 to Closure run 7): routing, setup and hold in both
+- Closure to the sign-off command's PASS (records Closure run 2 to Closure run 8): routing, setup and hold in both
   modes, slew and clock-pin slew, clock insertion and skew, IR drop, DRC and LVS.
 - Hand-off views built by `make views` from the final database (see Hand-off views), the integration notes and the
   release note, both brought up to closure run 7.
 
 Open:
-- Clock trunk shapes on M1 to M4: 753 in closure run 7 (`check_rules`, row in `signoff/pending`). The detailed route
+- Clock trunk shapes on M1 to M4: 880 in closure run 8 and 753 in closure run 7 (`check_rules`, row in
+  `signoff/pending`). The detailed route
   routes the trunk nets with all the others, and the router has no layer range of its own for a net. The trunk stage
   (`make flow-trunks`) routes the trunks alone on M5 to M7 with FIXED wiring and passes the rule check on the global
   route, but the route does not start from it, because the router checks nothing between FIXED wiring and the power
@@ -83,12 +88,14 @@ Open:
   attempts have not closed the rule, and it stays open.
 
 Known weaknesses:
-- The timing ECO routes the nets it changes from an incremental global route that may end over capacity. In closure
-  runs 5 and 6 that route laid one net's guides through the notch corner, and the ECO's detailed route kept one M2
-  spacing marker against the notch obstruction (records Closure run 5 and Closure run 6). Closure run 7 has no such
-  marker only because no net that its ECO touched ran beside the notch's edge.
-- The global route's repair did not repeat exactly between closure runs 5 and 7, with the same inputs and thread
-  counts on two machines, so the later stages differ from run to run.
+- The timing ECO's detailed route can end with one M2 spacing marker against the notch obstruction. Its first pass did
+  in closure runs 5, 6 and 8, and the marker stayed in the final database of runs 5 and 6; in run 8 the second pass
+  cleared it, and in run 7 no net that the ECO touched ran beside the notch's edge. A temporary keep-away band of
+  0.108 um on M2 and M3 along the notch during the ECO's routes cleared the marker of run 8's first pass in a study,
+  but has not run through a whole flow (record Closure run 8).
+- The global router does not repeat exactly at eight threads (700,850 against 700,881 um from the same database in
+  closure runs 7 and 8), so every later stage differs from run to run, by a few picoseconds of slack and about a
+  hundred trunk shapes.
 - The protocol models were written alongside the RTL of the miss table, merge list and fill units, not before it. They
   leave out ECC, thread enables, resets, the writeback queue and the drain watermark (see the chapter Miss and drain
   protocol), and with one store in flight they cannot check that the load's thread steps aside only while another
