@@ -72,14 +72,13 @@ Closed:
   a timing ECO in two passes on the extracted wires of the routed database (`make flow-eco`).
 - Closure to the sign-off command's PASS (records Closure run 2 to Closure run 8): routing, setup and hold in both
   modes, slew and clock-pin slew, clock insertion and skew, IR drop, DRC and LVS.
-- Hand-off views built by `make views` from the final database (see Hand-off views), the integration notes and the
-  release note, both brought up to closure run 7.
+- Hand-off views built by `make views` from the final database (see Hand-off views), the integration notes (figures
+  of closure run 7) and the release note (figures of closure run 8), and the tag `release-1.0`.
 
 Open:
 - Clock trunk shapes on M1 to M4: 880 in closure run 8 and 753 in closure run 7 (`check_rules`, row in
-  `signoff/pending`). The detailed route
-  routes the trunk nets with all the others, and the router has no layer range of its own for a net. The trunk stage
-  (`make flow-trunks`) routes the trunks alone on M5 to M7 with FIXED wiring and passes the rule check on the global
+  `signoff/pending`). The detailed route routes the trunk nets with all the others, and the router has no layer
+  range of its own for a net. The trunk stage (`make flow-trunks`) routes the trunks alone on M5 to M7 with FIXED wiring and passes the rule check on the global
   route, but the route does not start from it, because the router checks nothing between FIXED wiring and the power
   grid and the stage leaves 32 such violations. Rerouting the trunks alone after the route failed twice (records Clock
   trunks through the detailed route, Closure run 5). A full route of the block from the trunk stage converged and
