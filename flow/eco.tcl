@@ -75,22 +75,59 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The clock trunks come from the trunk stage with FIXED wiring, which the detailed router keeps. A trunk net that
+# loses its wires here is routed again like any other net and may then run on M1 to M4, so the stage counts them.
+proc fixed_wiring {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    $decoder next
+    return [expr {[$decoder getWireType] eq "FIXED"}]
+}
+set fixed_touched 0
 dict for {name net} $touched {
+    incr fixed_touched [fixed_wiring $net]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets routed again, $fixed_touched of them with FIXED wiring"
 # The routed block still holds the router's detours where its last iteration left violations, so the incremental
 # route of the touched nets is allowed to end over capacity there, and the detailed router takes them as they come.
 global_route -end_incremental -resistance_aware -allow_congestion
+# NOTCH KEEP-AWAY
+# The ECO's route keeps its M2 and M3 wires 0.108 um off the notch: a temporary obstruction along the notch's inner
+# edges, removed before the database is written. The first ECO route of closure runs 5, 6 and 8 ended with one M2
+# marker at the notch's inner corner, and with this band the first pass on closure run 8's route ended clean
+# (record Closure run 8, Keep-away study).
+set keepaway {}
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M2"} continue
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+set width [expr {round(0.108 * $dbu)}]
+foreach name {M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend keepaway [odb::dbObstruction_create $block $layer [expr {$notch_x0 - $width}] [expr {$notch_y0 - $width}] \
+        $notch_x0 $notch_y1]
+    lappend keepaway [odb::dbObstruction_create $block $layer $notch_x0 [expr {$notch_y0 - $width}] $notch_x1 $notch_y0]
+}
+puts "eco: notch keep-away at ([expr {double($notch_x0) / $dbu}], [expr {double($notch_y0) / $dbu}])"
 file delete -force $reports/${stage}_drc.rpt
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 
 # MARKERS LEFT BY THE ROUTE
 # Where the detailed route ends with markers, the nets that they name and the nets of the cells within 2 um of
-# them lose their wires and are routed again once, from a new global route. The guides of the marker nets are
+# them lose their wires and are routed again once, from a new global route. Clock trunks keep their FIXED wires. The guides of the marker nets are
 # written to the log first, so that a marker that stays can be traced to its global route.
 proc marker_nets {report} {
     global block dbu
@@ -110,7 +147,7 @@ proc marker_nets {report} {
             if {$net eq "NULL"} {
                 error "eco: net $name of a marker is not in the block"
             }
-            if {![$net isSpecial]} {
+            if {![$net isSpecial] && ![fixed_wiring $net]} {
                 dict set nets [$net getName] $net
             }
         }
@@ -128,7 +165,7 @@ proc marker_nets {report} {
                 if {[$box xMax] < $rx0 || [$box xMin] > $rx1 || [$box yMax] < $ry0 || [$box yMin] > $ry1} continue
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
+                    if {$net ne "NULL" && ![$net isSpecial] && ![fixed_wiring $net]} {
                         dict set nets [$net getName] $net
                     }
                 }
@@ -163,6 +200,10 @@ if {[dict size $nets]} {
     file rename -force $reports/${stage}_drc.rpt $reports/${stage}_drc_first.rpt
     detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
         -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+}
+
+foreach obstruction $keepaway {
+    odb::dbObstruction_destroy $obstruction
 }
 
 # FILL

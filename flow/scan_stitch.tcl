@@ -194,7 +194,7 @@ foreach run $chains {
         set previous [[$inst findITerm QN] getNet]
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    lappend tie_nets [$scan_out getNet]
+    lappend tie_nets [[$scan_out getNet] getName]
     $scan_out disconnect
     $scan_out connect $previous
     puts $report "chain $chain flops [llength $run] first [lindex $run 0] last [lindex $run end]"
@@ -202,8 +202,11 @@ foreach run $chains {
 }
 close $report
 
-# The RTL tied the scan outputs low. Remove a tie cell that now drives nothing.
-foreach net [lsort -unique $tie_nets] {
+# The RTL tied the scan outputs low. Remove a tie cell that now drives nothing. The nets go by name: sorted by
+# their handles, which hold memory addresses, the order of removal and with it the database ids that later stages
+# hand out changed from run to run, and closure runs 7 and 8 parted at the placement repair.
+foreach name [lsort -unique $tie_nets] {
+    set net [$block findNet $name]
     if {[llength [$net getBTerms]]} continue
     set loads 0
     foreach iterm [$net getITerms] {

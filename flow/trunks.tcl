@@ -91,17 +91,46 @@ proc low_shapes_away {net} {
     return $away
 }
 
+# A violation of the router's report is real unless it lies only between one net and the stage's own blockages,
+# which go again before the database is written. The blockages hide nothing of the trunks' spacing to the power
+# grid and to other nets' pins, so those violations name a second net.
+proc real_violation_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        error "router report $report is missing"
+    }
+    set channel [open $report]
+    set count 0
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {string map {\\ {}} $name}]]
+        if {[string match *obstruction:* $sources] && [llength $names] < 2} continue
+        incr count
+        lappend nets {*}$names
+    }
+    close $channel
+    return [list $count [lsort -unique $nets]]
+}
+set violated {}
+if {[info exists ::env(LMQ_TRUNK_REPORT)]} {
+    lassign [real_violation_nets $::env(LMQ_TRUNK_REPORT)] count violated
+    puts "real violations of the first run: $count, on [llength $violated] nets"
+}
+
 set unrouted {}
 set cleared 0
+set rerouted 0
 foreach net $trunks {
     if {[$net getWire] ne "NULL"} {
-        if {![low_shapes_away $net]} continue
+        set again [expr {[string map {\\ {}} [$net getName]] in $violated}]
+        if {!$again && ![low_shapes_away $net]} continue
         odb::dbWire_destroy [$net getWire]
         incr cleared
+        incr rerouted $again
     }
     lappend unrouted $net
 }
-puts "trunk nets to route: [llength $unrouted], of them taken out again: $cleared"
+puts "trunk nets to route: [llength $unrouted], of them taken out again: $cleared ($rerouted for real violations)"
 
 # OTHER NETS SET ASIDE
 # The detailed router routes every net that has guides. The guides of all other nets, routed trunks among them,
@@ -171,31 +200,44 @@ foreach net $unrouted {
     }
 }
 
-# Each side of an island reaches as far as the nearest neighbour allows: left, bottom, right, top.
+# Each side of an island reaches as far as the nearest neighbour allows: left, bottom, right, top. On M4, the last
+# horizontal layer under the trunks, an island reaches 0.45 um left and right: the M5 straps stand in pairs 0.2 um
+# apart, whose width (0.12 um) needs 0.072 um of M5 spacing, so no via landing fits between them, and a trunk pin
+# under a pair must leave it on M4 (the first trunk stage's 32 violations against the grid lay there, record
+# Detailed route from the trunk stage). 0.45 um plus the clearance stays inside the one global-routing cell
+# (0.57 um) that the rule check allows.
 set pins [lsort -integer -index 0 $pins]
-set limits [lrepeat [llength $pins] [lrepeat 4 $reach]]
-set near [expr {2 * ($reach + $guard)}]
-for {set a 0} {$a < [llength $pins]} {incr a} {
-    lassign [lindex $pins $a] ax0 ay0 ax1 ay1
-    for {set b [expr {$a + 1}]} {$b < [llength $pins]} {incr b} {
-        lassign [lindex $pins $b] bx0 by0 bx1 by1
-        if {$bx0 > $ax1 + $near} break
-        set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
-        set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
-        if {$gap_x >= $near || $gap_y >= $near} continue
-        # The cut goes across the wider of the two gaps.
-        if {$gap_x >= $gap_y} {
-            set cut [expr {max(0, $gap_x / 2 - $guard)}]
-            set sides [expr {$bx0 >= $ax1 ? {2 0} : {0 2}}]
-        } else {
-            set cut [expr {max(0, $gap_y / 2 - $guard)}]
-            set sides [expr {$by0 >= $ay1 ? {3 1} : {1 3}}]
+proc island_limits {pins reach_x reach_y} {
+    set limits [lrepeat [llength $pins] [list $reach_x $reach_y $reach_x $reach_y]]
+    set near_x [expr {2 * ($reach_x + $::guard)}]
+    set near_y [expr {2 * ($reach_y + $::guard)}]
+    for {set a 0} {$a < [llength $pins]} {incr a} {
+        lassign [lindex $pins $a] ax0 ay0 ax1 ay1
+        for {set b [expr {$a + 1}]} {$b < [llength $pins]} {incr b} {
+            lassign [lindex $pins $b] bx0 by0 bx1 by1
+            if {$bx0 > $ax1 + $near_x} break
+            set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+            set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+            if {$gap_x >= $near_x || $gap_y >= $near_y} continue
+            # The cut goes across the wider of the two gaps.
+            if {$gap_x >= $gap_y} {
+                set cut [expr {max(0, $gap_x / 2 - $::guard)}]
+                set sides [expr {$bx0 >= $ax1 ? {2 0} : {0 2}}]
+            } else {
+                set cut [expr {max(0, $gap_y / 2 - $::guard)}]
+                set sides [expr {$by0 >= $ay1 ? {3 1} : {1 3}}]
+            }
+            lassign $sides side_a side_b
+            lset limits $a $side_a [expr {min([lindex $limits $a $side_a], $cut)}]
+            lset limits $b $side_b [expr {min([lindex $limits $b $side_b], $cut)}]
         }
-        lassign $sides side_a side_b
-        lset limits $a $side_a [expr {min([lindex $limits $a $side_a], $cut)}]
-        lset limits $b $side_b [expr {min([lindex $limits $b $side_b], $cut)}]
     }
+    return $limits
 }
+set layer_limits [dict create]
+dict set layer_limits M2 [island_limits $pins $reach $reach]
+dict set layer_limits M3 [dict get $layer_limits M2]
+dict set layer_limits M4 [island_limits $pins [expr {round(0.45 * $dbu)}] $reach]
 
 # The blocked area outside a set of islands is cut into bands at every island edge, and a gap that continues into
 # the next band grows upwards instead of starting a new rectangle.
@@ -274,7 +316,7 @@ foreach net $trunks {
 set obstructions {}
 foreach name {M2 M3 M4} {
     set islands [dict get $wires $name]
-    foreach pin $pins limit $limits {
+    foreach pin $pins limit [dict get $layer_limits $name] {
         lassign $pin x0 y0 x1 y1
         lassign [lmap side $limit {expr {$side + $clearance}}] left bottom right top
         lappend islands [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
@@ -308,8 +350,45 @@ foreach {net guides} $stashed {
 # TRUNK WIRES FIXED
 # From its fourth iteration on, the detailed router rips up the nets at each violation and routes them again on any
 # layer, trunks included. It leaves nets with FIXED wiring alone, so every trunk wire is encoded again with that
-# type. The copy must match the original shape for shape.
-proc fix_wiring {net} {
+# type, except the wires of nets that still have a real violation: the block's route repairs those.
+# The copy must match the original shape for shape. The scripting interface returns no offsets of a wire's patches
+# (the decoder's rectangles), and an earlier copy that took them from the wire's shapes wrote every patch as an empty
+# box (record Detailed route from the trunk stage), so the offsets come from the DEF of the routed wires, and the
+# DEF of each trunk net after the copy must equal the one before it with FIXED for ROUTED.
+proc def_name {name} {
+    return [string map {\\ {}} $name]
+}
+proc def_nets {file names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set nets [dict create]
+    set channel [open $file]
+    set section 0
+    set current ""
+    while {[gets $channel line] >= 0} {
+        if {!$section} {
+            set section [regexp {^NETS } $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set current [expr {[dict exists $wanted [def_name $name]] ? [def_name $name] : ""}]
+        }
+        if {$current ne ""} {
+            dict append nets $current "$line\n"
+        }
+    }
+    close $channel
+    return $nets
+}
+proc def_patches {text} {
+    return [lmap {- x0 y0 x1 y1} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $text] {
+        list $x0 $y0 $x1 $y1
+    }]
+}
+proc fix_wiring {net patches} {
     set wire [$net getWire]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -327,12 +406,18 @@ proc fix_wiring {net} {
             $odb::dbWireDecoder_VIA {lappend steps [list via [$decoder getJunctionId] [$decoder getVia]]} \
             $odb::dbWireDecoder_TECH_VIA {lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]} \
             $odb::dbWireDecoder_RECT {
-                set patch [$wire getShape [$decoder getJunctionId]]
-                lappend steps [list rect [$patch xMin] [$patch yMin] [$patch xMax] [$patch yMax]]
+                if {![llength $patches]} {
+                    error "wire of [$net getName]: more patches than its DEF has"
+                }
+                lappend steps [list rect {*}[lindex $patches 0]]
+                set patches [lrange $patches 1 end]
             } \
             $odb::dbWireDecoder_ITERM {lappend steps [list iterm [$decoder getITerm]]} \
             $odb::dbWireDecoder_BTERM {lappend steps [list bterm [$decoder getBTerm]]} \
             default {error "wire of [$net getName]: opcode $opcode has no copy"}
+    }
+    if {[llength $patches]} {
+        error "wire of [$net getName]: [llength $patches] patches of its DEF are not in the wire"
     }
     odb::dbWire_destroy $wire
     set encoder [odb::dbWireEncoder]
@@ -355,28 +440,42 @@ proc fix_wiring {net} {
             }
             via {dict set junctions $first [$encoder addVia $second]}
             tech_via {dict set junctions $first [$encoder addTechVia $second]}
-            rect {
-                # A patch is encoded relative to the last point.
-                lassign [lrange $step 1 end] x0 y0 x1 y1
-                $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-            }
+            rect {$encoder addRect {*}[lrange $step 1 end]}
             iterm {$encoder addITerm $first}
             bterm {$encoder addBTerm $first}
         }
     }
     $encoder end
 }
-set fixed 0
-foreach net $trunks {
-    if {[$net getWire] eq "NULL"} continue
-    set before [lsort [wire_boxes [$net getWire]]]
-    fix_wiring $net
-    if {[lsort [wire_boxes [$net getWire]]] ne $before} {
-        error "the FIXED copy of the wire of [$net getName] differs from the original"
-    }
-    incr fixed
+
+set remaining {}
+if {[llength $unrouted]} {
+    lassign [real_violation_nets $reports/[file rootname [file tail $::env(LMQ_OUT)]]_drc.rpt] count remaining
+    puts "real violations after this run: $count, on [llength $remaining] nets"
 }
-puts "trunk nets with FIXED wiring: $fixed"
+set to_fix {}
+foreach net $trunks {
+    if {[$net getWire] ne "NULL" && [def_name [$net getName]] ni $remaining} {
+        lappend to_fix $net
+    }
+}
+set names [lmap net $to_fix {def_name [$net getName]}]
+set def_file [file rootname $::env(LMQ_OUT)]_trunks.def
+write_def $def_file
+set before [def_nets $def_file $names]
+foreach net $to_fix name $names {
+    fix_wiring $net [def_patches [dict get $before $name]]
+}
+write_def $def_file
+set after [def_nets $def_file $names]
+file delete $def_file
+foreach name $names {
+    if {[string map {"+ ROUTED " "+ FIXED "} [dict get $before $name]] ne [dict get $after $name]} {
+        error "the FIXED copy of the wire of $name differs from the original in the DEF"
+    }
+}
+set routed [llength [lmap net $trunks {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+puts "trunk nets with FIXED wiring: [llength $to_fix], left to the block's route with real violations: [expr {$routed - [llength $to_fix]}]"
 
 global_connect
 write_db $::env(LMQ_OUT)

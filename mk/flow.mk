@@ -144,20 +144,12 @@ $(FLOW_GRT_ODB): $(FLOW_DIR)/keys/grt $(FLOW_CTS_ODB)
 		|| { tail -20 $(FLOW_DIR)/5_1_grt.log; exit 1; }
 flow-grt: $(FLOW_GRT_ODB)
 
-$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/grt flow-force
-	@$(call FLOW_KEY,DETAILED_ROUTE_ITERATIONS ROUTE_THREADS) $< flow/route.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
-$(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_GRT_ODB)
-	LMQ_IN=$(FLOW_GRT_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/5_2_route.log; exit 1; }
-flow-route: $(FLOW_ROUTE_ODB)
-
 # CLOCK TRUNKS
 # The trunk nets routed alone on M5 to M7 from the global route (record Clock trunks through the detailed route),
-# with FIXED wiring. The detailed route does not start from this database: the router reports nothing about FIXED
-# wiring, and a route of the block from it ended clean while sign-off found 5,732 minimum-area markers and 6 shorts
-# on the trunks (record Detailed route from the trunk stage). Pin access runs in a session of its own,
+# with FIXED wiring, which the detailed route of every other net keeps. Pin access runs in a session of its own,
 # because the router reads the trunk script's blockages only when it first loads the block. The second run of the
-# trunk script routes again the trunk nets that the first left on M1 to M4 away from their pins.
+# trunk script routes again the trunk nets that the first left on M1 to M4 away from their pins or with a real
+# violation in its report.
 FLOW_TRUNKS_ODB := $(FLOW_DIR)/5_2_trunks.odb
 $(FLOW_DIR)/keys/trunks: $(FLOW_DIR)/keys/grt flow-force
 	@$(call FLOW_KEY,TRUNK_ROUTE_ITERATIONS) $< flow/trunks.tcl flow/pin_access.tcl
@@ -166,10 +158,19 @@ $(FLOW_TRUNKS_ODB): $(FLOW_DIR)/keys/trunks $(FLOW_GRT_ODB)
 		> $(FLOW_DIR)/5_2_access.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_access.log; exit 1; }
 	LMQ_IN=$(FLOW_DIR)/5_2_access.odb LMQ_OUT=$(FLOW_DIR)/5_2_trunks_first.odb $(FLOW_STAGE) flow/trunks.tcl \
 		> $(FLOW_DIR)/5_2_trunks_first.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks_first.log; exit 1; }
-	TRUNK_ROUTE_ITERATIONS=0 LMQ_IN=$(FLOW_DIR)/5_2_trunks_first.odb LMQ_OUT=$@ $(FLOW_STAGE) flow/trunks.tcl \
-		> $(FLOW_DIR)/5_2_trunks.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks.log; exit 1; }
+	LMQ_TRUNK_REPORT=$(FLOW_DIR)/reports/5_2_trunks_first_drc.rpt LMQ_IN=$(FLOW_DIR)/5_2_trunks_first.odb LMQ_OUT=$@ \
+		$(FLOW_STAGE) flow/trunks.tcl > $(FLOW_DIR)/5_2_trunks.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_trunks.log; exit 1; }
 	rm $(FLOW_DIR)/5_2_access.odb $(FLOW_DIR)/5_2_trunks_first.odb
 flow-trunks: $(FLOW_TRUNKS_ODB)
+
+# DETAILED ROUTE
+# From the trunk stage, so that the trunks keep their wires on M5 to M7.
+$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/trunks flow-force
+	@$(call FLOW_KEY,DETAILED_ROUTE_ITERATIONS ROUTE_THREADS) $< flow/route.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
+$(FLOW_ROUTE_ODB): $(FLOW_DIR)/keys/route $(FLOW_TRUNKS_ODB)
+	LMQ_IN=$(FLOW_TRUNKS_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/5_2_route.log; exit 1; }
+flow-route: $(FLOW_ROUTE_ODB)
 
 # ECO
 # The last setup and hold misses, repaired on the extracted wires of the routed database.

@@ -63,6 +63,6 @@ export ROUTE_THREADS = 12
 # route a repair to +0.7 ps read -2.1 ps once those nets were routed and extracted (record Closure run 3). On
 # closure-4 the first pass's +10.1 ps read -14.3 ps, which the second pass starts from.
 export ECO_SETUP_MARGIN = 10
-# The clock trunks alone take six iterations (0 to 5). Both runs of the trunk stage take about 28 minutes at four
-# threads.
+# Each of the trunk stage's two runs routes its trunks in up to six iterations (0 to 5). The stage took 12 minutes at
+# eight threads on closure run 8's global route (record Clock trunks kept by the trunk stage).
 export TRUNK_ROUTE_ITERATIONS = 5
