@@ -99,29 +99,6 @@ puts "eco: [dict size $touched] nets routed again, $fixed_touched of them with F
 # The routed block still holds the router's detours where its last iteration left violations, so the incremental
 # route of the touched nets is allowed to end over capacity there, and the detailed router takes them as they come.
 global_route -end_incremental -resistance_aware -allow_congestion
-# NOTCH KEEP-AWAY
-# The ECO's route keeps its M2 and M3 wires 0.108 um off the notch: a temporary obstruction along the notch's inner
-# edges, removed before the database is written. The first ECO route of closure runs 5, 6 and 8 ended with one M2
-# marker at the notch's inner corner, and with this band the first pass on closure run 8's route ended clean
-# (record Closure run 8, Keep-away study).
-set keepaway {}
-set die [$block getDieArea]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M2"} continue
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
-set width [expr {round(0.108 * $dbu)}]
-foreach name {M2 M3} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend keepaway [odb::dbObstruction_create $block $layer [expr {$notch_x0 - $width}] [expr {$notch_y0 - $width}] \
-        $notch_x0 $notch_y1]
-    lappend keepaway [odb::dbObstruction_create $block $layer $notch_x0 [expr {$notch_y0 - $width}] $notch_x1 $notch_y0]
-}
-puts "eco: notch keep-away at ([expr {double($notch_x0) / $dbu}], [expr {double($notch_y0) / $dbu}])"
 file delete -force $reports/${stage}_drc.rpt
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 
@@ -200,10 +177,6 @@ if {[dict size $nets]} {
     file rename -force $reports/${stage}_drc.rpt $reports/${stage}_drc_first.rpt
     detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
         -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
-}
-
-foreach obstruction $keepaway {
-    odb::dbObstruction_destroy $obstruction
 }
 
 # FILL

@@ -14,6 +14,20 @@ foreach layer [[ord::get_db_tech] getLayers] {
             [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
     }
 }
+# A band of three M2 tracks (0.108 um) along the notch's inner edges keeps M2 and M3 wires off the notch. Routes
+# that ran on M3 beside the left edge and dropped to M2 there left a spacing marker against the notch obstruction
+# that no router iteration cleared: in the timing ECO of closure runs 5, 6 and 8, and in the block's route of
+# closure run 9. The band lies in the 2.16 um margin between the core and the notch, where no cell stands. In the
+# ECO alone it cleared run 8's marker but stood on older wires in run 9 (records Closure run 8 and Clock trunks kept
+# by the trunk stage), so it is part of the floorplan.
+set band [expr {round(0.108 * $dbu)}]
+set x0 [expr {round($notch_x * $dbu)}]
+set y0 [expr {round($notch_y * $dbu)}]
+foreach name {M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {round($height * $dbu)}]
+    odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $band}] [expr {round($width * $dbu)}] $y0
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \

@@ -54,7 +54,10 @@ was faster than the one of closure run 5, which took 4 h 1 min for the same stag
 
 The global route's repair is the first stage whose figures differ from closure run 5 (WNS -11.0 against -8.1 ps after
 repair, one cell more), with the same inputs and thread counts, so the stages from there on are not repeatable
-exactly across machines. The ECO touched other nets than in closure runs 5 and 6, and no net was routed beside the
+exactly across machines. (Correction: the databases may differ earlier than the figures show. The scan stitch removed
+its unused tie cells in the order of their handles' memory addresses, and the databases of closure runs 7 and 8
+differ from the stitched placement on, while their logs agree up to the detailed placement. Closure run 5's
+databases were not kept. Record Clock trunks kept by the trunk stage.) The ECO touched other nets than in closure runs 5 and 6, and no net was routed beside the
 notch's edge. The marker of those runs is therefore absent here by the draw of the route, not by a change that
 removes its cause (see Open).
 

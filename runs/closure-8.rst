@@ -15,7 +15,11 @@ Of the own scripts, `check_rules` fails on 880 clock trunk shapes on M1 to M4, a
 block is not signed off.
 
 The run differs from closure run 7 from the global route on. The global router gave 700,881 um where closure run 7
-gave 700,850 um from the same database at the same eight threads, and everything after it moved:
+gave 700,850 um at the same eight threads, and everything after it moved. (Correction: the two global routes did not
+start from the same database. The logs of both runs agree up to the detailed placement, but their stitched
+placements already differ in content, because the scan stitch removed its unused tie cells in the order of their
+handles' memory addresses; from each run's stitched database the placement repair gives that run's result again at
+one, two and eight threads. Record Clock trunks kept by the trunk stage.)
 
 .. list-table::
    :header-rows: 1
