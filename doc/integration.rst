@@ -7,13 +7,10 @@ and the clocks, resets, register port and writeback leave through the top edge. 
 `reg_clk` at 10 ns, has 16 scan chains, and takes its supply from M9 straps that are its power pins.
 
 Figures come from two kinds of source. Budgets and limits are those of the Antbird-LMQ specification and of the
-block's constraints. Everything measured comes from closure run 7, one `make signoff` from an empty build folder at
-commit f5e0d7a (RTL 87dc19a): its final database, the sign-off run on it and the project's own checks on it (record
-Closure run 7). The release run, closure run 8 at commit 63dbb24, built the block again with the same flow files. The
-global router does not repeat exactly, so its figures differ by a few picoseconds, and its clock insertion delay is
-341.1 ps and its static drop 2.13% on VSS (record Closure run 8). The sign-off command passes on both databases. The
-block is not signed off, because shapes of clock trunk nets lie on M1 to M4 (753 and 880, see Reserved tracks and
-clock layers).
+block's constraints. Everything measured comes from closure run 10, one `make signoff` from an empty build folder at
+commit 29e9de2 (RTL 87dc19a), the run of release 1.1: its final database, the sign-off run on it and the project's
+own checks on it (record Closure run 10). The sign-off command passed on it, and so did every one of the project's
+own scripts: the block is signed off.
 
 Outline
 -------
@@ -50,7 +47,7 @@ Pins
 Pins are on M4 on the vertical edges and on M5 on the horizontal ones. Each pin is 0.024 um wide and reaches 0.24 um
 into the outline, with its centre on the 0.048 um track grid of its layer. Buses are laid out in bit order. The table
 lists the ports of each edge in order, from bottom to top or from left to right, with the first and last pin centre
-along the edge as placed in closure run 7.
+along the edge as placed in closure run 10 (the same as in closure runs 7 and 8).
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +196,7 @@ Clocks
 Both clocks enter on the top edge and are asynchronous to each other. Each has its own tree, built from the pin, whose
 first buffers stand under the clock pin, so the core's driver sees only the short wire to them. Earliest, latest and
 skew are measured by `make check-clock` over every flop and macro clock pin at SS with the late derate, on the
-extracted wires of closure run 7. The mean arrival at the registers comes from the sign-off run, midway between early
+extracted wires of closure run 10. The mean arrival at the registers comes from the sign-off run, midway between early
 and late.
 
 .. list-table::
@@ -215,21 +212,21 @@ and late.
    * - `clk`
      - 1.25 ns
      - 9,642 (36 macro clock pins)
-     - 276.2 to 342.0
-     - 65.9
-     - 295.0 / 227.2 / 189.9
+     - 280.0 to 333.8
+     - 53.7
+     - 290.3 / 222.5 / 185.3
    * - `reg_clk`
      - 10 ns
      - 107
-     - 124.2 to 140.1
-     - 15.9
-     - 127.0 / 95.7 / 78.5
+     - 125.0 to 142.3
+     - 17.3
+     - 128.5 / 96.7 / 79.3
 
 The specification's limits for `clk` are 80 ps of skew and 350 ps of insertion delay. The latest sinks are the
 miss-request port registers and the earliest the store-data macros' clock pins. The port budgets count from the mean
 arrival, so the core's tree should reach the `clk` pin earlier than its own registers by that mean at each corner.
-The port registers of `clk` lie within 28.6 ps of the mean at SS (789 registers, against the sign-off limit of
-62.5 ps), and those of `reg_clk` within 10.4 ps. The worst clock-pin slew at TT is 31.1 ps.
+The port registers of `clk` lie within 21.6 ps of the mean at SS (789 registers, against the sign-off limit of
+62.5 ps), and those of `reg_clk` within 11.3 ps. The worst clock-pin slew at TT is 34.0 ps.
 
 Register-port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +234,7 @@ Register-port crossing
 Two toggle handshakes cross between the domains, one carrying register messages to the core and one returning the
 status. Their toggles, and the mark that asks for a full transfer after a register reset, pass two-flop synchronizers.
 The held data words are bounded by a maximum delay of 1.25 ns without clock latency in both directions, with no hold
-check between the clocks (the functional-mode constraints, section Clock crossings). The sign-off run of closure run 7
+check between the clocks (the functional-mode constraints, section Clock crossings). The sign-off run of closure run 10
 lists 110 crossings by scheme and finds none unlisted: 6 through synchronizers, 102 data bits qualified by the
 handshakes (75 towards the core and 27 back) and 2 at the core reset.
 
@@ -260,7 +257,7 @@ clock after its pin falls and leaves it within three edges after the pin rises, 
 is held. The interface specification sets no order between the two resets. Loads and stores are accepted only once
 both domains are out of reset and the core has applied the full register transfer that follows.
 
-In the reset-X check of closure run 7 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
+In the reset-X check of closure run 10 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
 `rst_n` released first and `reg_rst_n` about half a `reg_clk` cycle later), `ld_ready` rose 33 `clk` cycles after the
 release of `reg_rst_n`, and no control output was unknown in the 512 `clk` cycles that followed, with zero or unknown
 payload inputs.
@@ -353,8 +350,8 @@ operation and high in shift mode, where both clocks run at 10 ns.
      - `reg_clk`
      - 107
 
-Chain 15 holds the register side of the block, and the chains hold 9,713 flops in all (closure run 7).
-The scan shift check of closure run 7 shifted 21,008 bits through all 16 chains of the final netlist in 1,954 cycles
+Chain 15 holds the register side of the block, and the chains hold 9,713 flops in all (closure run 10).
+The scan shift check of closure run 10 shifted 21,008 bits through all 16 chains of the final netlist in 1,954 cycles
 without error, at zero delay.
 
 Some points are not covered:
@@ -368,7 +365,7 @@ Power
 
 The block's supply pins are its M9 straps, 16 of VDD and 16 of VSS. Below them an M8 mesh joins M5 straps across the
 logic and a grid of M5 straps over each macro, with rails on M1 and M2. M6 and M7 hold only the landings of the M5 to M8
-stacks. The table gives the two upper layers as built in closure run 7. Strap positions follow the grid settings of the
+stacks. The table gives the two upper layers as built in closure run 10. Strap positions follow the grid settings of the
 flow, which place every M8 strap centre at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks, and the
 first M9 strap centre 2.0 um inside the core edge.
 
@@ -400,7 +397,7 @@ first M9 strap centre 2.0 um inside the core edge.
 
 A thin VDD strap (0.10 um) on M8 at y 26.76 serves the single cell row between the two macro rows of the bank. The
 VDD and VSS straps of a pair are 0.32 um apart on M8 and M9, where the wide-metal rule of the kit's technology LEF
-asks 1.0 um. The sign-off DRC of closure run 7 reported no violation, but it ran on 55 of 273 windows and leaves out
+asks 1.0 um. The sign-off DRC of closure run 10 reported no violation, but it ran on 55 of 273 windows and leaves out
 18 rules that stock blocks break too.
 
 The core's grid should continue the M9 straps at the same x positions, because the block's drop is measured from
@@ -412,20 +409,20 @@ IR drop
 The specification's static budget is 2.5% of 0.63 V, 15.75 mV per rail at SS, and the block takes the whole of it as
 a single level (Antbird-LMQ specification, section Power grid). Drops add across levels. The drop of the core's and
 the chip's grids down to the block's M9 pins comes on top of the block's own, and the specification leaves nothing
-for it. In closure run 7 the block used 8.57 mV on VDD and 13.52 mV on VSS, which would leave the levels above
-7.18 mV on VDD and only 2.23 mV on VSS if the chip keeps 2.5% from bump to cell. The split between levels has to be
+for it. In closure run 10 the block used 8.48 mV on VDD and 13.34 mV on VSS, which would leave the levels above
+7.27 mV on VDD and only 2.41 mV on VSS if the chip keeps 2.5% from bump to cell. The split between levels has to be
 agreed with the core, and VSS is the rail that limits it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - figure, sign-off run of closure run 7
+   * - figure, sign-off run of closure run 10
      - value
    * - static drop on VDD
-     - 1.36% (8.57 mV), worst at (116.75, 44.01), a macro clock buffer in the bank
+     - 1.35% (8.48 mV), worst at (116.75, 44.01), a macro clock buffer in the bank
    * - static drop on VSS
-     - 2.15% (13.52 mV), worst at (132.41, 27.00), a clock buffer in the bank's middle row
+     - 2.12% (13.34 mV), worst at (132.41, 27.00), a clock buffer in the bank's middle row
    * - supply assumed at the pins
      - ideal, over the 16 M9 pin shapes of each net
    * - power at SS in the workload run
@@ -438,20 +435,20 @@ Every fifth track of the kit's M6 and M7 grid (0.064 um pitch, 0.032 um wires), 
 belongs to the core across the whole block. The M6 tracks run horizontally at y = 0.016 + 0.32k um, 402 of them over
 the height, and the M7 tracks vertically at x = 0.016 + 0.32k um, 642 over the width. The block has no wire, via, pin
 or power shape nearer to one of them than half a wire width plus the layer spacing, and they are not in its routing
-grid. The rule check of closure run 7 found no shape on a reserved track among 5,100,952 and no reserved track left
+grid. The rule check of closure run 10 found no shape on a reserved track among 5,033,121 and no reserved track left
 in the routing grid.
 
 The clearance was set for a wire of the default width on the track. No core wire on these tracks has been placed in
 any run, so the coupling between such wires and the block's wires beside them is in neither the block's parasitics
 nor its timing.
 
-The block routes its signals and clocks on M2 to M7 and nothing above M7 (sign-off of closure run 7). Inside the block
-the clock nets from the pin down to the last stage before the flops route on M5 to M7 (Antbird-LMQ specification,
-section Manufacturability rules). The clock pins are on M5, so the core's clock wiring can reach them within the same
-layers. Release 1.0 does not meet the rule. The detailed route of closure run 7 left 753 shapes of trunk nets on M1
-to M4 away from their pins. Seen from the top, these shapes are ordinary block wiring under the block's obstruction,
-but the trunk wires that they belong to are more resistive than the rule intends, which the block's own timing and
-clock figures already include.
+The block routes its signals and clocks on M2 to M7 and nothing above M7 (sign-off of closure run 10). Inside the
+block the clock nets from the pin down to the last stage before the flops route on M5 to M7 (Antbird-LMQ
+specification, section Manufacturability rules). The clock pins are on M5, so the core's clock wiring can reach them
+within the same layers. In closure run 10 the rule check found none of the 878 trunk nets with a shape on M1 to M4
+farther than one global-routing cell (0.57 um) from its own pins; the 26,242 low shapes are the via stacks and short
+jogs at the trunks' pins. The trunks carry FIXED wiring in the block's database, so a router in the core's flow that
+reads the block's database rather than its abstract leaves them alone.
 
 L1 install window
 -----------------
@@ -470,11 +467,11 @@ Estimates from the macro view
 -----------------------------
 
 The kit ships one typical Liberty view of `fakeregfile_32x46`, which the constraints derate by 10% at every corner,
-and sign-off takes each macro's power from that view (about 4.4 mW). The following figures of closure run 7 rest on
+and sign-off takes each macro's power from that view (about 4.4 mW). The following figures of closure run 10 rest on
 it and are estimates:
 
-- every slack through a macro, among them the worst setup slack, +12.1 ps at SS from the match stage into the
-  store-data read address
+- every slack through a macro (the worst setup slack of closure run 10, +4.8 ps at SS into the enable of the drain's
+  fetch clock gate, was not traced through to see whether it passes a macro)
 - the `clk` skew, whose earliest sinks are the store-data macros' clock pins, loaded with the view's pin capacitance
 - the power of the block, 79.9 of its 94.9 mW, and the IR drop above
 
@@ -493,7 +490,7 @@ covers the whole bounding box on every layer, the notch and the reserved tracks 
 
 `make model-check` compares the `func` models with the block's own timing on the extracted wires, port by port. The
 models carry no derate and no clock uncertainty of their own, so a figure may differ by up to 10 ps and 5% of the
-block's clock and data path. Outputs are read at the constraints' load of 10 fF. Closure run 7 gave:
+block's clock and data path. Outputs are read at the constraints' load of 10 fF. Closure run 10 gave:
 
 .. list-table::
    :header-rows: 1
@@ -511,128 +508,128 @@ block's clock and data path. Outputs are read at the constraints' load of 10 fF.
      - `ld_valid`
      - setup
      - `clk`
-     - -31.0
-     - -18.3
-     - -12.7
-     - 24.8
+     - -26.4
+     - -13.9
+     - -12.4
+     - 24.5
    * - SS
      - `ld_valid`
      - hold
      - `clk`
-     - 140.1
-     - 166.0
-     - -25.8
-     - 30.7
+     - 147.4
+     - 173.5
+     - -26.1
+     - 31.0
    * - SS
      - `rst_n`
      - setup
      - `clk`
-     - -202.7
-     - -190.6
-     - -12.1
-     - 24.4
+     - -209.9
+     - -197.6
+     - -12.3
+     - 24.6
    * - SS
      - `reg_req`
      - setup
      - `reg_clk`
-     - 277.8
-     - 300.2
-     - -22.4
-     - 35.7
+     - 273.4
+     - 295.6
+     - -22.2
+     - 35.6
    * - SS
      - `reg_req`
      - hold
      - `reg_clk`
-     - 20.0
-     - 36.7
+     - 23.0
+     - 39.7
      - -16.7
      - 21.1
    * - SS
      - `fwd_valid`
      - output
      - `clk`
-     - 568.3
-     - 577.8
-     - -9.5
-     - 38.9
+     - 571.8
+     - 581.5
+     - -9.8
+     - 39.1
    * - SS
      - `drain_data[0]`
      - output
      - `clk`
-     - 458.9
-     - 465.2
-     - -6.3
-     - 33.3
+     - 447.7
+     - 453.3
+     - -5.7
+     - 32.7
    * - SS
      - `reg_ack`
      - output
      - `reg_clk`
-     - 269.6
-     - 266.3
-     - 3.3
-     - 23.3
+     - 270.5
+     - 267.3
+     - 3.2
+     - 23.4
    * - FF
      - `ld_valid`
      - setup
      - `clk`
-     - -49.5
-     - -41.3
-     - -8.1
-     - 19.3
+     - -44.8
+     - -37.0
+     - -7.8
+     - 19.0
    * - FF
      - `ld_valid`
      - hold
      - `clk`
-     - 104.6
-     - 119.2
-     - -14.6
-     - 22.7
+     - 109.4
+     - 124.1
+     - -14.8
+     - 22.8
    * - FF
      - `rst_n`
      - setup
      - `clk`
-     - -139.5
-     - -131.6
-     - -7.9
-     - 19.1
+     - -143.6
+     - -135.6
+     - -8.0
+     - 19.3
    * - FF
      - `reg_req`
      - setup
      - `reg_clk`
-     - 128.4
-     - 140.2
-     - -11.9
+     - 126.3
+     - 138.1
+     - -11.8
      - 23.7
    * - FF
      - `reg_req`
      - hold
      - `reg_clk`
-     - 30.4
-     - 39.2
+     - 32.4
+     - 41.3
      - -8.8
      - 16.5
    * - FF
      - `fwd_valid`
      - output
      - `clk`
-     - 335.5
-     - 343.8
-     - -8.3
+     - 336.3
+     - 344.6
+     - -8.4
      - 27.2
    * - FF
      - `drain_data[0]`
      - output
      - `clk`
-     - 273.6
-     - 279.4
-     - -5.8
-     - 24.0
+     - 263.8
+     - 269.1
+     - -5.3
+     - 23.5
    * - FF
      - `reg_ack`
      - output
      - `reg_clk`
-     - 151.9
-     - 151.5
+     - 152.8
+     - 152.5
      - 0.3
      - 17.6
 

@@ -1,27 +1,39 @@
-Antbird-LMQ release 1.0
+Antbird-LMQ release 1.1
 =======================
 
-Release 1.0 hands the `lmq` block to chip integration: the RTL and its testbench, the flow that builds the routed
-block from them, and the hand-off views that `make views` writes from the final database. The block is not signed
-off. The sign-off command passes on the release database, but 880 shapes of clock trunk nets lie on M1 to M4,
-against the specification's rule that trunks route on M5 to M7.
+Release 1.1 hands the signed-off `lmq` block to chip integration: the RTL and its testbench, the flow that builds the
+routed block from them, and the hand-off views that `make views` writes from the final database. One `make signoff`
+from an empty build folder in a fresh clone of commit 29e9de2, closure run 10, ended in SIGNOFF PASS, and every
+one of the project's own scripts passed: scan shift, reset X, the rules (clock trunks on M5 to M7, padding, reserved
+tracks), clock, cells and utilization, and the views (record Closure run 10). signoff/pending is empty. The
+commits after 29e9de2 change documents, records, runs/signoff.csv (written by `signoff run --record` on the run's
+build) and signoff/pending (the row of the trunk rule, removed) only.
 
-The figures below come from closure run 8, one `make signoff` from an empty build folder in a fresh clone of commit
-63dbb24, which ended in SIGNOFF PASS (record Closure run 8). Commit 63dbb24 changes no RTL, constraint or flow script
-against f5e0d7a, the commit of closure run 7, whose figures the integration notes give (record Closure run 7). It
-removes the two rows of signoff/pending that closure run 7 showed were met, records that run's figures in
-runs/signoff.csv, and gathers both ECO routes' reports into the views. The later commits of the release change
-documents, records and the reason of the pending row only. The global router does not repeat exactly, so the two runs
-differ by a few picoseconds.
+What changed since release 1.0
+------------------------------
+
+Release 1.0 (tag `release-1.0`, closure run 8 at commit 63dbb24) passed the sign-off command, but 880 shapes of clock
+trunk nets lay on M1 to M4 against the specification's rule. Release 1.1 closes that rule (record Clock trunks kept
+by the trunk stage):
+
+- The trunk stage routes the trunk nets alone on M5 to M7 and the detailed route of every other net starts from it.
+  The stage's copy to FIXED wiring now keeps each wire's patches (checked against the DEF), its M4 islands let a trunk
+  leave a pair of M5 straps on M4, and its second run routes again every trunk with a real violation.
+- A band of 0.108 um on M2 and M3 along the notch's inner edges is part of the floorplan, against the notch marker
+  that the routes had left in closure runs 5, 6, 8 and 9.
+- The scan stitch removes unused tie cells in name order; it followed memory addresses before, so runs differed from
+  the stitched placement on.
+
+The RTL, the constraints and every target are those of release 1.0.
 
 Contents
 --------
 
 - RTL of commit 87dc19a, twelve store entries per thread, one module per file, with its testbench, reference model,
   directed cases and the two Murphi models of the miss and drain protocol
-- constraints for the `func` and `shift` modes, and the flow from synthesis through the timing ECO to the final
-  database, driven by make
-- the sign-off configuration with the locked limits and the pending list, and the project's own checks
+- constraints for the `func` and `shift` modes, and the flow from synthesis through the trunk stage, the detailed
+  route and the timing ECO to the final database, driven by make
+- the sign-off configuration with the locked limits and the (empty) pending list, and the project's own checks
 - the specification, the interface specification, the protocol chapter, the design review and the integration notes
 - the run table and run records under runs/
 
@@ -38,44 +50,48 @@ Figures
 
    * - figure
      - specification
-     - closure run 8 (release)
-     - closure run 7
+     - closure run 10 (release 1.1)
+     - closure run 8 (release 1.0)
    * - sign-off command
      - SIGNOFF PASS
      - SIGNOFF PASS (29 checks)
-     - SIGNOFF PASS (28 checks, run again with the pending rows as released)
+     - SIGNOFF PASS (29 checks)
+   * - own scripts
+     - pass
+     - all pass
+     - `check_rules` fails (trunk shapes)
    * - setup at SS, `func` and `shift`
      - no violation
+     - +4.8 ps and +240.0 ps
      - +5.8 ps and +237.6 ps
-     - +12.1 ps and +224.4 ps
    * - hold at SS, TT and FF, both modes
      - no violation
+     - +14.8, +10.2 and +4.5 ps
      - +16.8, +10.6 and +5.2 ps
-     - +11.1, +8.9 and +3.7 ps
    * - routing, DRC, LVS
      - clean
      - clean (the DRC deck on 55 of 273 windows)
      - clean
    * - clock insertion and skew, `clk`
      - 350 ps, 80 ps
+     - 333.8 ps, 53.7 ps
      - 341.1 ps, 65.5 ps
-     - 342.0 ps, 65.9 ps
    * - clock-pin slew at TT
      - 60 ps
+     - 34.0 ps
      - 32.6 ps
-     - 31.1 ps
    * - static IR drop, VDD and VSS
      - 2.5%
+     - 1.35%, 2.12%
      - 1.35%, 2.13%
-     - 1.36%, 2.15%
    * - SLVT share of cells
      - 32%
+     - 14.69%
      - 14.71%
-     - 14.81%
    * - clock trunk shapes on M1 to M4
      - 0
+     - 0
      - 880 (missed)
-     - 753 (missed)
    * - padding and reserved-track violations
      - 0
      - 0 and 0
@@ -95,18 +111,18 @@ estimate.
 Open items
 ----------
 
-- Clock trunk shapes on M1 to M4 (880 in the release run), the one row of signoff/pending. Four attempts have not closed it (records
-  Clock trunks through the detailed route, Closure run 5 and Detailed route from the trunk stage).
-- The timing ECO's first route can end with one M2 spacing marker against the notch. It did in closure runs 5, 6 and
-  8, and only the second pass of run 8 cleared it, so a rebuild may end with the marker.
-- The weaknesses listed in the README, among them the macro's typical-only view and the DRC deck's partial window
-  coverage.
+None of the specification's targets is open. The weaknesses listed in the README stand, among them:
+
+- the macro's typical-only view and the DRC deck's partial window coverage;
+- one M5 corner-spacing marker between a FIXED trunk and a signal net that sign-off found on closure run 9's route and
+  that the router does not report; closure run 10 has none, but a rebuild can meet it;
+- the worst slew of closure run 10, 319.4 ps against 320 ps;
+- no second whole run of one commit has shown that the flow now repeats.
 
 Rebuilding
 ----------
 
 In a clean clone, with `build/` empty or linked to an empty folder, `make signoff` builds the block, its views and
-every check in one command. It took 1 h 32 min (closure run 7) on a machine with 15 cores, with the flow at eight
-threads and the route and ECO at twelve. The thread counts are part of each stage's key. Even at the same counts the global router does not repeat exactly,
-so a rebuild differs in the last picoseconds and in the count of trunk shapes (records Closure run 7 and Closure run
-8).
+every check in one command. It took 1 h 36 min (closure run 10) on a machine with 15 cores, with the flow at eight
+threads and the route and ECO at twelve. The thread counts are part of each stage's key. Release 1.0 stays
+buildable from its tag with its own flow.

@@ -76,3 +76,9 @@ closure-7-route,87dc19a,12,detailed route uncapped (twelve threads),59884,52053,
 closure-7-final,87dc19a,12,two timing ECO passes and final database (signoff SS),59912,52053,9713,9081.6,,12.1,0.0,3.7,0,0,closure-7.rst
 closure-8-grt,87dc19a,12,global route with repair (release run),59887,52053,9713,9076.9,60.2,-0.9,-1.7,,0,,closure-8.rst
 closure-8-final,87dc19a,12,two timing ECO passes and final database (signoff SS; release run),59919,52053,9713,9081.9,,5.8,0.0,5.2,0,0,closure-8.rst
+trunk-stage-study,87dc19a,12,trunk stage and detailed route from closure-8's global route (study),59887,52053,9713,9076.9,60.2,,,,0,0,trunk-stage.rst
+closure-9-grt,87dc19a,12,global route with repair,59895,52052,9713,9077.7,60.2,-4.8,-32.6,,0,,trunk-stage.rst
+closure-9-route,87dc19a,12,trunk stage and detailed route (run stopped in its first ECO pass),59895,52052,9713,9077.7,60.2,,,,0,2,trunk-stage.rst
+closure-10-grt,87dc19a,12,global route with repair (release 1.1 run),59889,52051,9713,9077.6,60.2,1.4,0.0,,0,,closure-10.rst
+closure-10-route,87dc19a,12,trunk stage and detailed route from it (twelve threads),59889,52051,9713,9077.6,60.2,,,,0,0,closure-10.rst
+closure-10-final,87dc19a,12,two timing ECO passes and final database (signoff SS; release 1.1 run),59918,52051,9713,9081.3,,4.8,0.0,4.5,0,0,closure-10.rst
