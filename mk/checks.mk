@@ -32,15 +32,15 @@ define check_fails
 endef
 
 .PHONY: checks checks-test check-scan check-scan-test check-reset-x check-reset-x-test check-rules check-rules-test \
-	check-clock check-clock-test check-cells check-cells-test
+	check-clock check-clock-test check-cells check-cells-test check-spacing check-spacing-test
 
 # Every check runs, whatever an earlier one found.
 checks:
-	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-rules check-clock check-cells check-views
+	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-rules check-clock check-cells check-spacing check-views
 
 checks-test:
 	@$(MAKE) --no-print-directory -k check-scan-test check-reset-x-test check-rules-test check-clock-test check-cells-test \
-		check-views-test model-check-test
+		check-spacing-test check-views-test model-check-test
 
 # SCAN SHIFT
 check-scan:
@@ -109,3 +109,17 @@ check-cells-test:
 	@mkdir -p $(CHECK_DIR)/cells_test
 	LMQ_IN=$(CHECK_ODB) LMQ_OUT=$(CHECK_DIR)/cells_test/damaged.odb $(CHECK_OPENROAD) tests/cases/cells_damage.tcl
 	$(call check_fails,check_cells,$(CHECK_CELLS_DAMAGED),$(CHECK_DIR)/cells_test.log,'SLVT [0-9.]*% of cells')
+
+# SUPPLY SPACING
+check-spacing:
+	$(call check_run,check_spacing,LMQ_IN=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_spacing.tcl)
+
+# A copy of the database gets VSS metal 0.3 um beside a VDD strap on M8, an M2 shape under the minimum width and an
+# M8 shape over MAXWIDTH. The grid's own pairs stand 0.32 um apart, so the smallest M8 gap shows the added one.
+CHECK_SPACING_DAMAGED = LMQ_IN=$(CHECK_DIR)/spacing_test/damaged.odb $(CHECK_OPENROAD) scripts/check_spacing.tcl
+CHECK_SPACING_REASONS = '[1-9][0-9]* pairs under the spacing table' 'M8 [0-9]* down to 0.300 um' \
+	'[1-9][0-9]* shapes under minimum width' '[1-9][0-9]* over MAXWIDTH'
+check-spacing-test:
+	@mkdir -p $(CHECK_DIR)/spacing_test
+	LMQ_IN=$(CHECK_ODB) LMQ_OUT=$(CHECK_DIR)/spacing_test/damaged.odb $(CHECK_OPENROAD) tests/cases/spacing_damage.tcl
+	$(call check_fails,check_spacing,$(CHECK_SPACING_DAMAGED),$(CHECK_DIR)/spacing_test.log,$(CHECK_SPACING_REASONS))

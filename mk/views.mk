@@ -78,7 +78,7 @@ VIEWS_SIGNOFF_FILES := report.json drc/violations.txt routing/violations.txt
 VIEWS_ROUTE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,5_2_route_drc.rpt $(if $(filter eco eco_2,$(FLOW_FINAL_FROM)),5_eco_drc.rpt) \
 	$(if $(filter eco_2,$(FLOW_FINAL_FROM)),5_eco_2_drc.rpt))
 VIEWS_CHECK_LOGS := $(addprefix $(CHECK_DIR)/,$(addsuffix .log,check_scan check_reset_x check_rules check_clock check_cells \
-	check_views))
+	check_spacing check_views))
 views-reports:
 	@for file in $(addprefix $(VIEWS_SIGNOFF)/,$(VIEWS_SIGNOFF_FILES)) $(VIEWS_ROUTE_REPORTS) \
 		$(VIEWS_CHECK_LOGS); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
