@@ -15,7 +15,6 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -4,8 +4,9 @@ source $flow/report.tcl
 source $flow/image.tcl
 
 # DETAILED PLACEMENT
+# No optimize_mirroring: it visits nets of equal wire length in the order of their addresses in memory, so two runs
+# of one commit mirrored different cells (record Release 1.2 rebuilds).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
