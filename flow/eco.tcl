@@ -39,13 +39,15 @@ remove_fillers
 # kept a marker still crossed the notch corner, and setup at the bank under the notch fell from +11.6 to -2.5 ps,
 # so the band is gone again.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 # Setup is repaired by sizing, threshold swaps and pin swaps only. Buffer removal and rebuffering build a net's
 # tree from the global route, which on a routed block can leave the net's pins unjoined: the second pass on
 # closure-4 stopped at its first move (RSZ-0074), also after a fresh global route of the whole block.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Sizing for setup raises the load on some drivers, so slew and capacitance are repaired again.
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized, so that only
 # the nets of those move.

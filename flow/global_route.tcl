@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
 # REPAIR ON THE ROUTE'S WIRES
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental

@@ -32,7 +32,7 @@ define check_fails
 endef
 
 .PHONY: checks checks-test check-scan check-scan-test check-reset-x check-reset-x-test check-rules check-rules-test \
-	check-clock check-clock-test check-cells check-cells-test check-spacing check-spacing-test
+	check-clock check-clock-test check-cells check-cells-test check-spacing check-spacing-test electrical-test
 
 # Every check runs, whatever an earlier one found.
 checks:
@@ -40,7 +40,7 @@ checks:
 
 checks-test:
 	@$(MAKE) --no-print-directory -k check-scan-test check-reset-x-test check-rules-test check-clock-test check-cells-test \
-		check-spacing-test check-views-test model-check-test
+		check-spacing-test check-views-test model-check-test electrical-test
 
 # SCAN SHIFT
 check-scan:
@@ -123,3 +123,14 @@ check-spacing-test:
 	@mkdir -p $(CHECK_DIR)/spacing_test
 	LMQ_IN=$(CHECK_ODB) LMQ_OUT=$(CHECK_DIR)/spacing_test/damaged.odb $(CHECK_OPENROAD) tests/cases/spacing_damage.tcl
 	$(call check_fails,check_spacing,$(CHECK_SPACING_DAMAGED),$(CHECK_DIR)/spacing_test.log,$(CHECK_SPACING_REASONS))
+
+# ELECTRICAL LIMITS OF THE ECO PASSES
+# The ECO's own check, on the final database with a slew limit of 250 ps over the whole design, must stop with the
+# pins named.
+ELECTRICAL_TEST_LOG := $(CHECK_DIR)/electrical_test.log
+electrical-test:
+	@mkdir -p $(CHECK_DIR)
+	! LMQ_IN=$(CHECK_ODB) LMQ_SPEF=$(CHECK_SPEF) CORNER=WC LMQ_MODE=func LMQ_MAX_SLEW_PS=250 $(CHECK_OPENROAD) \
+		flow/electrical.tcl > $(ELECTRICAL_TEST_LOG) 2>&1
+	grep -q "electrical SS func: [1-9][0-9]* slew, 0 capacitance and 0 fanout violations, at [^ ]*/" $(ELECTRICAL_TEST_LOG)
+	@echo "electrical-test: the ECO's check stopped on the tightened limit: $$(grep -o '[0-9]* slew, .* violations' $(ELECTRICAL_TEST_LOG))"

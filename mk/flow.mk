@@ -138,7 +138,7 @@ flow-cts: $(FLOW_CTS_ODB)
 # Ideas are judged on the global route. Detailed routing starts only from a global route without overflow.
 FLOW_GRT_ODB := $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/keys/grt: $(FLOW_DIR)/keys/cts flow-force
-	@$(call FLOW_KEY,) $< flow/global_route.tcl flow/report.tcl flow/padding.tcl
+	@$(call FLOW_KEY,ELECTRICAL_MARGIN) $< flow/global_route.tcl flow/report.tcl flow/padding.tcl
 $(FLOW_GRT_ODB): $(FLOW_DIR)/keys/grt $(FLOW_CTS_ODB)
 	LMQ_IN=$(FLOW_CTS_ODB) LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/global_route.tcl > $(FLOW_DIR)/5_1_grt.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/5_1_grt.log; exit 1; }
@@ -176,13 +176,35 @@ flow-route: $(FLOW_ROUTE_ODB)
 # The last setup and hold misses, repaired on the extracted wires of the routed database.
 FLOW_ECO_ODB := $(FLOW_DIR)/5_eco.odb
 $(FLOW_ROUTE_ODB) $(FLOW_ECO_ODB): private FLOW_THREADS = $(ROUTE_THREADS)
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl flow/electrical.tcl \
+	flow/final_timer.tcl
 $(FLOW_DIR)/keys/eco: $(FLOW_DIR)/keys/route flow-force
-	@$(call FLOW_KEY,ROUTE_THREADS ECO_SETUP_MARGIN) $< flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl
+	@$(call FLOW_KEY,ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ELECTRICAL_MARGIN) $< $(FLOW_ECO_SCRIPTS)
 $(FLOW_ECO_ODB): $(FLOW_DIR)/keys/eco $(FLOW_ROUTE_ODB)
 	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_OUT=$(FLOW_DIR)/5_route.spef $(FLOW_STAGE) flow/extract.tcl \
 		> $(FLOW_DIR)/5_route_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/5_route_spef.log; exit 1; }
 	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_SPEF=$(FLOW_DIR)/5_route.spef LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/eco.tcl \
 		> $(FLOW_DIR)/5_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco.log; exit 1; }
+	$(call flow_electrical,$@)
+
+# ELECTRICAL LIMITS AFTER EACH ECO PASS
+# Slew, capacitance and fanout on the pass's own route and extraction, at SS, TT and FF in both modes, one timer
+# session each. A pin over its limit stops the build, and the pass's database is kept aside under .failed so that
+# make does not take it on.
+FLOW_ELECTRICAL_CORNERS := WC TC BC
+define flow_electrical
+	@status=0; \
+	for corner in $(FLOW_ELECTRICAL_CORNERS); do for mode in func shift; do \
+		LMQ_IN=$(1) LMQ_SPEF=$(basename $(1)).spef CORNER=$$corner LMQ_MODE=$$mode \
+			$(OPENROAD) -no_init -no_splash -threads 2 -exit flow/electrical.tcl \
+			> $(basename $(1))_electrical_$${corner}_$$mode.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for log in $(basename $(1))_electrical_*.log; do \
+		grep -h "^electrical \|^Error" $$log || { echo "$$log: no result"; status=1; }; \
+	done; \
+	if [ $$status != 0 ]; then mv $(1) $(1).failed; exit 1; fi
+endef
 
 # The second pass starts from the first pass's database, extracted in a session of its own as the route was.
 FLOW_ECO_2_ODB := $(FLOW_DIR)/5_eco_2.odb
@@ -194,6 +216,7 @@ $(FLOW_ECO_2_ODB): $(FLOW_DIR)/keys/eco_2 $(FLOW_ECO_ODB)
 		> $(FLOW_DIR)/5_eco_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco_spef.log; exit 1; }
 	LMQ_IN=$(FLOW_ECO_ODB) LMQ_SPEF=$(FLOW_DIR)/5_eco_extracted.spef LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/eco.tcl \
 		> $(FLOW_DIR)/5_eco_2.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco_2.log; exit 1; }
+	$(call flow_electrical,$@)
 flow-eco: $(FLOW_ECO_2_ODB)
 
 # FINAL DATABASE AND HAND-OFF VIEWS

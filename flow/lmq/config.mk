@@ -61,8 +61,16 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export ROUTE_THREADS = 12
 # The ECO repairs setup to 10 ps, because the nets that it routes again come back with other wires: on closure-2's
 # route a repair to +0.7 ps read -2.1 ps once those nets were routed and extracted (record Closure run 3). On
-# closure-4 the first pass's +10.1 ps read -14.3 ps, which the second pass starts from.
-export ECO_SETUP_MARGIN = 10
+# closure-4 the first pass's +10.1 ps read -14.3 ps, which the second pass starts from. Closure run 10's second pass
+# lost 5.2 ps from its 10 ps, so the margin is now 15 ps, and the final setup keeps about 10 ps for a rebuild.
+export ECO_SETUP_MARGIN = 15
+# The ECO's hold repair keeps 8 ps at both corners, three more than the stages before it, because its buffers are
+# the last and a rebuild's hold at FF came within 0.6 ps of the release run's (5.1 against 4.5 ps).
+export ECO_HOLD_MARGIN = 8
+# Slew and capacitance are repaired to 10% under Liberty's limits (288 ps for 320 ps) from the global route on. The
+# release run ended at 319.4 ps, and a rebuild of the same commit at 343.3 ps once the second ECO pass had resized
+# the loads of one buffer, so a repair to the limit itself is not repeatable.
+export ELECTRICAL_MARGIN = 10
 # Each of the trunk stage's two runs routes its trunks in up to six iterations (0 to 5). The stage took 12 minutes at
 # eight threads on closure run 8's global route (record Clock trunks kept by the trunk stage).
 export TRUNK_ROUTE_ITERATIONS = 5
