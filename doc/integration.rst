@@ -488,13 +488,46 @@ extraction rules, so both SPEF files come from the same extraction. The SDC and 
 writes beside its database are not hand-off views. That SDC holds neither mode's case analysis, and that abstract
 covers the whole bounding box on every layer, the notch and the reserved tracks included.
 
-`make model-check` compares the `func` models with the block's own timing on the extracted wires, port by port. The
-models carry no derate and no clock uncertainty of their own, so a figure may differ by up to 10 ps and 5% of the
-block's clock and data path. Outputs are read at the constraints' load of 10 fF. Closure run 10 gave:
+The views also carry the sign-off report, its DRC and routing markers, the router's reports of the block's route and
+of both ECO routes, and the logs of the project's own scripts, under build/views/reports/.
+
+Timing models
+~~~~~~~~~~~~~
+
+OpenROAD's `write_timing_model` sets every `set_timing_derate` aside while it writes a model and restores it
+afterwards. On the final database of closure run 10 the slow `func` model came out byte for byte the same with the
+constraints' derates, with no derate at all, with 0.5 early and 1.5 late on cells, nets and checks, and with a late
+derate on the clock paths and an early one on the data paths. The written setup and hold checks, clock-to-output
+tables and clock insertion delays therefore carry no OCV.
+
+The hand-off models take their OCV from the block. The session that writes a model puts the derates and the
+constraints' outside drivers back and times each arc of the model as sign-off times the block. For an input these are
+its setup and hold to its clock for a rising and a falling input, counted from the clock's edge at the clock pin. For
+an output it is the arrival from its clock's edge at each load of the model's table. Each check and table point of the
+hand-off model is the larger of the writer's figure and the block's, and the earliest and latest clock insertion
+delays are scaled by the early and late derates, 0.95 and 1.05. Only the outputs of `reg_clk` keep some of the
+writer's figure, where its tables run up to 4.7 ps above the block's at SS. The writer's own models and the block's
+figures stay in build/views/model_ocv/. The models carry no clock uncertainty, and their clock-to-output arcs
+are late arrivals only, as the writer makes them, so they do not serve a hold check at the core on a path that leaves
+the block.
+
+`make model-check` times the compared ports again in a session of its own and reads the `func` models at the
+constraints' load of 10 fF. Every compared figure grows with pessimism. A larger setup or hold requirement asks more
+of the core's path, and a later clock-to-output arrival leaves the core less of the cycle. A model figure more than
+0.5 ps below the block's fails as optimistic, and one more than 10 ps and 5% of the block's clock and data path above
+it fails as pessimistic.
+
+The checks are single figures equal to the block's, so the only loss a model can show is the interpolation of an
+output's table at 10 fF, between its points at 5.76 and 11.52 fF. Over the 746 rise and fall tables of each corner,
+the interpolated table lies at most 0.029 ps below the block's own arrival at 10 fF (`miss_addr[34]` falling, 0.027 ps
+at SS and 0.029 ps at FF). We allow 0.5 ps, ten times that figure rounded up to 0.05 ps, so that a port with a longer
+wire of its own still passes while a model a picosecond short fails.
+
+The views of closure run 10's final database, written again with these models, gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 10 10 12 12 12 10
+   :widths: 8 16 10 10 12 12 12 12
 
    * - corner
      - port
@@ -503,62 +536,62 @@ block's clock and data path. Outputs are read at the constraints' load of 10 fF.
      - model (ps)
      - block (ps)
      - difference (ps)
-     - bound (ps)
+     - pessimism bound (ps)
    * - SS
      - `ld_valid`
      - setup
      - `clk`
-     - -26.4
      - -13.9
-     - -12.4
+     - -13.9
+     - 0.0
      - 24.5
    * - SS
      - `ld_valid`
      - hold
      - `clk`
-     - 147.4
      - 173.5
-     - -26.1
+     - 173.5
+     - 0.0
      - 31.0
    * - SS
      - `rst_n`
      - setup
      - `clk`
-     - -209.9
      - -197.6
-     - -12.3
+     - -197.6
+     - 0.0
      - 24.6
    * - SS
      - `reg_req`
      - setup
      - `reg_clk`
-     - 273.4
      - 295.6
-     - -22.2
+     - 295.6
+     - 0.0
      - 35.6
    * - SS
      - `reg_req`
      - hold
      - `reg_clk`
-     - 23.0
      - 39.7
-     - -16.7
+     - 39.7
+     - 0.0
      - 21.1
    * - SS
      - `fwd_valid`
      - output
      - `clk`
-     - 571.8
+     - 581.6
      - 581.5
-     - -9.8
+     - 0.0
      - 39.1
    * - SS
      - `drain_data[0]`
      - output
      - `clk`
-     - 447.7
      - 453.3
-     - -5.7
+     - 453.3
+     - 0.0
      - 32.7
    * - SS
      - `reg_ack`
@@ -572,57 +605,57 @@ block's clock and data path. Outputs are read at the constraints' load of 10 fF.
      - `ld_valid`
      - setup
      - `clk`
-     - -44.8
      - -37.0
-     - -7.8
+     - -37.0
+     - 0.0
      - 19.0
    * - FF
      - `ld_valid`
      - hold
      - `clk`
-     - 109.4
      - 124.1
-     - -14.8
+     - 124.1
+     - 0.0
      - 22.8
    * - FF
      - `rst_n`
      - setup
      - `clk`
-     - -143.6
      - -135.6
-     - -8.0
+     - -135.6
+     - 0.0
      - 19.3
    * - FF
      - `reg_req`
      - setup
      - `reg_clk`
-     - 126.3
      - 138.1
-     - -11.8
+     - 138.1
+     - 0.0
      - 23.7
    * - FF
      - `reg_req`
      - hold
      - `reg_clk`
-     - 32.4
      - 41.3
-     - -8.8
+     - 41.3
+     - 0.0
      - 16.5
    * - FF
      - `fwd_valid`
      - output
      - `clk`
-     - 336.3
+     - 344.7
      - 344.6
-     - -8.4
+     - 0.0
      - 27.2
    * - FF
      - `drain_data[0]`
      - output
      - `clk`
-     - 263.8
      - 269.1
-     - -5.3
+     - 269.1
+     - 0.0
      - 23.5
    * - FF
      - `reg_ack`
@@ -633,6 +666,5 @@ block's clock and data path. Outputs are read at the constraints' load of 10 fF.
      - 0.3
      - 17.6
 
-Every compared figure lies within its bound. The views also carry the sign-off report, its DRC and routing markers,
-the router's reports of the block's route and of both ECO routes, and the logs of the project's own scripts, under
-build/views/reports/.
+Every compared figure lies within its bounds. The models handed off with release 1.1 fail the same check on 14 of the
+16 figures, by up to 26.1 ps (SS hold of `ld_valid`).

@@ -20,10 +20,13 @@ read_spef $::env(LMQ_SPEF)
 # the registers' mean clock arrival on the extracted tree, and every clock is propagated.
 set mode $::env(LMQ_MODE)
 if {[info exists ::env(LMQ_NO_DRIVERS)]} {
-    # set_input_transition does not override a driving cell, so the SDC's outside drivers are dropped as it is
+    # set_input_transition does not override a driving cell, so the SDC's outside drivers are set aside as it is
     # read. A timing model taken with them would carry their delay and slew in every arc.
     rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {}
+    set outside_drivers {}
+    proc set_driving_cell {args} {
+        lappend ::outside_drivers $args
+    }
 }
 set clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc

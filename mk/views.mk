@@ -39,15 +39,24 @@ $(VIEWS_NETLISTS) $(VIEWS_LEF) &: $(FLOW_FINAL_ODB) flow/views.tcl flow/abstract
 
 # SDC AND TIMING MODELS
 # The SDC keeps the outside drivers, and the models are written without them, so each takes a session of its own.
+# write_timing_model leaves out the derates, so the session also times each arc of its model on the block as
+# sign-off does, and the hand-off model takes the larger figure of the two (scripts/model_ocv.py). The writer's own
+# model and the block's figures stay in model_ocv/.
+VIEWS_OCV := $(VIEWS_DIR)/model_ocv
 $(VIEWS_DIR)/lmq_%.sdc: $(FLOW_FINAL_ODB) flow/views_timing.tcl $(VIEWS_TIMER)
 	@mkdir -p $(VIEWS_LOG)
 	LMQ_IN=$< LMQ_SPEF=$(VIEWS_SPEF) LMQ_MODE=$* CORNER=WC LMQ_SDC=$@ $(FLOW_STAGE) flow/views_timing.tcl \
 		> $(VIEWS_LOG)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOG)/sdc_$*.log; exit 1; }
-$(VIEWS_DIR)/lmq_%.lib: $(FLOW_FINAL_ODB) flow/views_timing.tcl $(VIEWS_TIMER)
-	@mkdir -p $(VIEWS_LOG)
+$(VIEWS_DIR)/lmq_%.lib: $(FLOW_FINAL_ODB) flow/views_timing.tcl scripts/model_ocv.py $(VIEWS_TIMER)
+	@mkdir -p $(VIEWS_LOG) $(VIEWS_OCV)
 	LMQ_IN=$< LMQ_SPEF=$(VIEWS_SPEF) LMQ_MODE=$(word 1,$(subst _, ,$*)) \
-		CORNER=$(call VIEWS_CORNER,$(word 2,$(subst _, ,$*))) LMQ_NO_DRIVERS=1 LMQ_LIB=$@ \
-		$(FLOW_STAGE) flow/views_timing.tcl > $(VIEWS_LOG)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_LOG)/lib_$*.log; exit 1; }
+		CORNER=$(call VIEWS_CORNER,$(word 2,$(subst _, ,$*))) LMQ_NO_DRIVERS=1 LMQ_LIB=$(VIEWS_OCV)/lmq_$*_no_ocv.lib \
+		LMQ_ARCS=$(VIEWS_OCV)/lmq_$*.tsv $(FLOW_STAGE) flow/views_timing.tcl > $(VIEWS_LOG)/lib_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_LOG)/lib_$*.log; exit 1; }
+	python3 scripts/model_ocv.py --model $(VIEWS_OCV)/lmq_$*_no_ocv.lib --figures $(VIEWS_OCV)/lmq_$*.tsv \
+		--constraints constraints/environment.tcl --out $@.new > $(VIEWS_LOG)/ocv_$*.log 2>&1 \
+		|| { tail -5 $(VIEWS_LOG)/ocv_$*.log; exit 1; }
+	mv $@.new $@
 
 # MODEL AGAINST BLOCK
 # The block's figures take a timer session a corner. The comparison runs every time, so that a miss is never
@@ -62,12 +71,13 @@ MODEL_CHECK = python3 scripts/model_check.py --figures $(VIEWS_FIGURES) --sdc $(
 model-check: $(VIEWS_FIGURES) $(VIEWS_DIR)/lmq_func_SS.lib $(VIEWS_DIR)/lmq_func_FF.lib $(VIEWS_DIR)/lmq_func.sdc
 	$(MODEL_CHECK) --lib SS=$(VIEWS_DIR)/lmq_func_SS.lib FF=$(VIEWS_DIR)/lmq_func_FF.lib --out $(VIEWS_DIR)/model_check.txt
 
-# ld_valid's setup in a copy of the slow model is moved 200 ps later.
+# In a copy of the slow model, ld_valid's setup is moved 200 ps later and its hold asks 20 ps less.
 model-check-test:
 	@mkdir -p $(CHECK_DIR)/model_test
 	python3 tests/cases/views_damage.py model $(VIEWS_DIR)/lmq_func_SS.lib $(CHECK_DIR)/model_test/lmq_func_SS.lib
 	$(call check_fails,model_check,$(MODEL_CHECK) --lib SS=$(CHECK_DIR)/model_test/lmq_func_SS.lib \
-		FF=$(VIEWS_DIR)/lmq_func_FF.lib --out $(CHECK_DIR)/model_test/model_check.txt,$(CHECK_DIR)/model_test.log,'SS ld_valid setup')
+		FF=$(VIEWS_DIR)/lmq_func_FF.lib --out $(CHECK_DIR)/model_test/model_check.txt,$(CHECK_DIR)/model_test.log,\
+		'SS ld_valid setup pessimistic' 'SS ld_valid hold optimistic')
 
 # RULE-CHECK RESULTS
 # Gathered as they stand: the sign-off command's report and rule checks, the router's violations of the block's

@@ -8,13 +8,24 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
-# BOUND
-# The model is written without the SDC's derates, outside drivers and loads, so it differs from the block's own
-# figure by up to the 5% OCV derate of the clock and data path, plus a few picoseconds of input slew, the output
-# load that the model's table reaches without the block's own wire, and the clock port's driver folded into the
-# latency.
+# BOUNDS
+# The model carries the block's sign-off figures, so a model figure may lie on the optimistic side of the block's
+# only by what reading an output's table at the SDC's load loses to interpolation (Antbird-LMQ integration notes,
+# section Timing models). Pessimism beyond 10 ps and 5% of the block's clock and data path would cost the core
+# margin for nothing, and fails too.
+OPTIMISM_PS = 0.5
 DERATE = 0.05
 MARGIN_PS = 10.0
+
+# Sign of model less block when the model is the more pessimistic
+PESSIMISTIC = {
+    # a larger setup requirement asks the core's data to arrive earlier
+    "setup": 1,
+    # a larger hold requirement asks the core's data to stay longer after the edge
+    "hold": 1,
+    # a later clock-to-output arrival leaves the core less of the cycle
+    "output": 1,
+}
 
 
 def fail(message):
@@ -88,12 +99,14 @@ def main():
         fail("no block figures")
 
     lines = [f"{'corner':<7}{'port':<15}{'check':<8}{'clock':<9}{'model ps':>10}{'block ps':>10}"
-             f"{'diff ps':>10}{'bound ps':>10}  result"]
+             f"{'diff ps':>10}{'lower ps':>10}{'upper ps':>10}  result"]
     over = []
     for row in rows:
         corner, port, check, clock = row["corner"], row["port"], row["check"], row["clock"]
         if corner not in models:
             fail(f"no model given for corner {corner}")
+        if check not in PESSIMISTIC:
+            fail(f"{corner} {port}: unknown check {check}")
         if check == "output" and port not in loads:
             fail(f"the SDC sets no load on {port}")
         try:
@@ -101,23 +114,30 @@ def main():
         except (KeyError, ValueError) as error:
             fail(f"{corner} {port} {check}: {error}")
         block = float(row["block_ps"])
-        bound = MARGIN_PS + DERATE * float(row["path_ps"])
+        lower = -OPTIMISM_PS
+        upper = MARGIN_PS + DERATE * float(row["path_ps"])
         difference = model - block
-        result = "ok" if abs(difference) <= bound else "OVER"
-        if result == "OVER":
-            over.append(f"{corner} {port} {check} by {difference:.1f} ps (bound {bound:.1f})")
+        pessimism = PESSIMISTIC[check] * difference
+        result = "ok"
+        if pessimism < lower:
+            result = "OPTIMISTIC"
+            over.append(f"{corner} {port} {check} optimistic by {-pessimism:.1f} ps (bound {OPTIMISM_PS:g})")
+        elif pessimism > upper:
+            result = "PESSIMISTIC"
+            over.append(f"{corner} {port} {check} pessimistic by {pessimism:.1f} ps (bound {upper:.1f})")
         lines.append(f"{corner:<7}{port:<15}{check:<8}{clock:<9}{model:>10.1f}{block:>10.1f}"
-                     f"{difference:>10.1f}{bound:>10.1f}  {result}")
+                     f"{round(difference, 1) + 0.0:>10.1f}{lower:>10.1f}{upper:>10.1f}  {result}")
 
     used = sorted({loads[row["port"]] for row in rows if row["check"] == "output"})
     lines.append("")
-    lines.append(f"bound: {MARGIN_PS:g} ps + {DERATE:.0%} of the block's clock and data path; "
-                 f"outputs read at the SDC's load of {', '.join(f'{load:g}' for load in used)} fF")
+    lines.append(f"bounds: the model may be {OPTIMISM_PS:g} ps more optimistic than the block, and {MARGIN_PS:g} ps + "
+                 f"{DERATE:.0%} of the block's clock and data path more pessimistic")
+    lines.append(f"outputs read at the SDC's load of {', '.join(f'{load:g}' for load in used)} fF")
     with open(options.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     if over:
-        fail("model and block differ beyond the bound: " + "; ".join(over))
+        fail("model and block differ beyond the bounds: " + "; ".join(over))
     print("PASS model_check")
 
 

@@ -55,18 +55,26 @@ def damage_views(source, target):
         file.write(model)
 
 
+def shift_arc(text, pin, timing_type, delta):
+    at = text.find(f'pin("{pin}")')
+    start = text.find(f"timing_type : {timing_type};", at)
+    end = text.find("}\n      }", start)
+    if at < 0 or start < 0 or end < 0:
+        sys.exit(f"views_damage: {timing_type} of {pin} not found")
+    shifted = re.sub(r'values\("([-\d.]+)"\)', lambda m: f'values("{float(m.group(1)) + delta:.5f}")',
+                     text[start:end])
+    return text[:start] + shifted + text[end:]
+
+
 def damage_model(source, target):
-    # ld_valid's setup moves 200 ps later
     with open(source) as file:
         text = file.read()
-    at = text.find('pin("ld_valid")')
-    setup = text.find("timing_type : setup_rising;", at)
-    end = text.find("}\n      }", setup)
-    if at < 0 or setup < 0 or end < 0:
-        sys.exit("views_damage: setup of ld_valid not found")
-    shifted = re.sub(r'values\("([-\d.]+)"\)', lambda m: f'values("{float(m.group(1)) + 200:.5f}")', text[setup:end])
+
+    # ld_valid's setup moves 200 ps later, and its hold asks 20 ps less
+    text = shift_arc(text, "ld_valid", "setup_rising", 200)
+    text = shift_arc(text, "ld_valid", "hold_rising", -20)
     with open(target, "w") as file:
-        file.write(text[:setup] + shifted + text[end:])
+        file.write(text)
 
 
 if __name__ == "__main__":
