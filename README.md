@@ -104,9 +104,10 @@ Known weaknesses:
   cycles before the next `reg_clk` edge, and the race appeared only with a 5 ns `reg_clk`, outside the specification.
 - The register crossing relies on `clk` being several times faster than `reg_clk`.
 - Macro timing rests on the kit's typical view, derated by 10%, so every figure through the macros is an estimate.
-- The hand-off's timing models carry no derate. On closure run 10 they differ from the block's own figures by up to
-  26.1 ps on the ports that `make model-check` compares, each within its bound of 10 ps and 5% of the path (table in
-  `build/views/model_check.txt`, copied into the integration notes). OpenROAD's global router widens the abstract's
+- OpenROAD's `write_timing_model` drops every derate, so the hand-off's timing models take their OCV from the block's
+  own timing of each arc. On closure run 10's final database every figure that `make model-check` compares is the
+  block's or at most 3.2 ps above it (table in `build/views/model_check.txt`, copied into the integration notes). Their
+  clock-to-output arcs are late arrivals only. OpenROAD's global router widens the abstract's
   obstructions enough to close its reserved-track slots (record Hand-off views of closure run 2).
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. The M8 and M9 straps keep 0.32 um between VDD and VSS, where the technology LEF's wide-metal rule asks
