@@ -40,8 +40,10 @@ ci:
 		SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) -j 5 --output-sync=target early ci-flow-checks SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_THREADS=2
 
-# The whole sign-off: the command, then the project's own scripts. Both run even when the first fails.
-signoff: all
+# The whole sign-off: the views, the command, then the project's own scripts. The command and the scripts both run
+# even when the first fails. The views' timer sessions, some 5 minutes each, run four at a time.
+signoff: flow-final
+	$(MAKE) -j 4 views-database
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lmq || status=1; \
 	$(MAKE) -k checks || status=1; \

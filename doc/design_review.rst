@@ -267,3 +267,52 @@ RTL, and the Murphi pipeline model was brought up to the new drain pick.
        on a miss entry. The request waits for the store on the port and the one next behind it at the allocation,
        not for a dropped store. A request held through a register reset is served after it as a new request.
      - the interface specification, `review_resets` (case `r7_register_request_held`), `review_ordering`
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was rebuilt once from a clean clone of the commit whose flow it names, with an empty build folder, by
+`make signoff`, and its grid and views were read against the technology and the hand-off. Each finding needed the
+whole flow again, so all three are fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - H1
+     - The rebuild gave SIGNOFF FAIL on electrical limits. Nine loads of one buffer in the CAM ended over the 320 ps
+       slew limit at SS (worst 343.3 ps), eight at TT and FF. The second ECO pass had resized 41 cells and added 3
+       buffers, and after its own route and extraction left 9 pins over where its input had 1, and the flow took that
+       database on. The rebuild had parted from the release run by the clock tree, so the release's 319.4 ps was
+       luck.
+     - serious
+     - Fixed. Two runs of one commit part where `optimize_mirroring` orders nets of equal wire length by their
+       addresses in memory. It is gone from the flow. Slew and capacitance are repaired to 10% under the limits from
+       the global route on and again after the ECO's sizing. Each ECO pass checks slew, capacitance and fanout at SS,
+       TT and FF in both modes on its own route and extraction, and stops the build with the pins named. The ECO
+       repairs setup to 15 ps and hold to 8 ps.
+     - two whole runs of the release commit with their stage databases compared (record Release 1.2 rebuilds),
+       `make electrical-test`
+   * - H2
+     - The M8 and M9 straps are 1.6 um wide and each VDD strap stands 0.32 um from its VSS neighbour. The technology's
+       spacing table asks 1.0 um beside a wire of 1.0 um or more over a parallel run of 1.8 um. All 35 pairs break it,
+       and sign-off does not judge supply-to-supply spacing.
+     - serious
+     - Fixed. The straps are 0.96 um wide on the same centres, 0.96 um apart, where the table asks 0.5 um. The drop
+       analysis of each layer showed that M8 and M9 take under 0.5 mV of the worst drop, so narrowing them costs
+       less than moving a net's stacks (specification, section Power grid). The project's `check_spacing` holds
+       every supply shape to the table, minimum width and MAXWIDTH.
+     - `make check-spacing` (35 pairs on release 1.1, none on release 1.2), `make check-spacing-test`, the drop of
+       both rails in sign-off
+   * - H3
+     - The timing models carry no derate and are up to 26.1 ps optimistic against the block (SS hold of
+       `ld_valid`). The model check allowed a difference either way, so an optimistic model passed.
+     - serious
+     - Fixed. The models are written with the block's OCV, and the model check fails a model figure that is more
+       optimistic than the block's beyond the bound of the table's interpolation.
+     - `make model-check`, `make model-check-test` (an optimistic copy)

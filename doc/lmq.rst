@@ -951,13 +951,13 @@ landings fall between reserved tracks. Joining the rails directly to the mesh is
      - 1.28, four pairs per macro
      - strap centres at 0.176 um modulo 0.32 um, at least 0.32 um inside the macro's edges
    * - M8
-     - 1.6
+     - 0.96
      - 6.4
-     - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks
+     - strap centres at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks, 0.96 um between the nets
    * - M9
-     - 1.6
+     - 0.96
      - 12.8
-     - mesh, and the block's supply pins
+     - mesh, and the block's supply pins, 0.96 um between the nets
 
 The VDD and VSS straps of a pair stand a whole number of 0.32 um periods apart. A stack in the logic is one column by
 two rows of cuts at a 0.08 um pitch, so its landings are about 0.05 by 0.13 um. A stack over a macro has two columns
@@ -991,6 +991,58 @@ through the logic's M5 straps, 7 to 14 ohm, which alone would drop 50 to 100 mV.
 
 The static IR-drop budget is 2.5% of 0.63 V, 15.75 mV per rail at SS. The block is a single level and takes the
 whole budget.
+
+Width of the M8 and M9 straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The technology's spacing table for M8 and M9 asks 1.0 um between two wires when one is 1.0 um wide or more and they
+run side by side for 1.8 um or more, 0.5 um from a width of 0.5 um, and 0.04 um below that. The straps of a pair run
+side by side over the whole block, so the pair either narrows below 1.0 um and keeps 0.5 um, or keeps its width and
+opens to 1.0 um. Opening the gap moves one net's straps by at least 0.96 um (three reserved-track periods), and with
+them that net's M5 to M8 stacks and their landings on M6 and M7. Narrowing raises the straps' resistance and keeps
+every stack.
+
+The choice follows from the drop that each layer takes. We solved the static drop of closure run 10's block with the
+sign-off power per instance and the sign-off sheet and cut resistances, once as built and once with the resistance of
+each group of layers set near zero. The fall of the worst drop is that group's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layers
+     - VSS share (mV)
+     - VDD share (mV)
+   * - M1, V1 and M2 rails
+     - 5.79
+     - 0.69
+   * - V2 to V4 stacks, M3, M4
+     - 1.30
+     - 1.76
+   * - M5 straps
+     - 2.07
+     - 0.95
+   * - V5 to V7 stacks, M6, M7
+     - 2.29
+     - 1.80
+   * - M8 straps
+     - 0.32
+     - 0.01
+   * - V8 and M9
+     - 0.09
+     - 0.03
+   * - worst drop as built
+     - 13.34 (2.12%)
+     - 8.48 (1.35%)
+
+M8 and M9 take under 0.5 mV of either rail's worst drop, because the supply reaches the M9 straps over their whole
+length and no point of an M8 strap is more than 6.4 um from an M9 crossing. The drop sits in the rails and stacks of
+the cell row between the bank's two macro rows (VSS) and over the bank's macros (VDD). Straps of 0.96 um have 1.67
+times the resistance of 1.6 um straps (0.42 against 0.25 ohm/um at 0.401 ohm a square), which adds about 0.3 mV. Laid
+on the same block, the 0.96 um grid measured 13.61 mV on VSS (2.16%) and 8.69 mV on VDD (1.38%), and passed the
+project's spacing check. Moving one net's straps instead keeps the 0.4 mV but shifts the M8 straps against the bank's
+middle row, and pdngen then no longer finds a strap to repair that row's VDD channel (PDN-0179). The straps are
+therefore 0.96 um wide, 0.96 um apart, on the centres of the earlier 1.6 um straps.
 
 Manufacturability rules
 -----------------------
