@@ -101,8 +101,53 @@ puts "eco: [dict size $touched] nets routed again, $fixed_touched of them with F
 # The routed block still holds the router's detours where its last iteration left violations, so the incremental
 # route of the touched nets is allowed to end over capacity there, and the detailed router takes them as they come.
 global_route -end_incremental -resistance_aware -allow_congestion
-file delete -force $reports/${stage}_drc.rpt
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+
+# DETAILED ROUTE OF THE TOUCHED NETS
+# The router can stop with DRT-1231, a pin without an access point, on a net near the changes that it did not route
+# again (entry_line[444]_reg/SI in the first pass of the pre-release run at 60f0cf2). The nets of that pin's cell then
+# lose their wires too and the route starts again, at most twice more. The router's messages are copied to a log of
+# the attempt, which is where the pin is named.
+proc eco_route {round} {
+    global block reports stage
+    set report $reports/${stage}_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        file delete -force $report
+        set log $reports/${stage}_${round}_route_$attempt.log
+        utl::teeFileBegin $log
+        set failed [catch {
+            detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+        } message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        set file [open $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$attempt == 3 || ![llength $pins]} {
+            error "eco: the $round detailed route stopped in attempt $attempt: $message"
+        }
+        global_route -start_incremental
+        foreach {- pin} $pins {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: the cell of pin $pin is not in the block"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [fixed_wiring $net] || [$net getWire] eq "NULL"} continue
+                puts "eco: $round route, attempt $attempt stopped at $pin, [$net getName] routed again"
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -resistance_aware -allow_congestion
+    }
+}
+eco_route touched
 
 # MARKERS LEFT BY THE ROUTE
 # Where the detailed route ends with markers, the nets that they name and the nets of the cells within 2 um of
@@ -177,8 +222,7 @@ if {[dict size $nets]} {
     }
     global_route -end_incremental -resistance_aware -allow_congestion
     file rename -force $reports/${stage}_drc.rpt $reports/${stage}_drc_first.rpt
-    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+    eco_route markers
 }
 
 # FILL
