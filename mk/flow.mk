@@ -176,16 +176,34 @@ flow-route: $(FLOW_ROUTE_ODB)
 # The last setup and hold misses, repaired on the extracted wires of the routed database.
 FLOW_ECO_ODB := $(FLOW_DIR)/5_eco.odb
 $(FLOW_ROUTE_ODB) $(FLOW_ECO_ODB): private FLOW_THREADS = $(ROUTE_THREADS)
-FLOW_ECO_SCRIPTS := flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl flow/padding.tcl flow/electrical.tcl \
-	flow/final_timer.tcl
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/wires.tcl flow/extract.tcl flow/fill.tcl flow/report.tcl \
+	flow/padding.tcl flow/electrical.tcl flow/final_timer.tcl
 $(FLOW_DIR)/keys/eco: $(FLOW_DIR)/keys/route flow-force
 	@$(call FLOW_KEY,ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ELECTRICAL_MARGIN) $< $(FLOW_ECO_SCRIPTS)
 $(FLOW_ECO_ODB): $(FLOW_DIR)/keys/eco $(FLOW_ROUTE_ODB)
 	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_OUT=$(FLOW_DIR)/5_route.spef $(FLOW_STAGE) flow/extract.tcl \
 		> $(FLOW_DIR)/5_route_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/5_route_spef.log; exit 1; }
-	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_SPEF=$(FLOW_DIR)/5_route.spef LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/eco.tcl \
-		> $(FLOW_DIR)/5_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco.log; exit 1; }
+	LMQ_IN=$(FLOW_ROUTE_ODB) LMQ_SPEF=$(FLOW_DIR)/5_route.spef LMQ_OUT=$(FLOW_DIR)/5_eco_repaired.odb \
+		$(FLOW_REPAIR_STAGE) flow/eco.tcl > $(FLOW_DIR)/5_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco.log; exit 1; }
+	$(call flow_eco_route,$(FLOW_DIR)/5_eco_repaired.odb,$@)
 	$(call flow_electrical,$@)
+
+# ROUTE OF AN ECO PASS
+# The repaired block is routed in a session of its own. A session that the router stops on a pin without an access
+# point ends with status 3 and leaves the block to the next one, at most three sessions.
+define flow_eco_route
+	@input=$(1); \
+	for attempt in 1 2 3; do \
+		LMQ_IN=$$input LMQ_OUT=$(2) LMQ_RETRY=$(basename $(2))_retry_$$attempt.odb LMQ_ATTEMPT=$$attempt \
+			$(FLOW_REPAIR_STAGE) flow/eco_route.tcl > $(basename $(2))_route_$$attempt.log 2>&1; \
+		status=$$?; \
+		if [ $$status = 0 ]; then rm -f $(basename $(2))_retry_*.odb; exit 0; fi; \
+		if [ $$status != 3 ]; then tail -20 $(basename $(2))_route_$$attempt.log; exit 1; fi; \
+		grep "^eco: the .* route stopped" $(basename $(2))_route_$$attempt.log; \
+		input=$(basename $(2))_retry_$$attempt.odb; \
+	done; \
+	echo "eco: the route of $(2) stopped on pins without an access point in three sessions"; exit 1
+endef
 
 # ELECTRICAL LIMITS AFTER EACH ECO PASS
 # Slew, capacitance and fanout on the pass's own route and extraction, at SS, TT and FF in both modes, one timer
@@ -214,8 +232,9 @@ $(FLOW_DIR)/keys/eco_2: $(FLOW_DIR)/keys/eco flow-force
 $(FLOW_ECO_2_ODB): $(FLOW_DIR)/keys/eco_2 $(FLOW_ECO_ODB)
 	LMQ_IN=$(FLOW_ECO_ODB) LMQ_OUT=$(FLOW_DIR)/5_eco_extracted.spef $(FLOW_STAGE) flow/extract.tcl \
 		> $(FLOW_DIR)/5_eco_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco_spef.log; exit 1; }
-	LMQ_IN=$(FLOW_ECO_ODB) LMQ_SPEF=$(FLOW_DIR)/5_eco_extracted.spef LMQ_OUT=$@ $(FLOW_REPAIR_STAGE) flow/eco.tcl \
-		> $(FLOW_DIR)/5_eco_2.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco_2.log; exit 1; }
+	LMQ_IN=$(FLOW_ECO_ODB) LMQ_SPEF=$(FLOW_DIR)/5_eco_extracted.spef LMQ_OUT=$(FLOW_DIR)/5_eco_2_repaired.odb \
+		$(FLOW_REPAIR_STAGE) flow/eco.tcl > $(FLOW_DIR)/5_eco_2.log 2>&1 || { tail -20 $(FLOW_DIR)/5_eco_2.log; exit 1; }
+	$(call flow_eco_route,$(FLOW_DIR)/5_eco_2_repaired.odb,$@)
 	$(call flow_electrical,$@)
 flow-eco: $(FLOW_ECO_2_ODB)
 
