@@ -8,12 +8,42 @@ set stage [file rootname [file tail $::env(LMQ_OUT)]]
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 # The router can stop with DRT-1231, a pin without an access point, on a net near the changes that it did not route
-# again (entry_line[444]_reg/SI in the first pass of the pre-release runs at 60f0cf2). Run again in the same session,
-# it routed every net from the guides and stuck at 58 violations. The nets of the named pin's cell therefore lose
-# their wires, the block goes to LMQ_RETRY and the session ends with status 3, for a new session to route it. The
-# router's messages are copied to a log of the attempt, which is where the pin is named.
+# again (entry_line[444]_reg/SI in the first pass of the pre-release runs at 60f0cf2). A stopped router leaves the
+# block with no signal wire at all, and run again in the same session it routed every net from the guides and stuck
+# at 58 violations. So the block is written to LMQ_RETRY before each route, and a stopped session names the pins in
+# LMQ_RETRY.pins and ends with status 3. The next session starts from that copy and frees the nets of the named
+# pins' cells first. The router's messages go to a log of each route, which is where the pins are named.
+proc free_cell_nets {pins} {
+    global block
+    foreach pin $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: the cell of pin $pin is not in the block"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [fixed_wiring $net] || [$net getWire] eq "NULL"} continue
+            puts "eco: [$net getName] at $pin is routed again"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {[file exists $::env(LMQ_IN).pins]} {
+    set file [open $::env(LMQ_IN).pins]
+    set pins [read $file]
+    close $file
+    global_route -start_incremental
+    free_cell_nets $pins
+    global_route -end_incremental -resistance_aware -allow_congestion
+}
+
 proc route_or_retry {round} {
-    global block reports stage
+    global reports stage
+    write_db $::env(LMQ_RETRY)
     set report $reports/${stage}_drc.rpt
     file delete -force $report
     set log $reports/${stage}_${round}_route_$::env(LMQ_ATTEMPT).log
@@ -26,31 +56,17 @@ proc route_or_retry {round} {
         return
     }
     set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    set pins [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} \
+                                                [read $file]] {set pin}]]
     close $file
     if {![llength $pins]} {
         error "eco: the $round detailed route stopped: $message"
     }
-    global_route -start_incremental
-    foreach {- pin} $pins {
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: the cell of pin $pin is not in the block"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [fixed_wiring $net] || [$net getWire] eq "NULL"} continue
-            puts "eco: the $round route stopped at $pin, [$net getName] is routed again"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -resistance_aware -allow_congestion
-    write_db $::env(LMQ_RETRY)
-    puts "eco: the $round route stopped at [llength $pins] pins without access point, the block goes to $::env(LMQ_RETRY)"
+    set file [open $::env(LMQ_RETRY).pins w]
+    puts $file $pins
+    close $file
+    puts "eco: the $round route stopped at [llength $pins] pins without an access point ($pins), the block before\
+        it is in $::env(LMQ_RETRY)"
     exit 3
 }
 route_or_retry touched

@@ -190,14 +190,15 @@ $(FLOW_ECO_ODB): $(FLOW_DIR)/keys/eco $(FLOW_ROUTE_ODB)
 
 # ROUTE OF AN ECO PASS
 # The repaired block is routed in a session of its own. A session that the router stops on a pin without an access
-# point ends with status 3 and leaves the block to the next one, at most three sessions.
+# point ends with status 3 and leaves the block as it was before that route to the next one, at most three sessions.
 define flow_eco_route
 	@input=$(1); \
+	rm -f $(basename $(2))_retry_*; \
 	for attempt in 1 2 3; do \
 		LMQ_IN=$$input LMQ_OUT=$(2) LMQ_RETRY=$(basename $(2))_retry_$$attempt.odb LMQ_ATTEMPT=$$attempt \
 			$(FLOW_REPAIR_STAGE) flow/eco_route.tcl > $(basename $(2))_route_$$attempt.log 2>&1; \
 		status=$$?; \
-		if [ $$status = 0 ]; then rm -f $(basename $(2))_retry_*.odb; exit 0; fi; \
+		if [ $$status = 0 ]; then rm -f $(basename $(2))_retry_*; exit 0; fi; \
 		if [ $$status != 3 ]; then tail -20 $(basename $(2))_route_$$attempt.log; exit 1; fi; \
 		grep "^eco: the .* route stopped" $(basename $(2))_route_$$attempt.log; \
 		input=$(basename $(2))_retry_$$attempt.odb; \
