@@ -33,8 +33,13 @@ repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRIC
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-# Sizing for setup raises the load on some drivers, so slew and capacitance are repaired again.
-repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+# Sizing for setup raises the load on some drivers, so slew and capacitance are repaired again. This second repair
+# can stop with RSZ-0074 where it rebuilds a net from a global route that no longer joins its pins (net1627 of the
+# pre-release run's second pass). Its buffers are then left out, and the electrical check after the route still
+# stops the build on any pin over a limit.
+if {[catch {repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)} message]} {
+    puts "eco: the repair of slew and capacitance after sizing stopped: $message"
+}
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized, so that only
 # the nets of those move.
