@@ -365,7 +365,7 @@ Power
 
 The block's supply pins are its M9 straps, 16 of VDD and 16 of VSS. Below them an M8 mesh joins M5 straps across the
 logic and a grid of M5 straps over each macro, with rails on M1 and M2. M6 and M7 hold only the landings of the M5 to M8
-stacks. The table gives the two upper layers as built in closure run 10. Strap positions follow the grid settings of the
+stacks. The table gives the two upper layers as built in release 1.2. Strap positions follow the grid settings of the
 flow, which place every M8 strap centre at 0.176 um modulo 0.32 um, mid-way between two reserved M6 tracks, and the
 first M9 strap centre 2.0 um inside the core edge.
 
@@ -382,23 +382,23 @@ first M9 strap centre 2.0 um inside the core edge.
      - extent
    * - M8
      - horizontal
-     - 1.6
+     - 0.96
      - 6.4
-     - 0.32
+     - 0.96
      - VSS y 3.056, VDD y 4.976
      - 20 VSS and 19 VDD straps, to x 202.8 in the lower band and to x 100.4 above it
    * - M9
      - vertical
-     - 1.6
+     - 0.96
      - 12.8
-     - 0.32
+     - 0.96
      - VSS x 4.16, VDD x 6.08
      - 16 straps of each net, from y 2.15 to 126.37 left of the notch and to 63.26 below it
 
-A thin VDD strap (0.10 um) on M8 at y 26.76 serves the single cell row between the two macro rows of the bank. The
-VDD and VSS straps of a pair are 0.32 um apart on M8 and M9, where the wide-metal rule of the kit's technology LEF
-asks 1.0 um. The sign-off DRC of closure run 10 reported no violation, but it ran on 55 of 273 windows and leaves out
-18 rules that stock blocks break too.
+A thin VDD strap (0.24 um) on M8 at y 26.76 serves the single cell row between the two macro rows of the bank. The
+straps of release 1.1 were 1.6 um wide and 0.32 um apart on the same centres, which broke the technology's
+wide-metal spacing. At 0.96 um the table asks 0.5 um between the nets, and the project's spacing check holds every
+supply shape of the block to it.
 
 The core's grid should continue the M9 straps at the same x positions, because the block's drop is measured from
 ideal supplies at exactly those shapes.
