@@ -109,6 +109,12 @@ proc find_root {index} {
     return $index
 }
 
+# LONG EDGES ON M8 AND M9
+# The kit's DRC deck adds M8.S.8 and M9.S.8: 1.0 um between facing edges of two shapes when one of them has an edge
+# of 1.0 um or more, whatever their width. The LEF table asks 1.0 um only beside wide metal, so the deck's rule is
+# held here too. The sign-off DRC leaves both rules out.
+set long_edge_spacing [dict create M8 1.0 M9 1.0]
+
 # PAIRS
 # Shapes go into square bins, each grown by half the layer's largest spacing, and a pair is judged only in the bin
 # that holds the lower-left corner of where their grown boxes meet, so that it is judged once. A shape wholly inside
@@ -180,6 +186,13 @@ foreach layer_name [dict keys $rules] {
                 if {$table} {
                     set wider [tcl::mathfunc::max {*}$widths]
                     set required [expr {max($required, [$layer findV55Spacing [expr {$wider + 1}] [expr {$prl + 1}]])}]
+                }
+                if {$prl > 0 && [dict exists $long_edge_spacing $layer_name]} {
+                    set longest [expr {max($ax1 - $ax0, $ay1 - $ay0, $bx1 - $bx0, $by1 - $by0)}]
+                    set long_edge [expr {round([dict get $long_edge_spacing $layer_name] * $dbu)}]
+                    if {$longest >= $long_edge} {
+                        set required [expr {max($required, $long_edge)}]
+                    }
                 }
                 if {$gap < $required} {
                     set x [expr {(max($ax0, $bx0) + min($ax1, $bx1)) / 2}]

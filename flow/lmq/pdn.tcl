@@ -26,15 +26,16 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 # so that the M6 and M7 landings stay inside one gap between reserved tracks. The cut pitches keep V6 and V8 cuts
 # 45 nm apart, which the default arrays do not. M8 runs at half the M9 pitch, so that two or three M8 straps of
 # each net cross every macro.
-# The M8 and M9 straps are 0.96 um wide with 0.96 um between the nets. The technology's spacing table asks 1.0 um
-# beside a wire of 1.0 um or more over a parallel run of 1.8 um, and 0.5 um below that width. The centres are those
-# of the earlier 1.6 um straps 0.32 um apart, so no stack below M8 moved.
+# The M8 and M9 straps are 0.88 um wide with 1.04 um between the nets. The technology's spacing table asks 1.0 um
+# beside a wire of 1.0 um or more over a parallel run of 1.8 um, and 0.5 um below that width, and the kit's DRC deck
+# asks 1.0 um between any two edges of 1.0 um or more (M8.S.8, M9.S.8). The centres are those of the earlier 1.6 um
+# straps 0.32 um apart, so no stack below M8 moved.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.2 -pitch 5.12 -offset [strap_offset $core_x]
-add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.96 -pitch 6.4 -offset [strap_offset $core_y]
-add_pdn_stripe -grid core -layer M9 -width 0.96 -spacing 0.96 -pitch 12.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.88 -spacing 1.04 -pitch 6.4 -offset [strap_offset $core_y]
+add_pdn_stripe -grid core -layer M9 -width 0.88 -spacing 1.04 -pitch 12.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 2 -cut_pitch 0.08
