@@ -303,12 +303,14 @@ whole flow again, so all three are fixed in release 1.2.
        spacing table asks 1.0 um beside a wire of 1.0 um or more over a parallel run of 1.8 um. All 35 pairs break it,
        and sign-off does not judge supply-to-supply spacing.
      - serious
-     - Fixed. The straps are 0.96 um wide on the same centres, 0.96 um apart, where the table asks 0.5 um. The drop
-       analysis of each layer showed that M8 and M9 take under 0.5 mV of the worst drop, so narrowing them costs
-       less than moving a net's stacks (specification, section Power grid). The project's `check_spacing` holds
-       every supply shape to the table, minimum width and MAXWIDTH.
-     - `make check-spacing` (35 pairs on release 1.1, none on release 1.2), `make check-spacing-test`, the drop of
-       both rails in sign-off
+     - Fixed. The straps are 0.88 um wide on the same centres, 1.04 um apart. The table asks 0.5 um below a width of
+       1.0 um, and the kit's DRC deck 1.0 um beside any edge of 1.0 um or more (M8.S.8, M9.S.8), which a first
+       grid of 0.96 um straps 0.96 um apart still missed. The drop analysis of each layer showed that M8 and M9 take
+       under 0.5 mV of the worst drop, so narrowing them costs less than moving a net's stacks (specification,
+       section Power grid). The project's `check_spacing` holds every supply shape to the table, minimum width and
+       MAXWIDTH, and M8 and M9 to the deck's rule.
+     - `make check-spacing` (35 pairs on release 1.1 and 35 on the 0.96 um grid of closure run 11),
+       `make check-spacing-test`, the drop of both rails in sign-off
    * - H3
      - The timing models carry no derate and are up to 26.1 ps optimistic against the block (SS hold of
        `ld_valid`). The model check allowed a difference either way, so an optimistic model passed.

@@ -998,9 +998,10 @@ Width of the M8 and M9 straps
 The technology's spacing table for M8 and M9 asks 1.0 um between two wires when one is 1.0 um wide or more and they
 run side by side for 1.8 um or more, 0.5 um from a width of 0.5 um, and 0.04 um below that. The straps of a pair run
 side by side over the whole block, so the pair either narrows below 1.0 um and keeps 0.5 um, or keeps its width and
-opens to 1.0 um. Opening the gap moves one net's straps by at least 0.96 um (three reserved-track periods), and with
-them that net's M5 to M8 stacks and their landings on M6 and M7. Narrowing raises the straps' resistance and keeps
-every stack.
+opens to 1.0 um. The kit's DRC deck adds 1.0 um between any two M8 or M9 edges when one of them is 1.0 um long or more
+(M8.S.8, M9.S.8), whatever the width, so a narrowed pair must also open its gap to 1.0 um. Keeping the width moves one
+net's straps by at least 0.96 um (three reserved-track periods), and with them that net's M5 to M8 stacks and their
+landings on M6 and M7. Narrowing raises the straps' resistance and keeps every stack.
 
 The choice follows from the drop that each layer takes. We solved the static drop of closure run 10's block with the
 sign-off power per instance and the sign-off sheet and cut resistances, once as built and once with the resistance of
@@ -1037,12 +1038,14 @@ each group of layers set near zero. The fall of the worst drop is that group's s
 
 M8 and M9 take under 0.5 mV of either rail's worst drop, because the supply reaches the M9 straps over their whole
 length and no point of an M8 strap is more than 6.4 um from an M9 crossing. The drop sits in the rails and stacks of
-the cell row between the bank's two macro rows (VSS) and over the bank's macros (VDD). Straps of 0.96 um have 1.67
-times the resistance of 1.6 um straps (0.42 against 0.25 ohm/um at 0.401 ohm a square), which adds about 0.3 mV. Laid
-on the same block, the 0.96 um grid measured 13.61 mV on VSS (2.16%) and 8.69 mV on VDD (1.38%), and passed the
-project's spacing check. Moving one net's straps instead keeps the 0.4 mV but shifts the M8 straps against the bank's
-middle row, and pdngen then no longer finds a strap to repair that row's VDD channel (PDN-0179). The straps are
-therefore 0.96 um wide, 0.96 um apart, on the centres of the earlier 1.6 um straps.
+the cell row between the bank's two macro rows (VSS) and over the bank's macros (VDD). Straps of 0.88 um have 1.82
+times the resistance of 1.6 um straps (0.46 against 0.25 ohm/um at 0.401 ohm a square), which adds about 0.4 mV. Laid
+on the same block, a first grid of 0.96 um straps 0.96 um apart measured 13.61 mV on VSS (2.16%) and 8.69 mV on VDD
+(1.38%). It met the LEF's table, but the deck marked its pairs in closure run 11. The 0.88 um straps, 1.04 um apart,
+measured 13.7 mV on VSS (2.17%) and 8.87 mV on VDD (1.41%) on the same block and pass the project's spacing check with
+the deck's rule. Moving one net's straps instead keeps the 0.4 mV but shifts the M8 straps against the bank's middle
+row, and pdngen then no longer finds a strap to repair that row's VDD channel (PDN-0179). The straps are therefore
+0.88 um wide, 1.04 um apart, on the centres of the earlier 1.6 um straps.
 
 Manufacturability rules
 -----------------------

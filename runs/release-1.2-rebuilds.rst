@@ -177,6 +177,127 @@ pdngen run with the new settings) in two ways:
 
 The flow takes the first (578f037). The specification's section Power grid gives the derivation.
 
+Closure runs 11 and 12
+----------------------
+
+Two clean clones of d641808 ran `make signoff` side by side, started at 09:51 and ended at 11:34 (1 h 42 min each),
+flow at eight threads and route and ECO at twelve. Both ended in SIGNOFF PASS, and every own script passed in both::
+
+    SIGNOFF PASS lmq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS model_check
+    PASS check_scan
+    PASS check_reset_x
+    PASS check_rules
+    PASS check_clock
+    PASS check_cells
+    PASS check_spacing
+    PASS check_views
+
+`scripts/compare_runs.sh` on their flow folders found every stage identical in bytes, from the synthesized netlist
+to 6_final.odb. Their views are the same in bytes too, except the SPEF, whose `*DATE` line differs, and the GDS,
+whose 209 structure and one library time stamps differ and nothing else. Their sign-off figures are equal, except
+the bench's simulation time. Both ECO passes met the same stops:
+
+- first pass: 7 slew buffers, 69 cells resized, 1 pin swap, 63 hold buffers, 321 nets routed again; the route
+  stopped with DRT-1231 at `u_miss_table.entry_line[444]_reg/SI`, and the second session, with that cell's 5 nets
+  freed, routed 1,113; 78; 37; 1; 1; 0
+- second pass: 5 cells resized, 1 hold buffer, 18 nets routed again (64; 2; 0); its repair of slew after sizing
+  stopped with RSZ-0074 and was left out
+- the electrical check after each pass: worst slew 10.3% under the limit at SS, 14.1% at TT, 14.8% at FF, worst
+  capacitance 21.8% under
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure run 10 (release 1.1)
+     - closure runs 11 and 12 (d641808)
+   * - setup at SS, `func` and `shift`
+     - +4.8 ps, +240.0 ps
+     - +14.9 ps (`lookup_address[35]_reg` into a store-data macro's read address), +239.0 ps
+   * - hold at SS, TT and FF
+     - +14.8, +10.2, +4.5 ps
+     - +12.4, +8.2, +4.1 ps (FF: `st_data[29]` into `u_store_data.clean_codeword[29]_reg`)
+   * - worst slew at SS, and its margin
+     - 319.4 ps (0.2%)
+     - 287.1 ps (10.3%)
+   * - static IR drop, VDD and VSS
+     - 1.35% (8.48 mV), 2.12% (13.34 mV)
+     - 1.40% (8.80 mV), 1.91% (12.03 mV)
+   * - supply pairs under the spacing rules (`check_spacing` as of ebac8b3)
+     - 35 at 0.32 um
+     - 35 at 0.96 um (the deck's M8.S.8 and M9.S.8)
+   * - clock insertion and skew, `clk`
+     - 333.8 ps, 53.7 ps
+     - 338.6 ps, 63.8 ps
+   * - clock-pin slew at TT, port-register skew at SS
+     - 34.0 ps, 21.6 ps
+     - 34.4 ps, 25.1 ps
+   * - cells in the final database, SLVT share
+     - 59,918, 14.69%
+     - 60,088, 14.9%
+   * - wire length, vias (sign-off)
+     - 599,397 um, 823,376
+     - 598,061 um, 749,779
+   * - model check, largest difference
+     - 26.1 ps (allowed either way)
+     - 3.3 ps pessimistic (SS `reg_ack`), none optimistic
+
+The ECO's hold target of 8 ps reads +4.1 ps in sign-off at FF on an input path, about 4 ps less than the flow's own
+figure, where closure run 10's 5 ps target read +4.5 ps.
+
+DRC in five draws
+~~~~~~~~~~~~~~~~~
+
+The deck samples 55 of the die's 273 windows of about 9.8 by 9.9 um. On closure run 11's final database,
+`signoff run signoff/lmq.toml --only drc --seed N --out build/signoff/drc-N` ran for N = 1 to 4 beside the draw of
+the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - verdict
+     - stock markers not judged
+     - of them M8.S.8 and M9.S.8
+   * - default (sign-off run)
+     - 55
+     - pass, 0 violations
+     - 27,837
+     - 33
+   * - seed 1
+     - 55
+     - pass, 0 violations
+     - 26,771
+     - 32
+   * - seed 2
+     - 55
+     - pass, 0 violations
+     - 26,675
+     - 32
+   * - seed 3
+     - 55
+     - pass, 0 violations
+     - 26,192
+     - 33
+   * - seed 4
+     - 55
+     - pass, 0 violations
+     - 27,645
+     - 30
+
+Together the five draws covered about 155 distinct windows (each window placed by the centre of its shapes), none
+in the notch, which holds no layout. The M8.S.8 and M9.S.8 markers lie between the 0.96 um straps of each pair::
+
+    M8.S.8 3.316 22.736 201.528 23.696
+
+The deck asks 1.0 um between any two M8 or M9 edges when one is 1.0 um long or more, whatever the width, which the
+LEF's table does not. Commit ebac8b3 therefore narrows the straps to 0.88 um with 1.04 um between the nets, and
+`check_spacing` holds M8 and M9 to the deck's rule too. It now fails closure run 11's grid with 35 pairs at 0.96 um.
+Laid on closure run 10's block, the 0.88 um grid passes it and drops 8.87 mV on VDD (1.41%) and 13.7 mV on VSS
+(2.17%).
+
 Timing models
 -------------
 

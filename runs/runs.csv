@@ -82,3 +82,8 @@ closure-9-route,87dc19a,12,trunk stage and detailed route (run stopped in its fi
 closure-10-grt,87dc19a,12,global route with repair (release 1.1 run),59889,52051,9713,9077.6,60.2,1.4,0.0,,0,,closure-10.rst
 closure-10-route,87dc19a,12,trunk stage and detailed route from it (twelve threads),59889,52051,9713,9077.6,60.2,,,,0,0,closure-10.rst
 closure-10-final,87dc19a,12,two timing ECO passes and final database (signoff SS; release 1.1 run),59918,52051,9713,9081.3,,4.8,0.0,4.5,0,0,closure-10.rst
+prerelease-route,87dc19a,12,flow of 60f0cf2 through the detailed route (two runs identical); first ECO pass stopped by DRT-1231,60017,51907,9713,9094.0,60.3,,,,0,0,release-1.2-rebuilds.rst
+closure-11-grt,87dc19a,12,global route with repair (d641808),60017,51907,9713,9094.0,60.3,0.1,0.0,,0,,release-1.2-rebuilds.rst
+closure-11-route,87dc19a,12,trunk stage and detailed route from it (twelve threads),60017,51907,9713,9094.0,60.3,,,,0,0,release-1.2-rebuilds.rst
+closure-11-final,87dc19a,12,two timing ECO passes and final database (signoff SS),60088,51907,9713,9099.7,,14.9,0.0,4.1,0,0,release-1.2-rebuilds.rst
+closure-12-final,87dc19a,12,second whole run of d641808: every stage database identical to closure-11,60088,51907,9713,9099.7,,14.9,0.0,4.1,0,0,release-1.2-rebuilds.rst
