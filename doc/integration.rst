@@ -7,10 +7,10 @@ and the clocks, resets, register port and writeback leave through the top edge. 
 `reg_clk` at 10 ns, has 16 scan chains, and takes its supply from M9 straps that are its power pins.
 
 Figures come from two kinds of source. Budgets and limits are those of the Antbird-LMQ specification and of the
-block's constraints. Everything measured comes from closure run 11, one `make signoff` from an empty build folder at
-commit d641808 (RTL 87dc19a), the run of release 1.2: its final database, the sign-off run on it and the project's
+block's constraints. Everything measured comes from closure run 13, one `make signoff` from an empty build folder at
+commit ebac8b3 (RTL 87dc19a), the run of release 1.2: its final database, the sign-off run on it and the project's
 own checks on it (record Release 1.2 rebuilds). The sign-off command passed on it, and so did every one of the
-project's own scripts: the block is signed off. Closure run 12, a second `make signoff` of the same commit, gave the
+project's own scripts: the block is signed off. Closure run 14, a second `make signoff` of the same commit, gave the
 same databases at every stage and the same views.
 
 Outline
@@ -48,7 +48,7 @@ Pins
 Pins are on M4 on the vertical edges and on M5 on the horizontal ones. Each pin is 0.024 um wide and reaches 0.24 um
 into the outline, with its centre on the 0.048 um track grid of its layer. Buses are laid out in bit order. The table
 lists the ports of each edge in order, from bottom to top or from left to right, with the first and last pin centre
-along the edge as placed in closure run 11 (the same as in closure runs 7, 8 and 10).
+along the edge as placed in closure run 13 (the same as in closure runs 7, 8 and 10).
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ Clocks
 Both clocks enter on the top edge and are asynchronous to each other. Each has its own tree, built from the pin, whose
 first buffers stand under the clock pin, so the core's driver sees only the short wire to them. Earliest, latest and
 skew are measured by `make check-clock` over every flop and macro clock pin at SS with the late derate, on the
-extracted wires of closure run 11. The mean arrival at the registers comes from the sign-off run, midway between early
+extracted wires of closure run 13. The mean arrival at the registers comes from the sign-off run, midway between early
 and late.
 
 .. list-table::
@@ -213,9 +213,9 @@ and late.
    * - `clk`
      - 1.25 ns
      - 9,642 (36 macro clock pins)
-     - 274.9 to 338.6
+     - 274.7 to 338.5
      - 63.8
-     - 291.0 / 223.2 / 186.0
+     - 290.9 / 223.1 / 185.9
    * - `reg_clk`
      - 10 ns
      - 107
@@ -226,7 +226,7 @@ and late.
 The specification's limits for `clk` are 80 ps of skew and 350 ps of insertion delay. The latest sinks are the
 miss-request port registers and the earliest the store-data macros' clock pins. The port budgets count from the mean
 arrival, so the core's tree should reach the `clk` pin earlier than its own registers by that mean at each corner.
-The port registers of `clk` lie within 25.1 ps of the mean at SS (789 registers, against the sign-off limit of
+The port registers of `clk` lie within 25.0 ps of the mean at SS (789 registers, against the sign-off limit of
 62.5 ps), and those of `reg_clk` within 9.4 ps. The worst clock-pin slew at TT is 34.4 ps.
 
 Register-port crossing
@@ -235,7 +235,7 @@ Register-port crossing
 Two toggle handshakes cross between the domains, one carrying register messages to the core and one returning the
 status. Their toggles, and the mark that asks for a full transfer after a register reset, pass two-flop synchronizers.
 The held data words are bounded by a maximum delay of 1.25 ns without clock latency in both directions, with no hold
-check between the clocks (the functional-mode constraints, section Clock crossings). The sign-off run of closure run 11
+check between the clocks (the functional-mode constraints, section Clock crossings). The sign-off run of closure run 13
 lists 110 crossings by scheme and finds none unlisted: 6 through synchronizers, 102 data bits qualified by the
 handshakes (75 towards the core and 27 back) and 2 at the core reset.
 
@@ -258,7 +258,7 @@ clock after its pin falls and leaves it within three edges after the pin rises, 
 is held. The interface specification sets no order between the two resets. Loads and stores are accepted only once
 both domains are out of reset and the core has applied the full register transfer that follows.
 
-In the reset-X check of closure run 11 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
+In the reset-X check of closure run 13 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
 `rst_n` released first and `reg_rst_n` about half a `reg_clk` cycle later), `ld_ready` rose 33 `clk` cycles after the
 release of `reg_rst_n`, and no control output was unknown in the 512 `clk` cycles that followed, with zero or unknown
 payload inputs.
@@ -351,8 +351,8 @@ operation and high in shift mode, where both clocks run at 10 ns.
      - `reg_clk`
      - 107
 
-Chain 15 holds the register side of the block, and the chains hold 9,713 flops in all (closure run 11).
-The scan shift check of closure run 11 shifted 21,008 bits through all 16 chains of the final netlist in 1,954 cycles
+Chain 15 holds the register side of the block, and the chains hold 9,713 flops in all (closure run 13).
+The scan shift check of closure run 13 shifted 21,008 bits through all 16 chains of the final netlist in 1,954 cycles
 without error, at zero delay.
 
 Some points are not covered:
@@ -383,24 +383,24 @@ first M9 strap centre 2.0 um inside the core edge.
      - extent
    * - M8
      - horizontal
-     - 0.96
+     - 0.88
      - 6.4
-     - 0.96
+     - 1.04
      - VSS y 3.056, VDD y 4.976
      - 20 VSS and 19 VDD straps, to x 202.8 in the lower band and to x 100.4 above it
    * - M9
      - vertical
-     - 0.96
+     - 0.88
      - 12.8
-     - 0.96
+     - 1.04
      - VSS x 4.16, VDD x 6.08
      - 16 straps of each net, from y 2.15 to 126.37 left of the notch and to 63.26 below it
 
-A thin VDD strap (0.24 um) on M8 at y 26.76 serves the single cell row between the two macro rows of the bank. The
+A thin VDD strap (0.22 um) on M8 at y 26.76 serves the single cell row between the two macro rows of the bank. The
 straps of release 1.1 were 1.6 um wide and 0.32 um apart on the same centres, which broke the technology's
-wide-metal spacing. At 0.96 um the table asks 0.5 um between the nets, and the project's spacing check holds every
-supply shape of the block to it. The kit's DRC deck asks more, 1.0 um beside any M8 or M9 edge of 1.0 um or more,
-so commit ebac8b3 narrows both layers' straps to 0.88 um with 1.04 um between the nets, on the same centres.
+wide-metal spacing. At 0.88 um the LEF's table asks 0.5 um between the nets and the kit's DRC deck 1.0 um beside any
+M8 or M9 edge of 1.0 um or more, and the 1.04 um gap meets both. The project's spacing check holds every supply
+shape of the block to them.
 
 The core's grid should continue the M9 straps at the same x positions, because the block's drop is measured from
 ideal supplies at exactly those shapes.
@@ -411,20 +411,20 @@ IR drop
 The specification's static budget is 2.5% of 0.63 V, 15.75 mV per rail at SS, and the block takes the whole of it as
 a single level (Antbird-LMQ specification, section Power grid). Drops add across levels. The drop of the core's and
 the chip's grids down to the block's M9 pins comes on top of the block's own, and the specification leaves nothing
-for it. In closure run 11 the block used 8.80 mV on VDD and 12.03 mV on VSS, which would leave the levels above
-6.95 mV on VDD and only 3.72 mV on VSS if the chip keeps 2.5% from bump to cell. The split between levels has to be
+for it. In closure run 13 the block used 9.21 mV on VDD and 12.16 mV on VSS, which would leave the levels above
+6.54 mV on VDD and only 3.59 mV on VSS if the chip keeps 2.5% from bump to cell. The split between levels has to be
 agreed with the core, and VSS is the rail that limits it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - figure, sign-off run of closure run 11
+   * - figure, sign-off run of closure run 13
      - value
    * - static drop on VDD
-     - 1.40% (8.80 mV), worst at (126.81, 17.18), a store-data macro of the bank's lower row
+     - 1.46% (9.21 mV), worst at (126.81, 17.18), a store-data macro of the bank's lower row
    * - static drop on VSS
-     - 1.91% (12.03 mV), worst at (130.30, 27.00), a clock buffer in the bank's middle row
+     - 1.93% (12.16 mV), worst at (130.30, 27.00), a clock buffer in the bank's middle row
    * - supply assumed at the pins
      - ideal, over the 16 M9 pin shapes of each net
    * - power at SS in the workload run
@@ -437,17 +437,17 @@ Every fifth track of the kit's M6 and M7 grid (0.064 um pitch, 0.032 um wires), 
 belongs to the core across the whole block. The M6 tracks run horizontally at y = 0.016 + 0.32k um, 402 of them over
 the height, and the M7 tracks vertically at x = 0.016 + 0.32k um, 642 over the width. The block has no wire, via, pin
 or power shape nearer to one of them than half a wire width plus the layer spacing, and they are not in its routing
-grid. The rule check of closure run 11 found no shape on a reserved track among 4,698,778 and no reserved track left
+grid. The rule check of closure run 13 found no shape on a reserved track among 4,695,031 and no reserved track left
 in the routing grid.
 
 The clearance was set for a wire of the default width on the track. No core wire on these tracks has been placed in
 any run, so the coupling between such wires and the block's wires beside them is in neither the block's parasitics
 nor its timing.
 
-The block routes its signals and clocks on M2 to M7 and nothing above M7 (sign-off of closure run 11). Inside the
+The block routes its signals and clocks on M2 to M7 and nothing above M7 (sign-off of closure run 13). Inside the
 block the clock nets from the pin down to the last stage before the flops route on M5 to M7 (Antbird-LMQ
 specification, section Manufacturability rules). The clock pins are on M5, so the core's clock wiring can reach them
-within the same layers. In closure run 11 the rule check found none of the 882 trunk nets with a shape on M1 to M4
+within the same layers. In closure run 13 the rule check found none of the 882 trunk nets with a shape on M1 to M4
 farther than one global-routing cell (0.57 um) from its own pins; the 26,331 low shapes are the via stacks and short
 jogs at the trunks' pins. The trunks carry FIXED wiring in the block's database, so a router in the core's flow that
 reads the block's database rather than its abstract leaves them alone.
@@ -469,11 +469,11 @@ Estimates from the macro view
 -----------------------------
 
 The kit ships one typical Liberty view of `fakeregfile_32x46`, which the constraints derate by 10% at every corner,
-and sign-off takes each macro's power from that view (about 4.4 mW). The following figures of closure run 11 rest on
+and sign-off takes each macro's power from that view (about 4.4 mW). The following figures of closure run 13 rest on
 it and are estimates:
 
-- every slack through a macro (the worst setup slack of closure run 11, +14.9 ps at SS, ends at the read address
-  of a store-data macro)
+- every slack through a macro (the worst setup slack of closure run 13, +15.4 ps at SS, runs from `fill_last_reg`
+  into the enable of the drain's fetch clock gate and was not traced to see whether it passes a macro)
 - the `clk` skew, whose earliest sinks are the store-data macros' clock pins, loaded with the view's pin capacitance
 - the power of the block, 79.9 of its 94.8 mW, and the IR drop above
 
@@ -525,7 +525,7 @@ the interpolated table lies at most 0.029 ps below the block's own arrival at 10
 at SS and 0.029 ps at FF). We allow 0.5 ps, ten times that figure rounded up to 0.05 ps, so that a port with a longer
 wire of its own still passes while a model a picosecond short fails.
 
-The models of closure run 11 gave:
+The models of closure run 13 gave:
 
 .. list-table::
    :header-rows: 1
@@ -543,32 +543,32 @@ The models of closure run 11 gave:
      - `ld_valid`
      - setup
      - `clk`
-     - 6.6
-     - 6.5
+     - 6.8
+     - 6.8
      - 0.0
      - 24.3
    * - SS
      - `ld_valid`
      - hold
      - `clk`
-     - 180.4
-     - 180.4
+     - 180.3
+     - 180.3
      - 0.0
      - 31.4
    * - SS
      - `rst_n`
      - setup
      - `clk`
-     - -202.0
-     - -202.0
+     - -201.9
+     - -201.9
      - 0.0
      - 25.1
    * - SS
      - `reg_req`
      - setup
      - `reg_clk`
-     - 313.3
-     - 313.3
+     - 313.4
+     - 313.4
      - 0.0
      - 36.0
    * - SS
@@ -591,15 +591,15 @@ The models of closure run 11 gave:
      - `drain_data[0]`
      - output
      - `clk`
-     - 446.4
-     - 446.4
+     - 446.2
+     - 446.2
      - 0.0
      - 32.3
    * - SS
      - `reg_ack`
      - output
      - `reg_clk`
-     - 267.6
+     - 267.7
      - 264.3
      - 3.3
      - 23.2
@@ -607,10 +607,10 @@ The models of closure run 11 gave:
      - `ld_valid`
      - setup
      - `clk`
-     - -24.3
-     - -24.3
+     - -24.1
+     - -24.1
      - 0.0
-     - 18.9
+     - 18.8
    * - FF
      - `ld_valid`
      - hold
@@ -623,7 +623,7 @@ The models of closure run 11 gave:
      - `rst_n`
      - setup
      - `clk`
-     - -140.0
+     - -139.9
      - -139.9
      - 0.0
      - 19.6
@@ -647,16 +647,16 @@ The models of closure run 11 gave:
      - `fwd_valid`
      - output
      - `clk`
-     - 329.7
-     - 329.7
+     - 329.6
+     - 329.6
      - 0.0
      - 26.5
    * - FF
      - `drain_data[0]`
      - output
      - `clk`
-     - 267.7
-     - 267.7
+     - 267.6
+     - 267.6
      - 0.0
      - 23.4
    * - FF

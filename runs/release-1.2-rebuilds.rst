@@ -298,6 +298,78 @@ LEF's table does not. Commit ebac8b3 therefore narrows the straps to 0.88 um wit
 Laid on closure run 10's block, the 0.88 um grid passes it and drops 8.87 mV on VDD (1.41%) and 13.7 mV on VSS
 (2.17%).
 
+Closure runs 13 and 14
+----------------------
+
+Two clean clones of ebac8b3, the 0.88 um grid, ran `make signoff` side by side, started at 11:54 and ended at 13:32
+(1 h 38 min each). Both ended in SIGNOFF PASS with every own script passing, `check_spacing` among them with no pair::
+
+    SIGNOFF PASS lmq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    total_spacing 0
+    total_min_width 0
+    total_max_width 0
+    PASS check_spacing
+
+Their flow folders were identical in bytes at every stage, and their views too, the GDS but for its time stamps.
+Against closure run 11 the databases part at 2_2_pdn.odb, in the M8 and M9 straps and pins only: the placement and
+the block's route are the same (components equal through 5_route.odb), and the ECO, which reads extracted wires that
+now see narrower straps above M7, resized 68 cells and added 64 hold buffers in its first pass (69 and 63 before) and
+resized 10 cells in its second (5 before). The stops met in closure run 11 came back in the same places: DRT-1231 at
+`u_miss_table.entry_line[444]_reg/SI` in the first pass (second session 1,120; 78; 41; 1; 1; 0) and RSZ-0074 in the
+second pass's repair after sizing (its route 122; 2; 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure run 10 (release 1.1)
+     - closure run 11 (d641808, 0.96 um)
+     - closure runs 13 and 14 (ebac8b3, 0.88 um)
+   * - setup at SS, `func` and `shift`
+     - +4.8 ps, +240.0 ps
+     - +14.9 ps, +239.0 ps
+     - +15.4 ps (`fill_last_reg` into the drain's fetch clock gate), +237.1 ps
+   * - hold at SS, TT and FF
+     - +14.8, +10.2, +4.5 ps
+     - +12.4, +8.2, +4.1 ps
+     - +10.2, +9.7, +4.1 ps
+   * - worst slew at SS (margin), worst capacitance margin
+     - 319.4 ps (0.2%)
+     - 287.1 ps (10.3%), 21.8%
+     - 287.1 ps (10.3%), 21.7%
+   * - static IR drop, VDD and VSS
+     - 1.35%, 2.12%
+     - 1.40%, 1.91%
+     - 1.46% (9.21 mV at a store-data macro, 126.81, 17.18), 1.93% (12.16 mV at a clock buffer of the bank's middle
+       row, 130.30, 27.00)
+   * - supply pairs under the spacing rules
+     - 35 at 0.32 um
+     - 35 at 0.96 um
+     - 0
+   * - clock insertion and skew, `clk`
+     - 333.8 ps, 53.7 ps
+     - 338.6 ps, 63.8 ps
+     - 338.5 ps, 63.8 ps
+   * - cells in the final database, SLVT share
+     - 59,918, 14.69%
+     - 60,088
+     - 60,089, 14.66%
+   * - wire length, vias (sign-off)
+     - 599,397 um, 823,376
+     - 598,061 um, 749,779
+     - 598,057 um, 749,789
+   * - model check, largest difference
+     - 26.1 ps optimistic
+     - 3.3 ps pessimistic
+     - 3.3 ps pessimistic (SS `reg_ack`), none optimistic
+
+The grid took 0.06% more of the VDD drop than the 0.96 um one and left VSS, the rail that limits the core's share,
+at 1.93%. `signoff run signoff/lmq.toml --record` on closure run 13's build wrote runs/signoff.csv.
+
+On closure run 13's final database the five DRC draws (the sign-off run's and seeds 1 to 4) all passed with 0
+violations, about 155 distinct windows together, with 27,800, 26,737, 26,644, 26,146 and 27,615 stock markers not
+judged and no M8.S.8 or M9.S.8 marker among them.
+
 Timing models
 -------------
 

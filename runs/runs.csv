@@ -87,3 +87,5 @@ closure-11-grt,87dc19a,12,global route with repair (d641808),60017,51907,9713,90
 closure-11-route,87dc19a,12,trunk stage and detailed route from it (twelve threads),60017,51907,9713,9094.0,60.3,,,,0,0,release-1.2-rebuilds.rst
 closure-11-final,87dc19a,12,two timing ECO passes and final database (signoff SS),60088,51907,9713,9099.7,,14.9,0.0,4.1,0,0,release-1.2-rebuilds.rst
 closure-12-final,87dc19a,12,second whole run of d641808: every stage database identical to closure-11,60088,51907,9713,9099.7,,14.9,0.0,4.1,0,0,release-1.2-rebuilds.rst
+closure-13-final,87dc19a,12,make signoff of ebac8b3 (0.88 um M8 and M9 straps); release 1.2 run,60089,51907,9713,9099.8,,15.4,0.0,4.1,0,0,release-1.2-rebuilds.rst
+closure-14-final,87dc19a,12,second whole run of ebac8b3: every stage database identical to closure-13,60089,51907,9713,9099.8,,15.4,0.0,4.1,0,0,release-1.2-rebuilds.rst

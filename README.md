@@ -6,15 +6,15 @@ of eight threads until they drain to L2, forwards store bytes to younger loads o
 It is hardened as one flat block, `lmq`, on ASAP7 at 800 MHz, inside an L-shaped outline that leaves the upper-right
 quarter to the core's L1 tag array.
 
-![lmq after the detailed route and two timing ECO passes, closure run 11](runs/closure-11-final.png)
+![lmq after the detailed route and two timing ECO passes, closure run 13](runs/closure-13-final.png)
 
-Release 1.2 is being closed. Closure runs 11 and 12, two `make signoff` runs from empty build folders in fresh clones
-of commit d641808, each gave SIGNOFF PASS in 1 h 42 min, every one of the project's own scripts passed in both, and
-their databases were identical in bytes at every stage from synthesis to the final one (record Release 1.2 rebuilds).
-The table gives closure run 11. After those runs the kit's DRC deck was found to mark the 0.96 um gap between the M8
-and M9 straps of that grid (its M8.S.8 and M9.S.8 rules ask 1.0 um beside any edge of 1.0 um or more, which the
-sign-off DRC leaves out). Commit ebac8b3 narrows the straps to 0.88 um with 1.04 um between them on the same centres,
-and `check_spacing` now holds M8 and M9 to that rule as well. No whole run of ebac8b3 has finished yet.
+The block is signed off as release 1.2. Closure run 13, one `make signoff` from an empty build folder in a fresh
+clone of commit ebac8b3, gave SIGNOFF PASS in 1 h 38 min, and every one of the project's own scripts passed: scan
+shift, reset X, the rules (clock trunks, padding, reserved tracks), clock, cells and utilization, supply spacing, the
+views and the model check. Closure run 14, a second `make signoff` of the same commit run beside it, gave the same
+result with every stage database identical in bytes (record Release 1.2 rebuilds, release note Antbird-LMQ releases).
+Closure runs 11 and 12 of the commit before the last grid change (d641808) had done the same, and their 0.96 um
+straps were then found too close for the kit's DRC deck.
 
 Release 1.1 (closure run 10, commit 29e9de2) does not rebuild to SIGNOFF PASS. A rebuild from a clean clone of its
 release commit gave `SIGNOFF FAIL lmq (not signed off): 27 passed; failed: electrical`, with nine pins over the
@@ -29,7 +29,7 @@ the kit ships only a typical view of `fakeregfile_32x46`, which the timer derate
 
 ## Targets and results
 
-| target | specification | closure run 11 (d641808) | closure run 10 (release 1.1, 29e9de2) | by |
+| target | specification | closure run 13 (release 1.2, ebac8b3) | closure run 10 (release 1.1, 29e9de2) | by |
 |---|---|---|---|---|
 | lookups per 1,000 cycles | 1000 | 1000 | 1000 | sign-off bench, run `workload` |
 | commits per 1,000 cycles | 1000 | 1000 (and 1000 for one thread that loads and stores every cycle, case `drain_one_thread_loads`) | 1000 | sign-off bench |
@@ -37,27 +37,27 @@ the kit ships only a typical view of `fakeregfile_32x46`, which the timer derate
 | load to forwarded data | at most 5 cycles | 4 cycles | 4 cycles | sign-off bench, run `workload` |
 | coverage of lines and branches | 90% | 100% of lines, 98.3% of branches | the same | sign-off coverage |
 | mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 in control | the same | sign-off mutants |
-| placed cells | about 50,000 | 56,744 placed (51,610 without buffers and ties), 60,088 in the final database | 56,744 and 59,918 | flow reports |
+| placed cells | about 50,000 | 56,744 placed (51,610 without buffers and ties), 60,089 in the final database | 56,744 and 59,918 | flow reports |
 | starting utilization | 50% | 57.3% placed, 60.4% in the final database | 57.3%, 60.3% | flow reports, `check_cells` |
 | die area | at most 26,372.4 um2 | 26,372.3 um2 (205.20 x 128.52 um, notch 102.60 x 64.26 um) | the same | sign-off goals |
-| SLVT share of cells | at most 32% | 14.9% | 14.69% | `check_cells` |
-| setup at 1.25 ns, SS, 5% OCV | no violation | +14.9 ps in `func`, +239.0 ps in `shift` | +4.8 ps, +240.0 ps | sign-off slack |
-| hold, SS, TT and FF | no violation | +4.1 ps at FF, +8.2 ps at TT, +12.4 ps at SS, in both modes | +4.5, +10.2 and +14.8 ps | sign-off slack |
+| SLVT share of cells | at most 32% | 14.66% | 14.69% | `check_cells` |
+| setup at 1.25 ns, SS, 5% OCV | no violation | +15.4 ps in `func`, +237.1 ps in `shift` | +4.8 ps, +240.0 ps | sign-off slack |
+| hold, SS, TT and FF | no violation | +4.1 ps at FF, +9.7 ps at TT, +10.2 ps at SS, in both modes | +4.5, +10.2 and +14.8 ps | sign-off slack |
 | clock-pin slew at TT | 60 ps | 34.4 ps | 34.0 ps | sign-off clocks |
 | clock skew over every sink | 80 ps | 63.8 ps (`clk`), 15.2 ps (`reg_clk`) on the extracted wires at SS | 53.7 ps, 17.3 ps | `check_clock` |
-| clock insertion delay | 350 ps | 338.6 ps (`clk`), 138.1 ps (`reg_clk`) | 333.8 ps, 142.3 ps | `check_clock` |
-| port budgets and uncertainty in the SDC | as specified | 23 of 23 items pass; port-register skew 25.1 ps against 62.5 ps | 23 of 23; 21.6 ps | sign-off sdc, clocks |
+| clock insertion delay | 350 ps | 338.5 ps (`clk`), 138.1 ps (`reg_clk`) | 333.8 ps, 142.3 ps | `check_clock` |
+| port budgets and uncertainty in the SDC | as specified | 23 of 23 items pass; port-register skew 25.0 ps against 62.5 ps | 23 of 23; 21.6 ps | sign-off sdc, clocks |
 | register-port crossings | listed by scheme | 110 crossings, none unlisted | the same | sign-off crossings |
-| slew, capacitance and fanout | Liberty limits | no pin over; worst slew 287.1 ps against 320 ps (10.3% under), capacitance 21.8% under | worst slew 319.4 ps | sign-off electrical, ECO check |
+| slew, capacitance and fanout | Liberty limits | no pin over; worst slew 287.1 ps against 320 ps (10.3% under), capacitance 21.7% under | worst slew 319.4 ps | sign-off electrical, ECO check |
 | detailed routing | no violation | 0 after the block's route (iteration 7), after each ECO route and in the final database | 0 | flow, sign-off routing |
 | clock trunks on M5 to M7 | zero violations | 0 trunk shapes on M1 to M4 away from their pins (882 trunk nets) | 0 (878 trunk nets) | `check_rules` |
 | one site of padding | zero violations | 0 | 0 | `check_rules` |
-| one track in five on M6 and M7 reserved | zero violations | 0 of 4,698,778 shapes on a reserved track, no reserved track in the routing grid | 0 of 5,033,121 | `check_rules` |
-| static IR drop | 2.5% per rail | 1.40% on VDD, 1.91% on VSS, each macro at the kit view's own power (about 4.4 mW) | 1.35%, 2.12% | sign-off ir |
-| supply spacing, minimum width, MAXWIDTH | the technology's rules | the LEF's table met; the deck's M8.S.8 and M9.S.8 rule missed in 35 pairs at 0.96 um (fixed in ebac8b3, not yet run whole) | 35 pairs at 0.32 um | `check_spacing` |
-| DRC, LVS, antennas | clean | DRC pass in five draws of 55 of the 273 windows (default and seeds 1 to 4); LVS pass; antennas not judged (the kit has no antenna rules) | DRC pass in one draw | sign-off drc, lvs |
+| one track in five on M6 and M7 reserved | zero violations | 0 of 4,695,031 shapes on a reserved track, no reserved track in the routing grid | 0 of 5,033,121 | `check_rules` |
+| static IR drop | 2.5% per rail | 1.46% on VDD (9.21 mV), 1.93% on VSS (12.2 mV), each macro at the kit view's own power (about 4.4 mW) | 1.35%, 2.12% | sign-off ir |
+| supply spacing, minimum width, MAXWIDTH | the technology's rules | 0 pairs: the LEF's table and the deck's M8.S.8 and M9.S.8 met by 0.88 um straps 1.04 um apart | 35 pairs at 0.32 um | `check_spacing` |
+| DRC, LVS, antennas | clean | DRC pass in five draws of 55 of the 273 windows (default and seeds 1 to 4), about 155 windows in all, no M8.S.8 or M9.S.8 marker; LVS pass; antennas not judged (the kit has no antenna rules) | DRC pass in one draw | sign-off drc, lvs |
 | timing models against the block | not optimistic | every compared figure the block's or up to 3.3 ps more pessimistic | up to 26.1 ps optimistic | `make model-check` |
-| repeatability | (own) | closure run 12 of the same commit: every stage database identical in bytes | not shown | `scripts/compare_runs.sh` |
+| repeatability | (own) | closure run 14 of the same commit: every stage database and view identical (the GDS but for its time stamps) | not shown; a rebuild failed sign-off | `scripts/compare_runs.sh` |
 | power at SS, workload | (estimate) | 94.8 mW, 79.9 mW of it in the 18 macros | 94.9 mW | sign-off power |
 
 ## Status
@@ -81,12 +81,13 @@ Closed:
 - The clock trunk rule (record Clock trunks kept by the trunk stage, the fifth attempt): the trunk stage
   (`make flow-trunks`) routes the trunk nets alone on M5 to M7, routes again every trunk with a real violation, and
   copies the wires to FIXED wiring with their patches, checked against the DEF; the detailed route of every other
-  net starts from it. Closure runs 10, 11 and 12 have no trunk shape on M1 to M4 away from the trunks' pins, and
+  net starts from it. Closure runs 10 to 14 have no trunk shape on M1 to M4 away from the trunks' pins, and
   sign-off's routing, DRC and LVS pass on them. signoff/pending is empty.
 - Repeatable runs: `optimize_mirroring`, which visited nets of equal wire length in the order of their memory
-  addresses, is gone from the flow, and two whole runs of commit d641808 (closure runs 11 and 12) gave databases
-  identical in bytes at every stage, the same views (the SPEF and GDS differ only in their time stamps) and the same
-  sign-off figures (`scripts/compare_runs.sh`, record Release 1.2 rebuilds).
+  addresses, is gone from the flow. Two whole runs of commit ebac8b3 (closure runs 13 and 14), and before them two
+  of d641808 (closure runs 11 and 12), gave databases identical in bytes at every stage, the same views (the GDS
+  differs only in its time stamps) and the same sign-off figures (`scripts/compare_runs.sh`, record Release 1.2
+  rebuilds).
 - Electrical margin: slew and capacitance are repaired to 10% under Liberty's limits from the global route on, and
   each ECO pass checks slew, capacitance and fanout at SS, TT and FF in both modes on its own route and extraction
   (`flow/electrical.tcl`) and stops the build with the pins named (`make electrical-test` sees it stop). The ECO
@@ -98,25 +99,23 @@ Closed:
   width and MAXWIDTH, and M8 and M9 to the kit deck's 1.0 um beside any edge of 1.0 um or more. It stands in for
   the supply-to-supply rules that the sign-off command leaves out: its routing check leaves supply spacing to its
   DRC, and the deck's M8.S.8 and M9.S.8 are among the rules that DRC does not judge. It fails on release 1.1's grid
-  (35 pairs at 0.32 um), on closure run 11's (35 pairs at 0.96 um) and on a damaged copy (`make check-spacing-test`).
-- `make signoff` from an empty build folder gives SIGNOFF PASS and every own script passes (closure runs 11 and 12,
-  and closure run 10 before them).
+  (35 pairs at 0.32 um), on closure run 11's (35 pairs at 0.96 um) and on a damaged copy (`make check-spacing-test`),
+  and passes on release 1.2's.
+- `make signoff` from an empty build folder gives SIGNOFF PASS and every own script passes (closure runs 13 and 14 of
+  ebac8b3, the release 1.2 runs).
 - CI passed in 593 s at the landing of commit e1ddfef, within the 20 minutes it aims at.
-- Hand-off views built by `make views` from the final database (see Hand-off views), the integration notes (figures
-  of closure run 11), and the tags `release-1.0` and `release-1.1`.
+- Hand-off views built by `make views` from the final database (see Hand-off views), the integration notes and the
+  release note (figures of closure run 13), and the tags `release-1.0`, `release-1.1` and `release-1.2`.
 
-Open:
-- Release 1.2: the 0.88 um M8 and M9 straps of commit ebac8b3 have been laid on closure run 10's block only (1.41%
-  drop on VDD, 2.17% on VSS, `check_spacing` passes); no whole run of that commit has finished, so the release note
-  and its tag wait for one.
+Open: nothing of the specification's targets.
 
 Known weaknesses:
 - Sign-off's routing check found one M5 corner-spacing marker between a FIXED trunk and a signal net on closure run
   9's route that the router never reports, in either wiring type (record Clock trunks kept by the trunk stage).
   Closure runs 10 to 12 have none, but the flow has no defence.
-- The ECO's hold repair to 8 ps read +4.1 ps at FF in sign-off (input `st_data[29]` to the store data's first
+- The ECO's hold repair to 8 ps reads +4.1 ps at FF in sign-off (input `st_data[29]` to the store data's first
   register), so the flow's figure and sign-off's differ by about 4 ps on that path. Sign-off is the judge.
-- Both ECO passes of closure runs 11 and 12 met the router's DRT-1231 or the repair's RSZ-0074, on the same pins:
+- Both ECO passes of closure runs 11 to 14 met the router's DRT-1231 or the repair's RSZ-0074, on the same pins:
   the first pass's route needed a second session, and the second pass's repair of slew after sizing stopped and was
   left out (record Release 1.2 rebuilds). The electrical check after the route passed.
 - Repeatability rests on two runs on one machine at fixed thread counts (eight for the flow, twelve for the route
@@ -142,7 +141,7 @@ Known weaknesses:
   obstructions enough to close its reserved-track slots (record Hand-off views of closure run 2).
 - The two bank rows of macros stand 2.64 um apart, so one cell row sits between their halos, powered by a thin M8
   repair strap. Its VSS feed is the worst point of the block's drop.
-- The sign-off DRC runs on a fifth of the die's windows. Five draws on closure run 11 (the default and seeds 1 to 4)
+- The sign-off DRC runs on a fifth of the die's windows. Five draws on closure run 13 (the default and seeds 1 to 4)
   covered about 155 of the 273 windows together, and the notch's windows hold no layout.
 
 ## Hand-off views
