@@ -255,8 +255,9 @@ Resets
 `rst_n` resets the core domain and `reg_rst_n` the register domain. Both are active low and asynchronous at the pin,
 and each passes a two-flop synchronizer on its own clock. A domain enters reset within three rising edges of its
 clock after its pin falls and leaves it within three edges after the pin rises, so both clocks must run while a reset
-is held. The interface specification sets no order between the two resets. Loads and stores are accepted only once
-both domains are out of reset and the core has applied the full register transfer that follows.
+is held, and each pin must stay low across at least three rising edges of its clock. The interface specification sets
+no order between the two resets. Loads and stores are accepted only once both domains are out of reset and the core has
+applied the full register transfer that follows, within 16 `reg_clk` cycles after the last pin to rise.
 
 In the reset-X check of closure run 13 (synthesized netlist of RTL 87dc19a, both pins low for four `reg_clk` cycles,
 `rst_n` released first and `reg_rst_n` about half a `reg_clk` cycle later), `ld_ready` rose 33 `clk` cycles after the
@@ -286,6 +287,7 @@ What each reset does alone at the ports is given in the Antbird-LMQ interface sp
        the transfer that follows the reset is applied, and loads and stores accepted until then use the old values.
      - The register domain sends a full transfer, which the core applies in one cycle, disarming an armed injection.
        `ld_ready` and `st_ready` rise again after it. A request held through the reset is served as a new one.
+       Register 3 reads zero until the next copy of the core's ECC status arrives, within 16 `reg_clk` cycles.
 
 Scan
 ----

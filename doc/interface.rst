@@ -225,10 +225,11 @@ sum over all eight threads of `max(0, R - used[t])`. A thread t may allocate in 
 - `free` > 0 and `used[t]` < R, or
 - `free` > U.
 
-A thread's entry counts against the thread that allocated it until it is freed, whoever merges into it. A write that
-lowers R takes effect at once. A write that raises R takes effect in the first cycle in which `free` >= U at the new
-value, and until then the old value applies. So no thread can take the last entry that another thread has reserved, and a
-thread refused an entry replays until one frees.
+A thread's entry counts against the thread that allocated it until it is freed, whoever merges into it. A write lowers
+or raises R against the value in force, and replaces a raise that still waits. A write that lowers R takes effect at
+once. A write that raises R takes effect in the first cycle in which `free` >= U at the new value, and until then the
+old value applies. So no thread can take the last entry that another thread has reserved, and a thread refused an entry
+replays until one frees.
 
 Miss request
 ~~~~~~~~~~~~
@@ -237,14 +238,14 @@ Each allocated entry makes exactly one miss request: `miss_valid` with `miss_id`
 (bits 39:6 of the line). Requests leave in allocation order, at most one per cycle, and `miss_valid` may stay high across
 back-to-back requests. The request for an entry allocated in a load's cycle 3 is presented no earlier than its cycle 4.
 It is presented no later than the latest of these cycles: cycle 5 of that load, the cycle after the request ahead of it
-is accepted, and the second cycle after the last drain that it waits for is accepted.
+is accepted, the second cycle after the last drain that it waits for is accepted, and the cycle after a store that it
+waits for is dropped.
 
 A request waits for at most two drains of its line, both fixed in the allocation cycle: the store on the drain port in
-that cycle, unless L2 takes it then, and the store next behind the port in that cycle, if that store reaches the port
-without being dropped. The request is not presented until L2 has accepted each of them, and the requests behind it wait
-with it. A store dropped behind the port (see Drain against an outstanding miss) is not waited for, even when it was the
-next one. It is read again, and if it is a store of the line it waits until the entry is freed, so L2 takes it after
-the fill.
+that cycle, unless L2 takes it then, and the store next behind the port in that cycle. It waits for each of them until
+L2 has accepted it or it has been dropped behind the port (see Drain against an outstanding miss), and the requests
+behind it wait with it. A dropped store is read again, and if it is a store of the line it waits until the entry is
+freed, so L2 takes it after the fill.
 
 Fill return
 ~~~~~~~~~~~
@@ -259,9 +260,9 @@ Writeback and wakeup
 
 Each load merged into an entry (MISS) gets exactly one writeback on `wb_*`: its thread, its tag and its bytes from the
 fill, right-aligned and zero-extended in `wb_data`. A load's bytes lie in one beat, and its writeback leaves no earlier
-than four cycles after that beat is on the fill port. Writebacks leave one per cycle, in the order of the beats, and within
-a beat in the order in which the loads joined the entry. They never overflow: at most four loads join a line, and lines do
-not interleave.
+than four cycles after that beat is on the fill port, and no later than ten cycles after it. Writebacks leave one per
+cycle, in the order of the beats, and within a beat in the order in which the loads joined the entry. They never
+overflow: at most four loads join a line, and lines do not interleave.
 
 For each line and each thread with loads in it, `wake_vector[t]` is high for exactly one cycle, the cycle after the
 writeback of that thread's last load from the line. Wakeups of different threads can share a cycle.
@@ -444,7 +445,7 @@ The register port runs on `reg_clk`. The master raises `reg_req` with `reg_write
 all four until `reg_ack` is high. `reg_ack` is high for exactly one cycle; in that cycle `reg_rdata` carries the read
 data of a read. The master then drops `reg_req` for at least one cycle before the next request.
 
-- A read of registers 0, 1, 2 and 4 is acknowledged within three `reg_clk` cycles.
+- A read of any address is acknowledged within three `reg_clk` cycles.
 - A read of register 3 returns a copy of the core's ECC status that is at most 16 `reg_clk` cycles old.
 - A write is acknowledged only after the core domain has applied it, within 16 `reg_clk` cycles while both domains are
   out of reset.
@@ -452,6 +453,8 @@ data of a read. The master then drops `reg_req` for at least one cycle before th
   in reset, is applied again after the reset and acknowledged only then, so its value and its action are in force after
   the reset. A write that the core applied earlier may be acknowledged before the reset or during it. Its register value
   returns with the full transfer after the reset, and the reset clears the injection it armed.
+- Until the register domain enters reset, requests are served as usual and may be acknowledged, also after
+  `reg_rst_n` has fallen.
 - A request that the master keeps raised through a register-domain reset is served after the reset as a new request. A
   read returns the reset value, and a write is applied over the reset values and acknowledged. A request that the
   master drops during the reset gets no acknowledge, and a write dropped this way may or may not have reached the core
@@ -481,7 +484,7 @@ data of a read. The master then drops `reg_req` for at least one cycle before th
      - reservation count R
      - RW
      - 1
-     - [1:0]; a write of a value outside 1 to 3 is ignored and the register keeps its value
+     - [1:0]; a write whose 32-bit data is outside 1 to 3 is ignored and the register keeps its value
    * - 3
      - ECC status
      - RO, W1C
@@ -517,30 +520,32 @@ uncorrectable, and otherwise as corrected when either half was corrected.
 Resets
 ------
 
-Each reset pin goes through a two-flop synchronizer in its own domain. A domain enters reset within three rising edges of
-its clock after its reset pin falls, and leaves it within three rising edges after the pin rises. While a domain is in
-reset, its ports accept nothing: `ld_ready` and `st_ready` are low for the core domain, and `reg_ack` stays low for the
-register domain. Every valid output of the domain is low.
+Each reset pin goes through a two-flop synchronizer in its own domain. A domain enters reset within three rising edges
+of its clock after its reset pin falls, and leaves it within three rising edges after the pin rises. Each reset pin must
+stay low across at least three rising edges of its domain's clock. While a domain is in reset, its ports accept nothing:
+`ld_ready` and `st_ready` are low for the core domain, and `reg_ack` stays low for the register domain. Every valid
+output of the domain is low.
 
 A reset of the core domain alone empties every store entry, miss entry, merged load and writeback, clears the ECC status
 and the pending injection, and drops loads in flight: a load accepted in the three cycles before the domain enters reset
-may get no response, and a store accepted then may be lost. When the core domain leaves reset it asks the register domain for a full transfer, and holds
-`ld_ready` and `st_ready` low until that transfer has been applied. The core then works with the values that the register
-port holds. The L2 and the core are reset together with it.
+may get no response, and a store accepted then may be lost. When the core domain leaves reset it asks the register
+domain for a full transfer, and holds `ld_ready` and `st_ready` low until that transfer has been applied. The core then
+works with the values that the register port holds. The L2 and the core are reset together with it.
 
-A reset of the register domain alone returns registers 0 to 4 to their reset values and clears the copy of the ECC
-status. A request in progress is not acknowledged from before the reset (see Register port). Nothing is sent to the core
-while the register domain is in reset, so the core keeps the values it has. When the register domain leaves reset it
-sends a full transfer of its registers, which the core applies in one cycle. The transfer disarms an armed injection, as
-a write of register 4's reset value would.
+A reset of the register domain alone returns registers 0 to 4 to their reset values. The core keeps its ECC counts and
+flags, and register 3 reads zero until a new copy arrives, within 16 `reg_clk` cycles after `reg_rst_n` rises. A request
+in progress is not acknowledged from before the reset (see Register port). Nothing is sent to the core while the
+register domain is in reset, so the core keeps the values it has. When the register domain leaves reset it sends a full
+transfer of its registers, which the core applies in one cycle. The transfer disarms an armed injection, as a write of
+register 4's reset value would.
 
 After `reg_rst_n` falls, `ld_ready` and `st_ready` fall before the transfer is applied, and they rise again after it.
 Every load and store accepted before they fall uses the old values, thread enables in the load's cycle 3 included, and
 every one accepted after they rise uses the transferred values. So a load of a disabled thread accepted before the fall
 is answered REPLAY, and that thread's `st_ready` stays low until the rise.
 
-An access may be presented in the first cycle in which `ld_ready`, `st_ready` or the register port accepts it after a
-reset.
+`ld_ready` and `st_ready` rise within 16 `reg_clk` cycles after the last reset pin to rise has risen. An access may be
+presented in the first cycle in which `ld_ready`, `st_ready` or the register port accepts it after a reset.
 
 Scan
 ----

@@ -614,7 +614,11 @@ it as follows.
 - A reset of the core domain alone empties the store entries, miss entries, merged loads and writebacks, clears the ECC
   counts and the armed injection, and asks for a full transfer through `lmq_sync`. `config_ready` stays low from the
   reset until the first message after it has been applied, and `ld_ready` and `st_ready` with it. The status copy of the
-  register side reads zero while the core is in reset or waiting. The L2 interface must be reset with the core.
+  register side reads zero while the core is in reset or waiting. The exception is a read taken in the first five
+  `reg_clk` cycles after the core domain enters reset, before `transfer_wanted` has crossed and cleared the copy, which
+  can still return the copy from before the reset or one that the core sent in its last cycles before it. The five
+  cycles are one edge for the `clk` cycle that sets `transfer_wanted`, three for its synchronizer with one lost to
+  metastability, and one for the clear. The L2 interface must be reset with the core.
 - A reset of the register domain alone returns registers 0 to 4 to their reset values, clears the status copy, drops a
   request in progress without `reg_ack` and raises the reset mark (`transfer_due`). Its first edge leaves the request
   toggle as it is, so the reset itself sends the core nothing, and the reset values go over with the full transfer
@@ -1176,7 +1180,8 @@ Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At most 32% of the standard cells may be SLVT, counted over all cells except fillers and tap cells by our script. We
-synthesize to the regular-threshold library and let timing repair reach for LVT and then SLVT cells on failing paths.
+synthesize with the LVT, RVT and SLVT libraries, with flops and tie cells on LVT, and timing repair may use any of them
+on failing paths. The clock tree buffers are SLVT (see Clock).
 
 Size
 ~~~~

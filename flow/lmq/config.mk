@@ -2,7 +2,7 @@ export DESIGN_NAME = lmq
 export PLATFORM = asap7
 
 # SYNTHESIS
-# Slow corner, LVT first so flops, ties and clock buffers are LVT. No adder map and the speed script of ABC,
+# Slow corner, LVT first so flops and ties are LVT. No adder map and the speed script of ABC,
 # because the stock full-adder map and RVT-first mapping leave an ASAP7 block of this size far short of 800 MHz.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
